@@ -124,6 +124,12 @@ itself: it sets its delays from the clock edges, reloads the per-pin offsets, wa
 mark and restarts its bin counter there. Its words are written into its playout buffer from
 that mark on.
 
+The delay sweep steps four taps at a time on a backplane bus and two on a cable, and a clock pin
+that does not toggle ends the sweep at once. Training therefore takes at most about 1,500 bins
+once the link's clock is present, plus 208 bins (26 pins) or 72 bins (9 lanes) for every tap of
+the largest per-pin offset. With zero offsets a returned link is up at the first frame mark
+after that, within 3,700 bins of its return.
+
 Playout buffer and D
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -131,7 +137,8 @@ Every link writes the word of its bin n at address n mod 512 of its playout buff
 with the tag n[10:9] and a valid bit. The core reads all twelve buffers at bin
 ``read_bin = core_bin - D`` (modulo 2,048), where D is the ``PLAYOUT_DELAY`` register. A read
 word is used only if its valid bit is set, its tag equals ``read_bin[10:9]``, the link is up
-and not late, and the link is not masked by the host. Otherwise all of the link's channels
+and not late, the link is not masked by the host, and the core bin counter has seen a sync mark
+since the last core reset. Otherwise all of the link's channels
 are forced to zero for that bin. The arrival of a link is core bin minus link bin at the write
 of its words, and a link is late when its arrival is greater than D - 2. The arrival of every
 link is readable, and D is set to the worst arrival seen over repeated relocks and retrains

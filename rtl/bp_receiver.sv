@@ -47,9 +47,11 @@ module bp_receiver (
     IDDRX1F pin_capture (.D(delayed[p]), .SCLK(clk), .RST(1'b0), .Q0(rise[p]), .Q1(fall[p]));
   end
 
-  link_delay_control #(.PINS(26), .UI_TAPS(160)) delay_control (
+  // A clock pin that does not toggle reads alike at both edges, so the sweep ends at tap 0 and
+  // the alignment below retrains at once instead of after a full sweep.
+  link_delay_control #(.PINS(26), .UI_TAPS(160), .STEP_TAPS(4)) delay_control (
     .clk(clk), .rst(rst), .train(train),
-    .sample_class({1'b0, rise[CLOCK_PIN]}), .sample_clean(1'b1),
+    .sample_class({1'b0, rise[CLOCK_PIN]}), .sample_clean(rise[CLOCK_PIN] != fall[CLOCK_PIN]),
     .offset(offset), .loadn(loadn), .move(move), .direction(direction), .ready(delay_ready)
   );
 

@@ -69,7 +69,7 @@ module cable_receiver #(
 
   assign step_single = step_count == 3'd1;
 
-  link_delay_control #(.PINS(9), .UI_TAPS(80)) delay_control (
+  link_delay_control #(.PINS(9), .UI_TAPS(80), .STEP_TAPS(2)) delay_control (
     .clk(clk), .rst(rst), .train(train),
     .sample_class(step_position), .sample_clean(step_single),
     .offset(offset), .loadn(loadn), .move(move), .direction(direction), .ready(delay_ready)

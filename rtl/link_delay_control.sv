@@ -3,6 +3,7 @@
 module link_delay_control #(
   parameter int PINS = 26,
   parameter int UI_TAPS = 160,
+  parameter int STEP_TAPS = 4,
   parameter int SETTLE = 6,
   parameter int OBSERVE = 16
 ) (
@@ -162,26 +163,31 @@ module link_delay_control #(
             end
           end
 
-          // the first tap that differs from tap 0 marks the edge
+          // The first tap that differs from tap 0 marks the edge. The sweep steps several taps
+          // at a time, so the edge is taken half a step below the tap that found it.
           JUDGE_TAP: begin
             if (tap == '0) reference_class <= tap_class;
             if (!tap_clean || (tap != '0 && tap_class != reference_class)) begin
               edge_found <= 1'b1;
-              edge_tap <= tap;
+              edge_tap <= tap >= 7'(STEP_TAPS / 2) ? tap - 7'(STEP_TAPS / 2) : '0;
               state <= LOAD_BASE;
-            end else if (tap == LAST_TAP) begin
+            end else if (int'(tap) > 127 - STEP_TAPS) begin
               state <= LOAD_BASE;
             end else begin
               state <= STEP_TAP;
             end
           end
 
-          // one common step of every pin
+          // STEP_TAPS common steps of every pin
           STEP_TAP: begin
             step_high <= !step_high;
             if (step_high) begin
               tap <= tap + 7'd1;
-              state <= SETTLE_TAP;
+              count <= count + 5'd1;
+              if (count == 5'(STEP_TAPS - 1)) begin
+                count <= '0;
+                state <= SETTLE_TAP;
+              end
             end
           end
 

@@ -11,6 +11,7 @@ module link_receivers (
   input  logic [31:0]            cbl_data,
   input  logic [3:0]             cbl_clk,
   input  logic [10:0]            core_bin,
+  input  logic                   core_synced,
   input  logic [8:0]             playout_delay,
   input  logic                   link_test,
   input  logic [11:0]            host_link_mask,
@@ -41,18 +42,22 @@ module link_receivers (
   logic [7:0][50:0] bp_word;
   logic [3:0][34:0] cable_word;
 
-  // read address two bins ahead of the word it returns
+  // Read address two bins ahead of the word it returns. No word is used before the core bin
+  // has seen a sync mark, so a link that is up before then cannot fill the delay lines.
   logic [10:0] read_bin_middle;
+  logic [2:0]  synced;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       read_bin_early <= '0;
       read_bin_middle <= '0;
       read_bin_late <= '0;
+      synced <= '0;
     end else begin
       read_bin_early <= core_bin - 11'(playout_delay);
       read_bin_middle <= read_bin_early;
       read_bin_late <= read_bin_middle;
+      synced <= {synced[1:0], core_synced};
     end
   end
 
@@ -265,7 +270,8 @@ module link_receivers (
   assign read_tag = read_bin_late[10:9];
 
   for (genvar l = 0; l < 12; l++) begin : g_use
-    assign use_word[l] = word_valid[l] && word_tag[l] == read_tag && in_time[l] && !host_link_mask[l];
+    assign use_word[l] = word_valid[l] && word_tag[l] == read_tag && in_time[l] && !host_link_mask[l]
+                         && synced[2];
   end
 
   // decide the use one bin before the codes are cleared

@@ -301,6 +301,7 @@ module sector_trigger_top (
     .cbl_data        (cbl_data),
     .cbl_clk         (cbl_clk),
     .core_bin        (core_bin),
+    .core_synced     (sync_seen),
     .playout_delay   (playout_delay),
     .link_test       (link_test),
     .host_link_mask  (host_link_mask),

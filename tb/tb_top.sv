@@ -191,10 +191,10 @@ module tb_top;
   int    latency_file = 0;
   longint clock_loss_bins = 125;
   longint mask_limit_ps = 1000000;
-  longint realign_limit_bins = 2048 + 512;
+  longint realign_limit_bins = 1600 + 2048 + 52;
   longint mark_down_bins = 16;
   longint latency_limit_ps = 640000;
-  longint align_margin_bins = 32;
+  longint align_margin_bins = 8;
   int    down_ack_cycles = 4;
   int    timeout_cycles = 125;
   longint expect_latency_bins = -1;
@@ -1567,7 +1567,7 @@ module tb_top;
     if (pins_file != 0 && latency_bins >= 0) begin
       for (longint b = 0; b < end_bin && b < case_bins; b++) begin
         longint p = first_bin + b + latency_bins;
-        if (p < pin_trig.size()) $fwrite(pins_file, "%0d %h\n", b, pin_trig[p]);
+        if (p < pin_trig.size() && !in_detection(p) && !in_gap(p, p)) $fwrite(pins_file, "%0d %h\n", b, pin_trig[p]);
       end
     end
     if (pins_file != 0) $fclose(pins_file);

@@ -16,6 +16,9 @@ from .taps import TapError, parse_pins, parse_tap
 
 SIM_BUILD = ROOT / "build" / "sim"
 MASK_LIMIT = 125
+# The simulation PLL locks 10 us (1,250 bins) after the master clock returns, and the core
+# reset ends a few bins later
+RELOCK_BINS = 1300
 LINK_NAMES = [f"board {k}" for k in range(8)] + [f"cable {c}" for c in range(4)]
 # Core registers that a schedule may write without changing the model
 HARMLESS_WRITES = {0x000C, 0x1008}
@@ -227,7 +230,7 @@ class Report:
                             f"{describe(first)}", len(bad))
 
 
-def check_case(name, case_dir=None, sim_dir=None, relock_bins=512):
+def check_case(name, case_dir=None, sim_dir=None, relock_bins=RELOCK_BINS):
     case_dir = pathlib.Path(case_dir) if case_dir else CASE_BUILD / name
     sim_dir = pathlib.Path(sim_dir) if sim_dir else SIM_BUILD / name
     report = Report(name)
@@ -331,7 +334,7 @@ def main(argv=None):
     parser.add_argument("name")
     parser.add_argument("--case-dir", help="default build/cases/NAME")
     parser.add_argument("--sim-dir", help="default build/sim/NAME")
-    parser.add_argument("--relock-bins", type=int, default=512,
+    parser.add_argument("--relock-bins", type=int, default=RELOCK_BINS,
                         help="bins after a master clock stop before the core may sync again")
     args = parser.parse_args(argv)
     try:

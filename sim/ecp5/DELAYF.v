@@ -11,7 +11,7 @@ module DELAYF (A, LOADN, MOVE, DIRECTION, Z, CFLAG);
   output Z;
   output CFLAG;
 
-  // Assumed tap step. The data sheet gives 128 taps but no exact step, so 25 ps is used.
+  // 128 taps of an assumed 25 ps each
   localparam integer TAP_PS = 25;
   localparam [6:0] MAX_TAP = 7'd127;
   localparam [6:0] LOAD_VALUE = (DEL_MODE == "USER_DEFINED") ? DEL_VALUE[6:0] : 7'd0;
@@ -37,31 +37,15 @@ module DELAYF (A, LOADN, MOVE, DIRECTION, Z, CFLAG);
     end
   end
 
-  // Delay every change of A by the current tap setting. Changes wait in a short queue, so that
-  // pulses shorter than the delay pass (transport delay). An intra-assignment delay would do
-  // the same in Icarus, but Verilator samples its right-hand side late.
-  time      due [0:15];
-  reg       level [0:15];
-  reg [3:0] head;
-  reg [3:0] tail;
+  // Delay A by the tap setting in two halves of at most 1.6 ns. Verilator assigns the value that
+  // the right-hand side has when an intra-assignment delay ends, which equals a transport delay
+  // only while the input holds for longer than the delay. Every link bit lasts at least 2 ns.
+  reg half;
 
-  initial begin
-    head = 4'd0;
-    tail = 4'd0;
-  end
+  initial half = 1'b0;
 
-  always @(A) begin
-    due[tail] = $time + tap * TAP_PS;
-    level[tail] = A;
-    tail = tail + 4'd1;
-  end
-
-  initial forever begin
-    wait (head != tail);
-    if (due[head] > $time) #(due[head] - $time);
-    delayed = level[head];
-    head = head + 4'd1;
-  end
+  always @(A)    half <= #((tap * TAP_PS) / 2) A;
+  always @(half) delayed <= #(tap * TAP_PS - (tap * TAP_PS) / 2) half;
 
   assign Z = delayed;
   assign CFLAG = (DIRECTION === 1'b0 && tap == MAX_TAP) || (DIRECTION === 1'b1 && tap == 7'd0);
