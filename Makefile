@@ -34,19 +34,17 @@ lint:
 	verilator --lint-only -Wall --timing --timescale 1ps/1ps --top-module $(TOP) \
 	  rtl/lint.vlt $(SIM_MODELS) $(SOURCES)
 
-# synthesis of the whole design
-$(BUILD)/syn/$(TOP).json: $(SOURCES) syn/synth.tcl
-	@mkdir -p $(BUILD)/syn
-	yosys -q -l $(BUILD)/syn/synth.log -c syn/synth.tcl
-	$(PYTHON) scripts/report_synth.py $(BUILD)/syn/stat.txt
+# synthesis of the whole design, keyed to the content of its inputs
+NETLIST := $(BUILD)/syn/$(TOP).json
 
-synth: $(BUILD)/syn/$(TOP).json
+synth:
+	scripts/run_synth.sh
 
-pins: $(BUILD)/syn/$(TOP).json
-	$(PYTHON) scripts/check_pins.py $< $(LPF) --interface doc/interface.rst
+pins: synth
+	$(PYTHON) scripts/check_pins.py $(NETLIST) $(LPF) --interface doc/interface.rst
 
-pack: $(BUILD)/syn/$(TOP).json
-	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only \
+pack: synth
+	nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --pack-only \
 	  --log $(BUILD)/syn/pack.log
 
 sim:
@@ -55,10 +53,10 @@ sim:
 	tb/unit/run_eth_bridge.sh
 
 # full-size runs, outside CI
-pnr: $(BUILD)/syn/$(TOP).json
+pnr: synth
 	scripts/run_pnr.sh $(SEED)
 
-pnr-seeds: $(BUILD)/syn/$(TOP).json
+pnr-seeds: synth
 	scripts/run_pnr.sh $(SEEDS)
 
 stats:
