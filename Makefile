@@ -14,11 +14,11 @@ export TMPDIR := /tmp
 SOURCES := $(shell grep -v '^\#' rtl/sources.f)
 SIM_MODELS := $(shell grep -v '^\#' sim/ecp5/models.f 2>/dev/null)
 
-.PHONY: test lint model-test geometry-check pins synth pack sim pnr pnr-seeds release \
-        stats queue model clean
+.PHONY: test lint model-test geometry-check flow-check pins synth pack sim faults pnr pnr-seeds \
+        release stats queue model clean
 
 # CI
-test: geometry-check model-test lint synth pins pack sim
+test: geometry-check model-test flow-check lint synth pins pack sim faults
 	@echo "make test: all stages finished"
 
 # generated geometry must match its generator
@@ -28,6 +28,10 @@ geometry-check:
 
 model-test:
 	$(PYTHON) -m pytest -p no:cacheprovider -q tests
+
+# flow settings against the documented ones
+flow-check:
+	$(PYTHON) scripts/plant_faults.py check-flow
 
 lint:
 	@mkdir -p $(BUILD)
@@ -51,6 +55,10 @@ sim:
 	tb/run_cases.sh
 	tb/unit/run_trigger_path.sh
 	tb/unit/run_eth_bridge.sh
+
+# planted faults, each of which a check must catch
+faults: synth
+	tb/run_faults.sh
 
 # full-size runs, outside CI
 pnr: synth
