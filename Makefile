@@ -15,7 +15,7 @@ SOURCES := $(shell grep -v '^\#' rtl/sources.f)
 SIM_MODELS := $(shell grep -v '^\#' sim/ecp5/models.f 2>/dev/null)
 
 .PHONY: test lint model-test geometry-check flow-check pins synth pack sim faults pnr pnr-seeds \
-        release stats queue model clean
+        release stats queue model coverage clean
 
 # CI
 test: geometry-check model-test flow-check lint synth pins pack sim faults
@@ -76,7 +76,10 @@ queue:
 model:
 	formal/run_murphi.sh
 
-release: test pnr-seeds stats queue model
+coverage:
+	tb/run_coverage.sh
+
+release: test pnr-seeds stats queue model coverage
 	tb/run_cases.sh --full
 	@echo "make release: all stages finished"
 

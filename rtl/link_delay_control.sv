@@ -40,11 +40,11 @@ module link_delay_control #(
   // Sample half a unit interval away from the first edge, or as far from it as the range allows.
   // Without an edge in range both edges lie beyond the ends, and the middle tap is far from either.
   function automatic logic [6:0] place_base(input logic found, input logic [6:0] at);
-    if (!found)                        return 7'd64;
-    else if (int'(at) + HALF_UI <= 127) return 7'(int'(at) + HALF_UI);
-    else if (int'(at) >= HALF_UI)      return 7'(int'(at) - HALF_UI);
-    else if (at < 7'd64)               return LAST_TAP;
-    else                               return 7'd0;
+    if (!found)                        place_base = 7'd64;
+    else if (int'(at) + HALF_UI <= 127) place_base = 7'(int'(at) + HALF_UI);
+    else if (int'(at) >= HALF_UI)      place_base = 7'(int'(at) - HALF_UI);
+    else if (at < 7'd64)               place_base = LAST_TAP;
+    else                               place_base = 7'd0;
   endfunction
 
   // Per-pin tracking. The visit is one-hot, and the pins' taps form a ring that turns with it,
