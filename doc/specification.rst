@@ -370,7 +370,7 @@ clocks, so the timeout only expires on a stopped or resetting core, and an acces
 out may or may not have taken effect. The protocol is checked in :doc:`protocol_models`.
 
 A requester that raises ``host_req`` on a sys clock edge takes the acknowledge of a sys register
-two cycles later, and that of a core register 13 to 14 cycles later while the core clock runs.
+two cycles later, and that of a core register 17 to 18 cycles later while the core clock runs.
 One more cycle is possible when both synchronizers of the handshake resolve late, as they do in a
 simulation whose sys and core clock edges coincide. A refusal because the core is down is
 answered as fast as a sys register. The 125-cycle timeout is counted from the edge that accepts

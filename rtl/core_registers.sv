@@ -88,17 +88,22 @@ module core_registers (
   end
 
   // Handshake, core end
+  // A pin error count passes seven registers after the decode before the result is formed,
+  // so the access waits in ACCESS_WAIT for WAIT_CYCLES after ACCESS_GATHER.
   typedef enum logic [2:0] {
     ACCESS_IDLE,
     ACCESS_DECODE,
     ACCESS_GATHER,
-    ACCESS_PICK,
+    ACCESS_WAIT,
     ACCESS_FORM,
     ACCESS_SELECT,
     ACCESS_ACK
   } access_state_t;
 
+  localparam int WAIT_CYCLES = 5;
+
   access_state_t access_state;
+  logic [2:0]    wait_left;
   logic          req_sync;
 
   cdc_sync sync_req (.clk(clk), .rst(handshake_rst), .d(req), .q(req_sync));
@@ -106,6 +111,7 @@ module core_registers (
   always_ff @(posedge clk or posedge handshake_rst) begin
     if (handshake_rst) begin
       access_state <= ACCESS_IDLE;
+      wait_left    <= '0;
       ack          <= 1'b0;
       core_up      <= 1'b0;
     end else begin
@@ -113,8 +119,14 @@ module core_registers (
       case (access_state)
         ACCESS_IDLE:   if (req_sync) access_state <= ACCESS_DECODE;
         ACCESS_DECODE: access_state <= ACCESS_GATHER;
-        ACCESS_GATHER: access_state <= ACCESS_PICK;
-        ACCESS_PICK:   access_state <= ACCESS_FORM;
+        ACCESS_GATHER: begin
+          access_state <= ACCESS_WAIT;
+          wait_left    <= 3'(WAIT_CYCLES - 1);
+        end
+        ACCESS_WAIT: begin
+          if (wait_left == '0) access_state <= ACCESS_FORM;
+          else                 wait_left    <= wait_left - 3'd1;
+        end
         ACCESS_FORM:   access_state <= ACCESS_SELECT;
         ACCESS_SELECT: begin
           access_state <= ACCESS_ACK;
@@ -228,25 +240,66 @@ module core_registers (
     end
   end
 
-  // Carry the wide writes to their settings through two replicated stages
+  // Carry the wide writes to their settings through three replicated stages
   // The channel, threshold and offset settings sit next to the units that read them, across
-  // the whole die, so each group takes its own copy of the data and strobes, and the write
-  // lands two cycles later. Nothing reads a setting back from its flip-flops.
-  for (genvar g = 0; g < 8; g++) begin : g_channel_write
-    (* keep *) logic        strobe_near;
-    (* keep *) logic        strobe_far;
-    (* keep *) logic [15:0] column_near;
-    (* keep *) logic [15:0] column_far;
-    (* keep *) logic [8:0]  data_near;
-    (* keep *) logic [8:0]  data_far;
+  // the whole die. Every four groups share a first copy of the column and data (a hub), and
+  // each group then takes its own two copies of them and of its strobe, so no register drives
+  // more than a few copies far away. The write lands three cycles after the strobe. Nothing
+  // reads a setting back from its flip-flops. The copies have the same inputs, so the keep
+  // sits on the process, where it stops synthesis from merging them into one set. On the
+  // wires alone it does not.
+  logic [1:0][15:0] channel_column_hub;
+  logic [1:0][8:0]  channel_data_hub;
+  logic [2:0][15:0] threshold_column_hub;
+  logic [2:0][13:0] threshold_data_hub;
+  logic [1:0][25:0] bp_column_hub;
+  logic [1:0][6:0]  bp_data_hub;
+  logic [8:0]       cable_column_hub;
+  logic [6:0]       cable_data_hub;
 
-    always_ff @(posedge clk) begin
-      strobe_near <= channel_write[g];
-      column_near <= column;
-      data_near   <= wdata[8:0];
-      strobe_far  <= strobe_near;
-      column_far  <= column_near;
-      data_far    <= data_near;
+  for (genvar h = 0; h < 2; h++) begin : g_channel_hub
+    (* keep *) always_ff @(posedge clk) begin
+      channel_column_hub[h] <= column;
+      channel_data_hub[h]   <= wdata[8:0];
+    end
+  end
+
+  for (genvar h = 0; h < 3; h++) begin : g_threshold_hub
+    (* keep *) always_ff @(posedge clk) begin
+      threshold_column_hub[h] <= column;
+      threshold_data_hub[h]   <= {wdata[16], wdata[12:0]};
+    end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_bp_hub
+    (* keep *) always_ff @(posedge clk) begin
+      bp_column_hub[h] <= pin_column;
+      bp_data_hub[h]   <= wdata[6:0];
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    cable_column_hub <= column[8:0];
+    cable_data_hub   <= wdata[6:0];
+  end
+
+  for (genvar g = 0; g < 8; g++) begin : g_channel_write
+    logic        strobe_early;
+    logic        strobe_near;
+    logic        strobe_far;
+    logic [15:0] column_near;
+    logic [15:0] column_far;
+    logic [8:0]  data_near;
+    logic [8:0]  data_far;
+
+    (* keep *) always_ff @(posedge clk) begin
+      strobe_early <= channel_write[g];
+      strobe_near  <= strobe_early;
+      column_near  <= channel_column_hub[g / 4];
+      data_near    <= channel_data_hub[g / 4];
+      strobe_far   <= strobe_near;
+      column_far   <= column_near;
+      data_far     <= data_near;
     end
 
     for (genvar i = 0; i < 16; i++) begin : g_column
@@ -257,20 +310,22 @@ module core_registers (
   end
 
   for (genvar g = 0; g < 12; g++) begin : g_threshold_write
-    (* keep *) logic        strobe_near;
-    (* keep *) logic        strobe_far;
-    (* keep *) logic [15:0] column_near;
-    (* keep *) logic [15:0] column_far;
-    (* keep *) logic [13:0] data_near;
-    (* keep *) logic [13:0] data_far;
+    logic        strobe_early;
+    logic        strobe_near;
+    logic        strobe_far;
+    logic [15:0] column_near;
+    logic [15:0] column_far;
+    logic [13:0] data_near;
+    logic [13:0] data_far;
 
-    always_ff @(posedge clk) begin
-      strobe_near <= threshold_write[g];
-      column_near <= column;
-      data_near   <= {wdata[16], wdata[12:0]};
-      strobe_far  <= strobe_near;
-      column_far  <= column_near;
-      data_far    <= data_near;
+    (* keep *) always_ff @(posedge clk) begin
+      strobe_early <= threshold_write[g];
+      strobe_near  <= strobe_early;
+      column_near  <= threshold_column_hub[g / 4];
+      data_near    <= threshold_data_hub[g / 4];
+      strobe_far   <= strobe_near;
+      column_far   <= column_near;
+      data_far     <= data_near;
     end
 
     for (genvar i = 0; i < 16; i++) begin : g_column
@@ -281,20 +336,22 @@ module core_registers (
   end
 
   for (genvar k = 0; k < 8; k++) begin : g_bp_write
-    (* keep *) logic        strobe_near;
-    (* keep *) logic        strobe_far;
-    (* keep *) logic [25:0] column_near;
-    (* keep *) logic [25:0] column_far;
-    (* keep *) logic [6:0]  data_near;
-    (* keep *) logic [6:0]  data_far;
+    logic        strobe_early;
+    logic        strobe_near;
+    logic        strobe_far;
+    logic [25:0] column_near;
+    logic [25:0] column_far;
+    logic [6:0]  data_near;
+    logic [6:0]  data_far;
 
-    always_ff @(posedge clk) begin
-      strobe_near <= bp_write[k];
-      column_near <= pin_column;
-      data_near   <= wdata[6:0];
-      strobe_far  <= strobe_near;
-      column_far  <= column_near;
-      data_far    <= data_near;
+    (* keep *) always_ff @(posedge clk) begin
+      strobe_early <= bp_write[k];
+      strobe_near  <= strobe_early;
+      column_near  <= bp_column_hub[k / 4];
+      data_near    <= bp_data_hub[k / 4];
+      strobe_far   <= strobe_near;
+      column_far   <= column_near;
+      data_far     <= data_near;
     end
 
     for (genvar p = 0; p < 26; p++) begin : g_pin
@@ -305,20 +362,22 @@ module core_registers (
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_cable_write
-    (* keep *) logic       strobe_near;
-    (* keep *) logic       strobe_far;
-    (* keep *) logic [8:0] column_near;
-    (* keep *) logic [8:0] column_far;
-    (* keep *) logic [6:0] data_near;
-    (* keep *) logic [6:0] data_far;
+    logic       strobe_early;
+    logic       strobe_near;
+    logic       strobe_far;
+    logic [8:0] column_near;
+    logic [8:0] column_far;
+    logic [6:0] data_near;
+    logic [6:0] data_far;
 
-    always_ff @(posedge clk) begin
-      strobe_near <= cable_write[c];
-      column_near <= column[8:0];
-      data_near   <= wdata[6:0];
-      strobe_far  <= strobe_near;
-      column_far  <= column_near;
-      data_far    <= data_near;
+    (* keep *) always_ff @(posedge clk) begin
+      strobe_early <= cable_write[c];
+      strobe_near  <= strobe_early;
+      column_near  <= cable_column_hub;
+      data_near    <= cable_data_hub;
+      strobe_far   <= strobe_near;
+      column_far   <= column_near;
+      data_far     <= data_near;
     end
 
     for (genvar l = 0; l < 9; l++) begin : g_lane
@@ -374,25 +433,30 @@ module core_registers (
     end
   end
 
-  // Read, first stage, by the low address bits
-  // Reading TIMESTAMP_LO latches the upper bits of the same timestamp. The error counts of
-  // the board pins are selected in groups of eight, so that no address bit drives the
-  // whole 208-way multiplexer in one cycle.
-  logic [15:0]           timestamp_high = '0;
-  logic [31:0]           control_read   = '0;
-  logic [31:0]           link_read      = '0;
-  logic [31:0]           loop_read      = '0;
-  logic [7:0][3:0][15:0] bp_group       = '0;
-  logic [3:0][15:0]      cable_part     = '0;
-  logic [1:0]            pin_group      = '0;
-  logic [2:0]            board_index    = '0;
-  logic [1:0]            cable_index    = '0;
-  logic [6:0]            group          = '0;
-  logic                  group_mapped   = 1'b0;
+  // Take the status inputs next to the read multiplexers
+  // They come from the receivers and the timebase, so they pass one register here first. The
+  // timestamp is copied as one word, so its two halves still belong to the same cycle.
+  logic [24:0] status_local    = '0;
+  logic [18:0] core_local      = '0;
+  logic [47:0] timestamp_local = '0;
+
+  always_ff @(posedge clk) begin
+    status_local    <= {cable_clocks_ok, link_late, link_up};
+    core_local      <= {sync_errors, delay_written, sync_seen, armed};
+    timestamp_local <= timestamp;
+  end
+
+  // Read the local registers at the decode
+  // Reading TIMESTAMP_LO latches the upper bits of the same timestamp.
+  logic [15:0] timestamp_high = '0;
+  logic [31:0] control_read   = '0;
+  logic [31:0] loop_read      = '0;
+  logic [6:0]  group          = '0;
+  logic        group_mapped   = 1'b0;
 
   always_ff @(posedge clk) begin
     if (access_state == ACCESS_DECODE) begin
-      if (!request_write && is_control && a[4:2] == 3'd6) timestamp_high <= timestamp[47:32];
+      if (!request_write && is_control && a[4:2] == 3'd6) timestamp_high <= timestamp_local[47:32];
 
       case (a[4:2])
         3'd0: control_read <= {23'd0, control_value[3], 3'd0, control_value[2], 2'd0,
@@ -400,14 +464,12 @@ module core_registers (
         3'd1: control_read <= {23'd0, delay_value};
         3'd2: control_read <= {21'd0, accept_latency};
         3'd3: control_read <= {20'd0, link_mask_value};
-        3'd4: control_read <= {cable_clocks_ok, 3'd0, link_late, 4'd0, link_up};
-        3'd5: control_read <= {sync_errors, 13'd0, delay_written, sync_seen, armed};
-        3'd6: control_read <= timestamp[31:0];
+        3'd4: control_read <= {status_local[24], 3'd0, status_local[23:12], 4'd0,
+                               status_local[11:0]};
+        3'd5: control_read <= {core_local[18:3], 13'd0, core_local[2:0]};
+        3'd6: control_read <= timestamp_local[31:0];
         default: control_read <= {16'd0, timestamp_high};
       endcase
-
-      if (a[7]) link_read <= {16'd0, link_downs[a[5:2]]};
-      else      link_read <= {arrival_valid[a[5:2]], 20'd0, arrival[a[5:2]]};
 
       case (a[4:2])
         3'd0: loop_read <= {27'd0, loop_gate};
@@ -418,9 +480,6 @@ module core_registers (
         default: loop_read <= {7'd0, limit_high[1], 7'd0, limit_low[1]};
       endcase
 
-      pin_group    <= a[6:5];
-      board_index  <= a[9:7];
-      cable_index  <= a[7:6];
       group        <= aligned ? {is_loop, is_cable, is_bp, is_channel, is_threshold,
                                  is_arrival || is_downs, is_control}
                               : '0;
@@ -429,55 +488,151 @@ module core_registers (
     end
   end
 
-  for (genvar k = 0; k < 8; k++) begin : g_bp_read
-    for (genvar g = 0; g < 3; g++) begin : g_group
-      always_ff @(posedge clk) begin
-        if (access_state == ACCESS_DECODE) bp_group[k][g] <= bp_errors[k][8 * g + int'(a[4:2])];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (access_state == ACCESS_DECODE) begin
-        bp_group[k][3] <= a[4:3] == 2'b00 ? bp_errors[k][24 + int'(a[2])] : '0;
-      end
-    end
-  end
-
-  for (genvar c = 0; c < 4; c++) begin : g_cable_read
-    always_ff @(posedge clk) begin
-      if (access_state == ACCESS_DECODE) begin
-        cable_part[c] <= a[5:2] < 4'd9 ? cable_errors[c][a[5:2]] : '0;
-      end
-    end
-  end
-
-  // Read, second stage, by pin group and row
-  logic [7:0][15:0] bp_part        = '0;
-  logic [31:0]      threshold_read = '0;
-  logic [31:0]      channel_read   = '0;
-  logic [31:0]      cable_read     = '0;
-  logic [6:0]       bp_offset_read = '0;
+  // Read the shadow copy one cycle after the decode
+  logic [31:0] threshold_read = '0;
+  logic [31:0] channel_read   = '0;
+  logic [6:0]  offset_read    = '0;
 
   always_ff @(posedge clk) begin
     if (access_state == ACCESS_GATHER) begin
       threshold_read <= {15'd0, shadow_read[13], 3'd0, shadow_read[12:0]};
       channel_read   <= {23'd0, shadow_read[8:0]};
-      cable_read     <= {cable_part[cable_index], 9'd0, shadow_read[6:0]};
-      bp_offset_read <= shadow_read[6:0];
+      offset_read    <= shadow_read[6:0];
     end
   end
 
-  for (genvar k = 0; k < 8; k++) begin : g_bp_part
+  // Read the pin error counters and the link status
+  // These sit at the receivers around the die. The decode registers the pin number and a
+  // select bit per board, cable and link in a few hubs, and every board, cable and link then
+  // takes its own copy through two more registers, so no decoded address crosses the die in
+  // one cycle. Each unit clears its word unless it is selected. The words come back through one
+  // more register each and are ORed next to the last stage. These registers run in every cycle
+  // and are neither enabled nor reset. The address is held from the decode until the access
+  // ends, so the word that reaches the last stage was taken in one cycle. The copies have the
+  // same inputs, so each process is kept whole to stop synthesis from merging them.
+  logic [1:0][4:0]  bp_pin_hub;
+  logic [1:0][7:0]  bp_select_hub;
+  logic [3:0]       cable_lane_hub;
+  logic [3:0]       cable_select_hub;
+  logic             link_downs_hub;
+  logic [11:0]      link_select_hub;
+
+  for (genvar h = 0; h < 2; h++) begin : g_bp_hub_read
+    (* keep *) always_ff @(posedge clk) begin
+      bp_pin_hub[h]    <= a[6:2];
+      bp_select_hub[h] <= aligned && is_bp ? 8'(1) << a[9:7] : '0;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    cable_lane_hub   <= a[5:2];
+    cable_select_hub <= aligned && is_cable ? 4'(1) << a[7:6] : '0;
+    link_downs_hub   <= a[7];
+    link_select_hub  <= aligned && (is_arrival || is_downs) ? 12'(16'(1) << a[5:2]) : '0;
+  end
+
+  logic [7:0][15:0]  bp_carry;
+  logic [3:0][15:0]  cable_carry;
+  logic [11:0][31:0] link_carry;
+
+  for (genvar k = 0; k < 8; k++) begin : g_bp_read
+    logic [4:0]       pin_near;
+    logic             select_near;
+    logic [1:0]       group_far;
+    logic             select_far;
+    logic [3:0][15:0] group_word;
+    logic [15:0]      part;
+
+    (* keep *) always_ff @(posedge clk) begin
+      pin_near    <= bp_pin_hub[k / 4];
+      select_near <= bp_select_hub[k / 4][k];
+      group_far   <= pin_near[4:3];
+      select_far  <= select_near;
+    end
+
+    // Select within groups of eight pins, each group with its own copy of the pin number
+    for (genvar g = 0; g < 3; g++) begin : g_group
+      logic [2:0] pin_far;
+
+      (* keep *) always_ff @(posedge clk) pin_far <= pin_near[2:0];
+
+      always_ff @(posedge clk) group_word[g] <= bp_errors[k][8 * g + int'(pin_far)];
+    end
+
+    // Select the clock or the frame pin, the only pins of the last group
+    logic clock_frame_far;
+
+    (* keep *) always_ff @(posedge clk) clock_frame_far <= pin_near[0];
+
+    always_ff @(posedge clk) group_word[3] <= bp_errors[k][24 + int'(clock_frame_far)];
+
     always_ff @(posedge clk) begin
-      if (access_state == ACCESS_GATHER) bp_part[k] <= bp_group[k][pin_group];
+      part        <= select_far ? group_word[group_far] : '0;
+      bp_carry[k] <= part;
     end
   end
 
-  // Read, third stage, by board
-  logic [31:0] bp_read = '0;
+  for (genvar c = 0; c < 4; c++) begin : g_cable_read
+    logic [3:0]  lane_near;
+    logic        select_near;
+    logic [3:0]  lane_far;
+    logic        select_far;
+    logic [15:0] lane_word;
+    logic [15:0] part;
+
+    (* keep *) always_ff @(posedge clk) begin
+      lane_near   <= cable_lane_hub;
+      select_near <= cable_select_hub[c];
+      lane_far    <= lane_near;
+      select_far  <= select_near;
+    end
+
+    always_ff @(posedge clk) begin
+      lane_word      <= lane_far < 4'd9 ? cable_errors[c][lane_far] : '0;
+      part           <= select_far ? lane_word : '0;
+      cable_carry[c] <= part;
+    end
+  end
+
+  for (genvar l = 0; l < 12; l++) begin : g_link_read
+    logic        downs_near;
+    logic        select_near;
+    logic        downs_far;
+    logic        select_far;
+    logic [31:0] part;
+
+    (* keep *) always_ff @(posedge clk) begin
+      downs_near  <= link_downs_hub;
+      select_near <= link_select_hub[l];
+      downs_far   <= downs_near;
+      select_far  <= select_near;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!select_far)    part <= '0;
+      else if (downs_far) part <= {16'd0, link_downs[l]};
+      else                part <= {arrival_valid[l], 20'd0, arrival[l]};
+      link_carry[l] <= part;
+    end
+  end
+
+  // Merge the selected words
+  logic [15:0] pin_any;
+  logic [31:0] link_any;
+  logic [15:0] pin_errors = '0;
+  logic [31:0] link_read  = '0;
+
+  always_comb begin
+    pin_any = '0;
+    for (int k = 0; k < 8; k++) pin_any = pin_any | bp_carry[k];
+    for (int c = 0; c < 4; c++) pin_any = pin_any | cable_carry[c];
+    link_any = '0;
+    for (int l = 0; l < 12; l++) link_any = link_any | link_carry[l];
+  end
 
   always_ff @(posedge clk) begin
-    if (access_state == ACCESS_PICK) bp_read <= {bp_part[board_index], 9'd0, bp_offset_read};
+    pin_errors <= pin_any;
+    link_read  <= link_any;
   end
 
   // Read, last stage, by group
@@ -497,8 +652,7 @@ module core_registers (
                  | ({32{group[1]}} & link_read)
                  | ({32{group[2]}} & threshold_read)
                  | ({32{group[3]}} & channel_read)
-                 | ({32{group[4]}} & bp_read)
-                 | ({32{group[5]}} & cable_read)
+                 | ({32{group[4] || group[5]}} & {pin_errors, 9'd0, offset_read})
                  | ({32{group[6]}} & loop_read);
       read_tag   <= request_tag;
       read_error <= !group_mapped;

@@ -35,8 +35,8 @@ module eth_rx
   } rx_state_t;
 
   rx_state_t   state;
-  logic        valid_last;
   logic [1:0]  ready_count;
+  logic        ready;
   logic        start;
   logic [10:0] byte_count;
   logic [1:0]  lane;
@@ -58,18 +58,43 @@ module eth_rx
   logic [7:0]  station_byte;
   logic [7:0]  pause_byte;
 
-  // Follow RX_DV through reset
-  always_ff @(posedge clk) valid_last <= rx_valid;
+  // Register the receive byte next to the frame logic
+  // The byte register of the receive cells sits at the pins, far from this logic, so the byte
+  // passes one more register here, together with the rise of RX_DV and the byte's verdicts,
+  // which the frame logic would otherwise decode in front of its wide enables. Like the byte
+  // register these have no reset, so they follow RX_DV through a reset.
+  logic       byte_valid;
+  logic       byte_rise;
+  logic       byte_error;
+  logic [7:0] byte_data;
+  logic       byte_preamble;
+  logic       byte_sfd;
+  logic       byte_bad;
 
-  // Hold off frames that began in reset
-  // The capture cells and the byte register are not reset, so a frame start seen in the first
-  // three clocks after the reset ends left the pins while the reset was still asserted.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)                     ready_count <= '0;
-    else if (ready_count != 2'd3) ready_count <= ready_count + 2'd1;
+  always_ff @(posedge clk) begin
+    byte_valid    <= rx_valid;
+    byte_rise     <= rx_valid && !byte_valid;
+    byte_error    <= rx_error;
+    byte_data     <= rx_data;
+    byte_preamble <= rx_data == 8'h55 && !rx_error;
+    byte_sfd      <= rx_data == 8'hD5 && !rx_error;
+    byte_bad      <= rx_error || (rx_data != 8'h55 && rx_data != 8'hD5);
   end
 
-  assign start = rx_valid && !valid_last && ready_count == 2'd3;
+  // Hold off frames that began in reset
+  // The capture cells and the two byte registers are not reset, so a frame start seen in the
+  // first four clocks after the reset ends left the pins while the reset was still asserted.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      ready_count <= '0;
+      ready       <= 1'b0;
+    end else begin
+      if (ready_count != 2'd3) ready_count <= ready_count + 2'd1;
+      ready <= ready_count == 2'd3;
+    end
+  end
+
+  assign start = byte_rise && ready;
 
   // Select the address bytes, first byte on the wire in bits 47:40
   always_comb begin
@@ -135,39 +160,39 @@ module eth_rx
       case (state)
         RX_IDLE: begin
           if (start) begin
-            if (rx_error || (rx_data != 8'h55 && rx_data != 8'hD5)) state <= RX_DISCARD;
-            else if (rx_data == 8'h55)                              state <= RX_PREAMBLE;
-            else                                                    state <= RX_FRAME;
+            if (byte_bad)           state <= RX_DISCARD;
+            else if (byte_preamble) state <= RX_PREAMBLE;
+            else                    state <= RX_FRAME;
           end
         end
 
         RX_PREAMBLE: begin
-          if (!rx_valid)                                               state <= RX_IDLE;
-          else if (rx_error || (rx_data != 8'h55 && rx_data != 8'hD5)) state <= RX_DISCARD;
-          else if (rx_data == 8'hD5)                                   state <= RX_FRAME;
+          if (!byte_valid)    state <= RX_IDLE;
+          else if (byte_bad)  state <= RX_DISCARD;
+          else if (byte_sfd)  state <= RX_FRAME;
         end
 
         RX_FRAME: begin
-          if (rx_valid) begin
+          if (byte_valid) begin
             if (byte_count != '1) byte_count <= byte_count + 11'd1;
-            crc        <= crc_step(crc, rx_data);
-            error_seen <= error_seen || rx_error;
+            crc        <= crc_step(crc, byte_data);
+            error_seen <= error_seen || byte_error;
 
             // Match the destination
             if (byte_count < 11'd6) begin
-              match_station   <= match_station && rx_data == station_byte;
-              match_broadcast <= match_broadcast && rx_data == 8'hFF;
-              match_pause     <= match_pause && rx_data == pause_byte;
+              match_station   <= match_station && byte_data == station_byte;
+              match_broadcast <= match_broadcast && byte_data == 8'hFF;
+              match_pause     <= match_pause && byte_data == pause_byte;
             end
 
             // Keep the type and the two fields after it
             case (byte_count)
-              11'd12:  ethertype[15:8] <= rx_data;
-              11'd13:  ethertype[7:0]  <= rx_data;
-              11'd14:  field_a[15:8]   <= rx_data;
-              11'd15:  field_a[7:0]    <= rx_data;
-              11'd16:  field_b[15:8]   <= rx_data;
-              11'd17:  field_b[7:0]    <= rx_data;
+              11'd12:  ethertype[15:8] <= byte_data;
+              11'd13:  ethertype[7:0]  <= byte_data;
+              11'd14:  field_a[15:8]   <= byte_data;
+              11'd15:  field_a[7:0]    <= byte_data;
+              11'd16:  field_b[15:8]   <= byte_data;
+              11'd17:  field_b[7:0]    <= byte_data;
               default: ;
             endcase
 
@@ -181,14 +206,14 @@ module eth_rx
             if (byte_count == 11'(MIN_FRAME_BYTES - 1)) long_enough <= 1'b1;
 
             // Pack bytes into words, operations word-aligned
-            word <= {word[15:0], rx_data};
+            word <= {word[15:0], byte_data};
             lane <= lane + 2'd1;
             if (lane == 2'd3) begin
               if (word_index != '1) word_index <= word_index + 8'd1;
               if (slot_reserved && word_index < 8'(REQUEST_WORDS)) begin
                 fifo_write <= 1'b1;
                 fifo_word  <= word_index;
-                fifo_data  <= {word, rx_data};
+                fifo_data  <= {word, byte_data};
               end
             end
           end else begin
@@ -205,13 +230,13 @@ module eth_rx
         end
 
         default: begin
-          if (!rx_valid) state <= RX_IDLE;
+          if (!byte_valid) state <= RX_IDLE;
         end
       endcase
 
       // Start a frame at the SFD, taking a request slot if one is free
-      if ((state == RX_IDLE && start && rx_data == 8'hD5 && !rx_error)
-          || (state == RX_PREAMBLE && rx_valid && rx_data == 8'hD5 && !rx_error)) begin
+      if ((state == RX_IDLE && start && byte_sfd)
+          || (state == RX_PREAMBLE && byte_valid && byte_sfd)) begin
         byte_count      <= '0;
         lane            <= 2'd2;
         word_index      <= '0;

@@ -109,6 +109,28 @@ module register_file #(
                        && (host_address[5:2] <= 4'd5 || host_address[5:2] >= 4'd8);
   end
 
+  // Decode the sys register writes with the request
+  // The enables of SCRATCH and the sys settings come from the bridge's fields in the cycle that
+  // registers the request, so only the take gates them afterwards.
+  logic sys_write;
+  logic write_scratch;
+  logic write_sector;
+  logic write_source_high;
+  logic write_source_low;
+  logic write_destination_high;
+  logic write_destination_low;
+
+  assign sys_write = host_write && host_address[15:6] == '0 && host_address[1:0] == 2'b00;
+
+  always_ff @(posedge clk) begin
+    write_scratch          <= sys_write && host_address[5:2] == 4'd3;
+    write_sector           <= sys_write && host_address[5:2] == 4'd5;
+    write_source_high      <= sys_write && host_address[5:2] == 4'd8;
+    write_source_low       <= sys_write && host_address[5:2] == 4'd9;
+    write_destination_high <= sys_write && host_address[5:2] == 4'd14;
+    write_destination_low  <= sys_write && host_address[5:2] == 4'd15;
+  end
+
   assign host_take  = request_pending;
   assign core_range = request_core;
   assign sys_mapped = request_mapped;
@@ -178,15 +200,12 @@ module register_file #(
   assign sector_id       = sector_value;
 
   always_ff @(posedge clk) begin
-    if (!rst && host_take && !core_range && sys_mapped && request_write) begin
-      case (request_address[5:2])
-        4'd5:  sector_value           <= request_wdata[7:0];
-        4'd8:  mac_source[47:32]      <= request_wdata[15:0];
-        4'd9:  mac_source[31:0]       <= request_wdata;
-        4'd14: mac_destination[47:32] <= request_wdata[15:0];
-        4'd15: mac_destination[31:0]  <= request_wdata;
-        default: ;
-      endcase
+    if (!rst && host_take) begin
+      if (write_sector)           sector_value           <= request_wdata[7:0];
+      if (write_source_high)      mac_source[47:32]      <= request_wdata[15:0];
+      if (write_source_low)       mac_source[31:0]       <= request_wdata;
+      if (write_destination_high) mac_destination[47:32] <= request_wdata[15:0];
+      if (write_destination_low)  mac_destination[31:0]  <= request_wdata;
     end
   end
 
@@ -199,6 +218,32 @@ module register_file #(
 
   assign refuse = host_take && core_range && !core_up_sync;
   assign abort  = core_busy && !core_up_sync;
+
+  // Select the sys register in the cycle that registers the request
+  // The multiplexer takes the bridge's address directly and has a register of its own, so the
+  // answer leaves on the same edge as before and only a two-way choice remains behind the take.
+  // The bridge holds the address while the request is high, so the word matches the request.
+  logic [31:0] sys_read;
+
+  always_ff @(posedge clk) begin
+    case (host_address[5:2])
+      4'd0:    sys_read <= ID;
+      4'd1:    sys_read <= VERSION;
+      4'd2:    sys_read <= {28'd0, present_sync, pll_b_sync, pll_a_sync, core_up_sync};
+      4'd3:    sys_read <= scratch;
+      4'd4:    sys_read <= {refused_count, timeout_count};
+      4'd5:    sys_read <= {24'd0, sector_value};
+      4'd8:    sys_read <= {16'd0, mac_source[47:32]};
+      4'd9:    sys_read <= mac_source[31:0];
+      4'd10:   sys_read <= eth_rx_frames;
+      4'd11:   sys_read <= eth_rx_errors;
+      4'd12:   sys_read <= eth_rx_dropped;
+      4'd13:   sys_read <= {31'd0, eth_pause_active};
+      4'd14:   sys_read <= {16'd0, mac_destination[47:32]};
+      4'd15:   sys_read <= mac_destination[31:0];
+      default: sys_read <= '0;
+    endcase
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -229,24 +274,8 @@ module register_file #(
         host_ack   <= 1'b1;
         host_error <= !sys_mapped;
         if (sys_mapped) begin
-          case (request_address[5:2])
-            4'd0:  host_rdata <= ID;
-            4'd1:  host_rdata <= VERSION;
-            4'd2:  host_rdata <= {28'd0, present_sync, pll_b_sync, pll_a_sync, core_up_sync};
-            4'd3:  host_rdata <= scratch;
-            4'd4:  host_rdata <= {refused_count, timeout_count};
-            4'd5:  host_rdata <= {24'd0, sector_value};
-            4'd8:  host_rdata <= {16'd0, mac_source[47:32]};
-            4'd9:  host_rdata <= mac_source[31:0];
-            4'd10: host_rdata <= eth_rx_frames;
-            4'd11: host_rdata <= eth_rx_errors;
-            4'd12: host_rdata <= eth_rx_dropped;
-            4'd13: host_rdata <= {31'd0, eth_pause_active};
-            4'd14: host_rdata <= {16'd0, mac_destination[47:32]};
-            4'd15: host_rdata <= mac_destination[31:0];
-            default: ;
-          endcase
-          if (request_write && request_address[5:2] == 4'd3) scratch <= request_wdata;
+          host_rdata <= sys_read;
+          if (write_scratch) scratch <= request_wdata;
         end
       end
     end

@@ -30,11 +30,43 @@ def parse_log(path):
     return clocks, utilisation, routed
 
 
+# Nets that have a driver and a load but no routing
+# nextpnr-ecp5 routes at most eight global nets that reach logic inputs. A further DCCA net is
+# skipped by the global router and then by the general router, and the run still ends normally.
+def unrouted_nets(path):
+    with open(path) as handle:
+        design = json.load(handle)
+    module = design["modules"]["top"]
+    driven = set()
+    loaded = set()
+    for cell in module["cells"].values():
+        directions = cell.get("port_directions", {})
+        for port, bits in cell["connections"].items():
+            for bit in bits:
+                if isinstance(bit, int):
+                    (driven if directions.get(port) == "output" else loaded).add(bit)
+    routing = {}
+    for name, net in module["netnames"].items():
+        text = net.get("attributes", {}).get("ROUTING")
+        if text is None or len(net["bits"]) != 1 or not isinstance(net["bits"][0], int):
+            continue
+        bit = net["bits"][0]
+        if bit not in routing or len(text.strip()) > len(routing[bit][1].strip()):
+            routing[bit] = (name, text)
+    missing = []
+    for bit in sorted(driven & loaded):
+        name, text = routing.get(bit, (f"net {bit}", ""))
+        if not text.strip():
+            missing.append(name)
+    return len(driven & loaded), missing
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--log", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--seed", default="?")
+    parser.add_argument("--routed", help="routed design written by nextpnr --write")
     args = parser.parse_args()
 
     if not os.path.exists(args.log):
@@ -62,6 +94,15 @@ def main():
         achieved, target, verdict = clocks[name]
         print(f"  {name:<44}{achieved:>10.2f}{target:>9.2f}  {verdict}")
         failed |= verdict != "PASS"
+    if args.routed:
+        if not os.path.exists(args.routed):
+            print(f"  routed design {args.routed} is missing")
+            failed = True
+        else:
+            nets, missing = unrouted_nets(args.routed)
+            print(f"  {nets} nets with a load, {len(missing)} without routing"
+                  + (f": {', '.join(missing[:10])}" if missing else ""))
+            failed |= bool(missing)
     for name in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_IO", "EHXPLLL", "TRELLIS_SLICE"):
         if name in utilisation:
             used, available = utilisation[name]

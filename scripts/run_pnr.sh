@@ -35,7 +35,8 @@ for pid in "${pids[@]}"; do wait "$pid"; done
 status=0
 for seed in "$@"; do
   out=build/pnr/seed$seed
-  python3 scripts/pnr_summary.py --log "$out/nextpnr.log" --report "$out/report.json" --seed "$seed" || status=1
+  python3 scripts/pnr_summary.py --log "$out/nextpnr.log" --report "$out/report.json" \
+    --routed "$out/routed.json" --seed "$seed" || status=1
   if [ -f "$out/top.config" ]; then
     ecppack --compress "$out/top.config" "$out/top.bit" && echo "pnr: seed $seed packed"
   fi
