@@ -40,19 +40,28 @@ Generated geometry package
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``geometry_pkg`` contains the following constants. A channel value of 255 means a cell that
-reads as zero.
+reads as zero. The tables are flat vectors, because Icarus Verilog reads no parameter that is a
+packed array of more than one dimension. Entry n of a table with w-bit entries is bits
+``w n + w - 1 .. w n``, and the functions read one entry.
 
-=========================== ================================== ===================================
-Name                        Type                               Content
-=========================== ================================== ===================================
-``NUM_CHANNELS``            int                                128
-``NUM_PATCHES``             int                                192
-``ZERO_CHANNEL``            int                                255
-``SLICE_GRID``              ``logic [7:0][6:0][7:0][7:0]``     channel at slice k, row i, column j
-``PATCH_MEMBERS``           ``logic [191:0][18:0][7:0]``       member channels, unused entries 255
-``PATCH_LIVE_MEMBERS``      ``logic [191:0][4:0]``             live member count
-``CHANNEL_LINK``            ``logic [127:0][3:0]``             link of each channel (0..11)
-=========================== ================================== ===================================
+=========================== ======================= =========================================
+Name                        Type                    Content
+=========================== ======================= =========================================
+``NUM_CHANNELS``            int                     128
+``NUM_PATCHES``             int                     192
+``ZERO_CHANNEL``            int                     255
+``SLICE_GRID``              ``logic [3583:0]``      8-bit channel at entry (56 k + 8 i + j)
+``PATCH_MEMBERS``           ``logic [29183:0]``     8-bit member channel at entry (19 p + m)
+``PATCH_LIVE_MEMBERS``      ``logic [959:0]``       5-bit live member count of patch p
+``CHANNEL_LINK``            ``logic [511:0]``       4-bit link (0..11) of channel c
+``slice_grid(k, i, j)``     function                channel at slice k, row i, column j
+``patch_member(p, m)``      function                member m of patch p, unused entries 255
+``patch_live_members(p)``   function                live member count of patch p
+``channel_link(c)``         function                link of channel c
+=========================== ======================= =========================================
+
+Verilator evaluates the functions slowly when a module calls them for many parameters, so a
+module that derives a table at elaboration reads the vectors by part-select instead.
 
 Row i of slice k is r = 3 (k div 2) - 2 + i and column j is q = 4 (k mod 2) - 2 + j. Grid cells
 that no centre of the slice uses hold 255, so that at most 50 channels reach a slice. The
@@ -370,7 +379,7 @@ clocks, so the timeout only expires on a stopped or resetting core, and an acces
 out may or may not have taken effect. The protocol is checked in :doc:`protocol_models`.
 
 A requester that raises ``host_req`` on a sys clock edge takes the acknowledge of a sys register
-two cycles later, and that of a core register 17 to 18 cycles later while the core clock runs.
+two cycles later, and that of a core register 18 to 19 cycles later while the core clock runs.
 One more cycle is possible when both synchronizers of the handshake resolve late, as they do in a
 simulation whose sys and core clock edges coincide. A refusal because the core is down is
 answered as fast as a sys register. The 125-cycle timeout is counted from the edge that accepts

@@ -56,21 +56,40 @@ def package_text(g):
         f"  localparam int NUM_PATCHES = {NUM_PATCHES};",
         f"  localparam int ZERO_CHANNEL = {ZERO_CHANNEL};",
         "",
+        "  // Tables are flat vectors read through the functions below, because Icarus Verilog",
+        "  // takes no packed array parameters of more than one dimension.",
+        "",
         "  // Channel at slice, row, column",
-        "  localparam logic [7:0][6:0][7:0][7:0] SLICE_GRID = "
+        "  localparam logic [3583:0] SLICE_GRID = "
         + sv_packed(g.slice_grid, 8, "SLICE_GRID", per_line=8) + ";",
         "",
         "  // Member channels of every patch",
-        "  localparam logic [191:0][18:0][7:0] PATCH_MEMBERS = "
+        "  localparam logic [29183:0] PATCH_MEMBERS = "
         + sv_packed(g.patch_members, 8, "PATCH_MEMBERS", per_line=19) + ";",
         "",
         "  // Live member count of every patch",
-        "  localparam logic [191:0][4:0] PATCH_LIVE_MEMBERS = "
+        "  localparam logic [959:0] PATCH_LIVE_MEMBERS = "
         + sv_packed(g.patch_live, 5, "PATCH_LIVE_MEMBERS") + ";",
         "",
         "  // Link of every channel",
-        "  localparam logic [127:0][3:0] CHANNEL_LINK = "
+        "  localparam logic [511:0] CHANNEL_LINK = "
         + sv_packed(g.channel_link, 4, "CHANNEL_LINK") + ";",
+        "",
+        "  function automatic int slice_grid(input int slice, input int row, input int column);",
+        "    return int'(SLICE_GRID[8 * ((slice * 7 + row) * 8 + column) +: 8]);",
+        "  endfunction",
+        "",
+        "  function automatic int patch_member(input int patch, input int member);",
+        "    return int'(PATCH_MEMBERS[8 * (patch * 19 + member) +: 8]);",
+        "  endfunction",
+        "",
+        "  function automatic int patch_live_members(input int patch);",
+        "    return int'(PATCH_LIVE_MEMBERS[5 * patch +: 5]);",
+        "  endfunction",
+        "",
+        "  function automatic int channel_link(input int channel);",
+        "    return int'(CHANNEL_LINK[4 * channel +: 4]);",
+        "  endfunction",
         "",
         "endpackage",
         "",

@@ -43,7 +43,7 @@ module patch_slice
   // local copies of the slice inputs
   for (genvar i = 0; i < ROWS; i++) begin : g_row
     for (genvar j = 0; j < COLUMNS; j++) begin : g_member
-      localparam int CHANNEL = int'(SLICE_GRID[SLICE][i][j]);
+      localparam int CHANNEL = slice_grid(SLICE, i, j);
 
       if (CHANNEL == ZERO_CHANNEL) begin : g_zero
         assign member[i][j] = '0;

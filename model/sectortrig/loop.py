@@ -109,6 +109,11 @@ class ThresholdLoop:
         self.acc[patch] = value << 8
 
     def reset(self):
+        # Cancel a gate step whose load point (G + 252) the last bin did not reach. Its
+        # accumulators keep the step, so the next gate's load includes it.
+        if self.effect_bin is not None and (self.next_bin is None
+                                            or self.next_bin - 1 < self.effect_bin - 5):
+            self.effect_bin = None
         self.counts[:] = 0
         self.saturated[:] = False
         self.run[:] = 0

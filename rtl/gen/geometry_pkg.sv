@@ -7,8 +7,11 @@ package geometry_pkg;
   localparam int NUM_PATCHES = 192;
   localparam int ZERO_CHANNEL = 255;
 
+  // Tables are flat vectors read through the functions below, because Icarus Verilog
+  // takes no packed array parameters of more than one dimension.
+
   // Channel at slice, row, column
-  localparam logic [7:0][6:0][7:0][7:0] SLICE_GRID = {
+  localparam logic [3583:0] SLICE_GRID = {
     // SLICE_GRID[7][6]
     8'd255, 8'd255, 8'd255, 8'd255, 8'd255, 8'd255, 8'd255, 8'd255,
     // SLICE_GRID[7][5]
@@ -124,7 +127,7 @@ package geometry_pkg;
   };
 
   // Member channels of every patch
-  localparam logic [191:0][18:0][7:0] PATCH_MEMBERS = {
+  localparam logic [29183:0] PATCH_MEMBERS = {
     // PATCH_MEMBERS[191]
     8'd255, 8'd255, 8'd255, 8'd255, 8'd255, 8'd255, 8'd255, 8'd255, 8'd255, 8'd95, 8'd94, 8'd93, 8'd255, 8'd91, 8'd90, 8'd89, 8'd87, 8'd86, 8'd85,
     // PATCH_MEMBERS[190]
@@ -512,7 +515,7 @@ package geometry_pkg;
   };
 
   // Live member count of every patch
-  localparam logic [191:0][4:0] PATCH_LIVE_MEMBERS = {
+  localparam logic [959:0] PATCH_LIVE_MEMBERS = {
     // PATCH_LIVE_MEMBERS[191:176]
     5'd9, 5'd11, 5'd12, 5'd12, 5'd11, 5'd14, 5'd16, 5'd16, 5'd12, 5'd16, 5'd19, 5'd19, 5'd12, 5'd12, 5'd9, 5'd6,
     // PATCH_LIVE_MEMBERS[175:160]
@@ -540,7 +543,7 @@ package geometry_pkg;
   };
 
   // Link of every channel
-  localparam logic [127:0][3:0] CHANNEL_LINK = {
+  localparam logic [511:0] CHANNEL_LINK = {
     // CHANNEL_LINK[127:112]
     4'd11, 4'd11, 4'd11, 4'd11, 4'd11, 4'd11, 4'd11, 4'd11, 4'd10, 4'd10, 4'd10, 4'd10, 4'd10, 4'd10, 4'd10, 4'd10,
     // CHANNEL_LINK[111:96]
@@ -558,5 +561,21 @@ package geometry_pkg;
     // CHANNEL_LINK[15:0]
     4'd1, 4'd1, 4'd1, 4'd1, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0
   };
+
+  function automatic int slice_grid(input int slice, input int row, input int column);
+    return int'(SLICE_GRID[8 * ((slice * 7 + row) * 8 + column) +: 8]);
+  endfunction
+
+  function automatic int patch_member(input int patch, input int member);
+    return int'(PATCH_MEMBERS[8 * (patch * 19 + member) +: 8]);
+  endfunction
+
+  function automatic int patch_live_members(input int patch);
+    return int'(PATCH_LIVE_MEMBERS[5 * patch +: 5]);
+  endfunction
+
+  function automatic int channel_link(input int channel);
+    return int'(CHANNEL_LINK[4 * channel +: 4]);
+  endfunction
 
 endpackage

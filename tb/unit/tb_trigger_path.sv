@@ -335,7 +335,7 @@ module tb_trigger_path;
         end
       end
       if (seen[95:0] != '0) ok = 0;
-      if (int'(PATCH_LIVE_MEMBERS[p]) != member_count[p]) ok = 0;
+      if (patch_live_members(p) != member_count[p]) ok = 0;
       note("geometry", ok, ok ? "" : $sformatf("patch %0d: members differ from the cells %0d %s",
                                                p, radius, "steps around its centre"));
     end
