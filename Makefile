@@ -15,7 +15,7 @@ SOURCES := $(shell grep -v '^\#' rtl/sources.f)
 SIM_MODELS := $(shell grep -v '^\#' sim/ecp5/models.f 2>/dev/null)
 
 .PHONY: test lint model-test geometry-check flow-check pins synth pack sim faults pnr pnr-seeds \
-        release stats queue model coverage clean
+        release stats queue model coverage netlist reset-x clean
 
 # CI
 test: geometry-check model-test flow-check lint synth pins pack sim faults
@@ -55,6 +55,7 @@ sim:
 	tb/run_cases.sh
 	tb/unit/run_trigger_path.sh
 	tb/unit/run_eth_bridge.sh
+	tb/unit/run_threshold_loop.sh
 
 # planted faults, each of which a check must catch
 faults: synth
@@ -79,7 +80,15 @@ model:
 coverage:
 	tb/run_coverage.sh
 
-release: test pnr-seeds stats queue model coverage
+# smoke test on the synthesized netlist
+netlist:
+	tb/run_netlist.sh
+
+# four-state reset run under Icarus
+reset-x:
+	tb/run_reset_x.sh
+
+release: test pnr-seeds stats queue model coverage netlist reset-x
 	tb/run_cases.sh --full
 	@echo "make release: all stages finished"
 

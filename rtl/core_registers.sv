@@ -29,8 +29,21 @@ module core_registers (
   output logic [127:0]           channel_mask,
   output logic [7:0][25:0][6:0]  bp_offset,
   output logic [3:0][8:0][6:0]   cable_offset,
-  output logic [191:0][12:0]     threshold,
   output logic [191:0]           patch_enable,
+
+  output logic                   loop_enable,
+  output logic [4:0]             loop_gate,
+  output logic [3:0]             loop_gain,
+  output logic [27:0]            setpoint_7,
+  output logic [27:0]            setpoint_19,
+  output logic [1:0][8:0]        limit_low,
+  output logic [1:0][8:0]        limit_high,
+  output logic                   threshold_write,
+  output logic [7:0]             threshold_patch,
+  output logic [12:0]            threshold_data,
+  output logic [7:0]             loop_read_patch,
+  input  logic [12:0]            loop_threshold,
+  input  logic [27:0]            loop_count,
 
   input  logic [11:0]            link_up,
   input  logic                   cable_clocks_ok,
@@ -59,17 +72,25 @@ module core_registers (
   logic [127:0][8:0]      channel_value      = {128{9'h0F0}};
   logic [7:0][25:0][6:0]  bp_offset_value    = '0;
   logic [3:0][8:0][6:0]   cable_offset_value = '0;
-  logic [191:0][13:0]     threshold_value    = {192{14'h3FF0}};
-  logic [4:0]             loop_gate          = 5'd20;
-  logic [3:0]             loop_gain          = 4'd2;
-  logic [27:0]            setpoint_7         = 28'd32;
-  logic [27:0]            setpoint_19        = 28'd32;
-  logic [1:0][8:0]        limit_low          = {9'd2, 9'd1};
-  logic [1:0][8:0]        limit_high         = {9'd285, 9'd105};
+  logic [191:0]           enable_value       = '1;
+  logic [4:0]             gate_value         = 5'd20;
+  logic [3:0]             gain_value         = 4'd2;
+  logic [27:0]            setpoint_7_value   = 28'd32;
+  logic [27:0]            setpoint_19_value  = 28'd32;
+  logic [1:0][8:0]        low_value          = {9'd2, 9'd1};
+  logic [1:0][8:0]        high_value         = {9'd285, 9'd105};
 
   assign trigger_enable = control_value[0];
   assign link_test      = control_value[1];
   assign busy_force     = control_value[3];
+  assign loop_enable    = control_value[2];
+  assign loop_gate      = gate_value;
+  assign loop_gain      = gain_value;
+  assign setpoint_7     = setpoint_7_value;
+  assign setpoint_19    = setpoint_19_value;
+  assign limit_low      = low_value;
+  assign limit_high     = high_value;
+  assign patch_enable   = enable_value;
   assign playout_delay  = delay_value;
   assign d_written      = delay_written;
   assign host_link_mask = link_mask_value;
@@ -82,16 +103,14 @@ module core_registers (
     assign channel_mask[c]  = channel_value[c][8];
   end
 
-  for (genvar p = 0; p < 192; p++) begin : g_threshold_out
-    assign threshold[p]    = threshold_value[p][12:0];
-    assign patch_enable[p] = threshold_value[p][13];
-  end
 
   // Handshake, core end
-  // A pin error count passes seven registers after the decode before the result is formed,
-  // so the access waits in ACCESS_WAIT for WAIT_CYCLES after ACCESS_GATHER.
+  // The address decode is registered in ACCESS_ADDRESS. A pin error count passes seven
+  // registers after the decode before the result is formed, so the access waits in
+  // ACCESS_WAIT for WAIT_CYCLES after ACCESS_GATHER.
   typedef enum logic [2:0] {
     ACCESS_IDLE,
+    ACCESS_ADDRESS,
     ACCESS_DECODE,
     ACCESS_GATHER,
     ACCESS_WAIT,
@@ -117,8 +136,9 @@ module core_registers (
     end else begin
       core_up <= 1'b1;
       case (access_state)
-        ACCESS_IDLE:   if (req_sync) access_state <= ACCESS_DECODE;
-        ACCESS_DECODE: access_state <= ACCESS_GATHER;
+        ACCESS_IDLE:    if (req_sync) access_state <= ACCESS_ADDRESS;
+        ACCESS_ADDRESS: access_state <= ACCESS_DECODE;
+        ACCESS_DECODE:  access_state <= ACCESS_GATHER;
         ACCESS_GATHER: begin
           access_state <= ACCESS_WAIT;
           wait_left    <= 3'(WAIT_CYCLES - 1);
@@ -158,32 +178,35 @@ module core_registers (
     end
   end
 
-  // Decode the address
+  // Decode the address one cycle after the capture
   logic [15:0] a;
-  logic        aligned;
-  logic        is_control;
-  logic        is_arrival;
-  logic        is_downs;
-  logic        is_channel;
-  logic        is_bp;
-  logic        is_cable;
-  logic        is_threshold;
-  logic        is_scaler;
-  logic        is_loop;
-  logic [2:0]  channel_row;
+  logic        aligned      = 1'b0;
+  logic        is_control   = 1'b0;
+  logic        is_arrival   = 1'b0;
+  logic        is_downs     = 1'b0;
+  logic        is_channel   = 1'b0;
+  logic        is_bp        = 1'b0;
+  logic        is_cable     = 1'b0;
+  logic        is_threshold = 1'b0;
+  logic        is_scaler    = 1'b0;
+  logic        is_loop      = 1'b0;
+  logic [2:0]  channel_row  = '0;
 
-  assign a            = request_address;
-  assign aligned      = a[1:0] == 2'b00;
-  assign is_control   = a[15:5] == 11'h080;
-  assign is_arrival   = a[15:6] == 10'h041 && a[5:2] < 4'd12;
-  assign is_downs     = a[15:6] == 10'h042 && a[5:2] < 4'd12;
-  assign is_channel   = a[15:10] == 6'h04 && (a[9:8] == 2'd1 || a[9:8] == 2'd2);
-  assign is_bp        = a[15:10] == 6'h05 && a[6:2] < 5'd26;
-  assign is_cable     = a[15:8] == 8'h18 && a[5:2] < 4'd9;
-  assign is_threshold = a[15:10] == 6'h08 && a[9:8] != 2'd3;
-  assign is_scaler    = a[15:10] == 6'h09 && a[9:8] != 2'd3;
-  assign is_loop      = a[15:5] == 11'h140 && a[4:2] < 3'd6;
-  assign channel_row  = 3'(a[9:6] - 4'd4);
+  assign a = request_address;
+
+  always_ff @(posedge clk) begin
+    aligned      <= a[1:0] == 2'b00;
+    is_control   <= a[15:5] == 11'h080;
+    is_arrival   <= a[15:6] == 10'h041 && a[5:2] < 4'd12;
+    is_downs     <= a[15:6] == 10'h042 && a[5:2] < 4'd12;
+    is_channel   <= a[15:10] == 6'h04 && (a[9:8] == 2'd1 || a[9:8] == 2'd2);
+    is_bp        <= a[15:10] == 6'h05 && a[6:2] < 5'd26;
+    is_cable     <= a[15:8] == 8'h18 && a[5:2] < 4'd9;
+    is_threshold <= a[15:10] == 6'h08 && a[9:8] != 2'd3;
+    is_scaler    <= a[15:10] == 6'h09 && a[9:8] != 2'd3;
+    is_loop      <= a[15:5] == 11'h140 && a[4:2] < 3'd6;
+    channel_row  <= 3'(a[9:6] - 4'd4);
+  end
 
   // Register the write strobes as row and column selects
   // The strobes have no reset, so a reset that asserts near a clock edge can never leave
@@ -192,7 +215,7 @@ module core_registers (
   logic        write_now;
   logic [3:0]  control_write   = '0;
   logic [5:0]  loop_write      = '0;
-  logic [11:0] threshold_write = '0;
+  logic [11:0] enable_write    = '0;
   logic [7:0]  channel_write   = '0;
   logic [7:0]  bp_write        = '0;
   logic [3:0]  cable_write     = '0;
@@ -204,7 +227,7 @@ module core_registers (
   always_ff @(posedge clk) begin
     control_write   <= write_now && is_control && !a[4] ? 4'(1) << a[3:2]         : '0;
     loop_write      <= write_now && is_loop             ? 6'(8'(1) << a[4:2])     : '0;
-    threshold_write <= write_now && is_threshold        ? 12'(16'(1) << a[9:6])   : '0;
+    enable_write    <= write_now && is_threshold        ? 12'(16'(1) << a[9:6])   : '0;
     channel_write   <= write_now && is_channel          ? 8'(1) << channel_row    : '0;
     bp_write        <= write_now && is_bp               ? 8'(1) << a[9:7]         : '0;
     cable_write     <= write_now && is_cable            ? 4'(1) << a[7:6]         : '0;
@@ -226,18 +249,25 @@ module core_registers (
     if (control_write[2]) accept_latency  <= wdata[10:0];
     if (control_write[3]) link_mask_value <= wdata[11:0];
 
-    if (loop_write[0]) loop_gate   <= wdata[4:0];
-    if (loop_write[1]) loop_gain   <= wdata[3:0];
-    if (loop_write[2]) setpoint_7  <= wdata[27:0];
-    if (loop_write[3]) setpoint_19 <= wdata[27:0];
+    if (loop_write[0]) gate_value        <= wdata[4:0];
+    if (loop_write[1]) gain_value        <= wdata[3:0];
+    if (loop_write[2]) setpoint_7_value  <= wdata[27:0];
+    if (loop_write[3]) setpoint_19_value <= wdata[27:0];
     if (loop_write[4]) begin
-      limit_low[0]  <= wdata[8:0];
-      limit_high[0] <= wdata[24:16];
+      low_value[0]  <= wdata[8:0];
+      high_value[0] <= wdata[24:16];
     end
     if (loop_write[5]) begin
-      limit_low[1]  <= wdata[8:0];
-      limit_high[1] <= wdata[24:16];
+      low_value[1]  <= wdata[8:0];
+      high_value[1] <= wdata[24:16];
     end
+  end
+
+  // Pass threshold writes to the loop, which holds the thresholds
+  always_ff @(posedge clk) begin
+    threshold_write <= write_now && is_threshold;
+    threshold_patch <= a[9:2];
+    threshold_data  <= wdata[12:0];
   end
 
   // Carry the wide writes to their settings through three replicated stages
@@ -251,7 +281,7 @@ module core_registers (
   logic [1:0][15:0] channel_column_hub;
   logic [1:0][8:0]  channel_data_hub;
   logic [2:0][15:0] threshold_column_hub;
-  logic [2:0][13:0] threshold_data_hub;
+  logic [2:0]       threshold_data_hub;
   logic [1:0][25:0] bp_column_hub;
   logic [1:0][6:0]  bp_data_hub;
   logic [8:0]       cable_column_hub;
@@ -267,7 +297,7 @@ module core_registers (
   for (genvar h = 0; h < 3; h++) begin : g_threshold_hub
     (* keep *) always_ff @(posedge clk) begin
       threshold_column_hub[h] <= column;
-      threshold_data_hub[h]   <= {wdata[16], wdata[12:0]};
+      threshold_data_hub[h]   <= wdata[16];
     end
   end
 
@@ -315,11 +345,11 @@ module core_registers (
     logic        strobe_far;
     logic [15:0] column_near;
     logic [15:0] column_far;
-    logic [13:0] data_near;
-    logic [13:0] data_far;
+    logic        data_near;
+    logic        data_far;
 
     (* keep *) always_ff @(posedge clk) begin
-      strobe_early <= threshold_write[g];
+      strobe_early <= enable_write[g];
       strobe_near  <= strobe_early;
       column_near  <= threshold_column_hub[g / 4];
       data_near    <= threshold_data_hub[g / 4];
@@ -330,7 +360,7 @@ module core_registers (
 
     for (genvar i = 0; i < 16; i++) begin : g_column
       always_ff @(posedge clk) begin
-        if (strobe_far && column_far[i]) threshold_value[16 * g + i] <= data_far;
+        if (strobe_far && column_far[i]) enable_value[16 * g + i] <= data_far;
       end
     end
   end
@@ -388,20 +418,20 @@ module core_registers (
   end
 
   // Shadow copy of the wide settings for reading
-  // Thresholds, channels and offsets are read back from a block RAM that is written
-  // together with their flip-flops, which saves a multiplexer of 5,548 bits. Like the
-  // flip-flops it starts at the power-on values and has no reset.
-  logic [13:0] shadow [1024];
+  // Patch enables, channels and offsets are read back from a block RAM that is written
+  // together with their flip-flops, which saves a wide multiplexer. Like the flip-flops it
+  // starts at the power-on values and has no reset. Thresholds are read from the loop.
+  logic [9:0]  shadow [1024];
   logic [9:0]  shadow_address;
   logic        shadow_write       = 1'b0;
   logic [9:0]  shadow_write_index = '0;
-  logic [13:0] shadow_write_data  = '0;
-  logic [13:0] shadow_read        = '0;
+  logic [9:0]  shadow_write_data  = '0;
+  logic [9:0]  shadow_read        = '0;
 
   initial begin
     for (int i = 0; i < 1024; i++) shadow[i] = '0;
-    for (int i = 0; i < 192; i++) shadow[i] = 14'h3FF0;
-    for (int i = 256; i < 384; i++) shadow[i] = 14'h00F0;
+    for (int i = 0; i < 192; i++) shadow[i] = 10'h200;
+    for (int i = 256; i < 384; i++) shadow[i] = 10'h0F0;
   end
 
   always_comb begin
@@ -414,9 +444,9 @@ module core_registers (
   always_ff @(posedge clk) begin
     shadow_write       <= write_now && (is_threshold || is_channel || is_bp || is_cable);
     shadow_write_index <= shadow_address;
-    if (is_threshold)    shadow_write_data <= {wdata[16], wdata[12:0]};
-    else if (is_channel) shadow_write_data <= {5'd0, wdata[8:0]};
-    else                 shadow_write_data <= {7'd0, wdata[6:0]};
+    if (is_threshold)    shadow_write_data <= {wdata[16], 9'd0};
+    else if (is_channel) shadow_write_data <= {1'b0, wdata[8:0]};
+    else                 shadow_write_data <= {3'd0, wdata[6:0]};
 
     if (shadow_write) shadow[shadow_write_index] <= shadow_write_data;
     shadow_read <= shadow[shadow_address];
@@ -451,7 +481,7 @@ module core_registers (
   logic [15:0] timestamp_high = '0;
   logic [31:0] control_read   = '0;
   logic [31:0] loop_read      = '0;
-  logic [6:0]  group          = '0;
+  logic [7:0]  group          = '0;
   logic        group_mapped   = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -472,15 +502,15 @@ module core_registers (
       endcase
 
       case (a[4:2])
-        3'd0: loop_read <= {27'd0, loop_gate};
-        3'd1: loop_read <= {28'd0, loop_gain};
-        3'd2: loop_read <= {4'd0, setpoint_7};
-        3'd3: loop_read <= {4'd0, setpoint_19};
-        3'd4: loop_read <= {7'd0, limit_high[0], 7'd0, limit_low[0]};
-        default: loop_read <= {7'd0, limit_high[1], 7'd0, limit_low[1]};
+        3'd0: loop_read <= {27'd0, gate_value};
+        3'd1: loop_read <= {28'd0, gain_value};
+        3'd2: loop_read <= {4'd0, setpoint_7_value};
+        3'd3: loop_read <= {4'd0, setpoint_19_value};
+        3'd4: loop_read <= {7'd0, high_value[0], 7'd0, low_value[0]};
+        default: loop_read <= {7'd0, high_value[1], 7'd0, low_value[1]};
       endcase
 
-      group        <= aligned ? {is_loop, is_cable, is_bp, is_channel, is_threshold,
+      group        <= aligned ? {is_scaler, is_loop, is_cable, is_bp, is_channel, is_threshold,
                                  is_arrival || is_downs, is_control}
                               : '0;
       group_mapped <= aligned && (is_control || is_arrival || is_downs || is_channel || is_bp
@@ -495,7 +525,7 @@ module core_registers (
 
   always_ff @(posedge clk) begin
     if (access_state == ACCESS_GATHER) begin
-      threshold_read <= {15'd0, shadow_read[13], 3'd0, shadow_read[12:0]};
+      threshold_read <= {15'd0, shadow_read[9], 16'd0};
       channel_read   <= {23'd0, shadow_read[8:0]};
       offset_read    <= shadow_read[6:0];
     end
@@ -635,8 +665,21 @@ module core_registers (
     link_read  <= link_any;
   end
 
+  // Take the loop's answer for the patch of the request
+  // The patch number is held from the decode to the end of the access, and the answer
+  // follows it by two cycles, long before the last stage.
+  logic [12:0] threshold_value = '0;
+  logic [27:0] count_value     = '0;
+
+  assign loop_read_patch = a[9:2];
+
+  always_ff @(posedge clk) begin
+    threshold_value <= loop_threshold;
+    count_value     <= loop_count;
+  end
+
   // Read, last stage, by group
-  // SCALER and unmapped addresses read as zero. The result is held for one cycle before
+  // Unmapped addresses read as zero. The result is held for one cycle before
   // the acknowledge rises.
   logic [31:0] read_data  = '0;
   logic [1:0]  read_tag   = '0;
@@ -650,10 +693,11 @@ module core_registers (
     if (access_state == ACCESS_FORM) begin
       read_data <= ({32{group[0]}} & control_read)
                  | ({32{group[1]}} & link_read)
-                 | ({32{group[2]}} & threshold_read)
+                 | ({32{group[2]}} & (threshold_read | {19'd0, threshold_value}))
                  | ({32{group[3]}} & channel_read)
                  | ({32{group[4] || group[5]}} & {pin_errors, 9'd0, offset_read})
-                 | ({32{group[6]}} & loop_read);
+                 | ({32{group[6]}} & loop_read)
+                 | ({32{group[7]}} & {4'd0, count_value});
       read_tag   <= request_tag;
       read_error <= !group_mapped;
     end

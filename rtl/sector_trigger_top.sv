@@ -208,6 +208,19 @@ module sector_trigger_top (
   logic [3:0][8:0][6:0]   cable_offset;
   logic [191:0][12:0]     threshold;
   logic [191:0]           patch_enable;
+  logic                   loop_enable;
+  logic [4:0]             loop_gate;
+  logic [3:0]             loop_gain;
+  logic [27:0]            setpoint_7;
+  logic [27:0]            setpoint_19;
+  logic [1:0][8:0]        limit_low;
+  logic [1:0][8:0]        limit_high;
+  logic                   threshold_write;
+  logic [7:0]             threshold_patch;
+  logic [12:0]            threshold_data;
+  logic [7:0]             loop_read_patch;
+  logic [12:0]            loop_threshold;
+  logic [27:0]            loop_count;
   logic [11:0]            link_up;
   logic                   cable_clocks_ok;
   logic [11:0]            link_late;
@@ -250,8 +263,20 @@ module sector_trigger_top (
     .channel_mask    (channel_mask),
     .bp_offset       (bp_offset),
     .cable_offset    (cable_offset),
-    .threshold       (threshold),
     .patch_enable    (patch_enable),
+    .loop_enable     (loop_enable),
+    .loop_gate       (loop_gate),
+    .loop_gain       (loop_gain),
+    .setpoint_7      (setpoint_7),
+    .setpoint_19     (setpoint_19),
+    .limit_low       (limit_low),
+    .limit_high      (limit_high),
+    .threshold_write (threshold_write),
+    .threshold_patch (threshold_patch),
+    .threshold_data  (threshold_data),
+    .loop_read_patch (loop_read_patch),
+    .loop_threshold  (loop_threshold),
+    .loop_count      (loop_count),
     .link_up         (link_up),
     .cable_clocks_ok (cable_clocks_ok),
     .link_late       (link_late),
@@ -286,9 +311,7 @@ module sector_trigger_top (
   // Link receivers
   logic [127:0][3:0] raw_codes;
   logic [10:0]       read_bin;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [11:0]       read_mask;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   link_receivers u_link_receivers (
     .core_clk        (core_clk),
@@ -353,6 +376,48 @@ module sector_trigger_top (
     .hits_bin      (hits_bin),
     .trigger_bits  (trigger_bits),
     .trigger_bin   (trigger_bin)
+  );
+
+  // Timestamp and mask of the data bins at the loop
+  // The timestamp of a data bin is taken at the playout read, one frame back where the core
+  // bin has wrapped since, and follows the bin through as many stages as the hits. The mask
+  // is taken HITS_DEPTH - 6 stages later, so that it leads the hits by six bins.
+  localparam int MASK_LEAD = 6;
+
+  logic [27:0] read_time;
+  logic [27:0] time_stage [1:trigger_path_pkg::HITS_DEPTH];
+  logic [11:0] mask_stage [1:trigger_path_pkg::HITS_DEPTH - MASK_LEAD];
+
+  assign read_time = {17'(timestamp[27:11] - 17'(timestamp[10:0] < read_bin)), read_bin};
+
+  always_ff @(posedge core_clk) begin
+    time_stage[1] <= read_time;
+    for (int s = 2; s <= trigger_path_pkg::HITS_DEPTH; s++) time_stage[s] <= time_stage[s-1];
+    mask_stage[1] <= read_mask;
+    for (int s = 2; s <= trigger_path_pkg::HITS_DEPTH - MASK_LEAD; s++) mask_stage[s] <= mask_stage[s-1];
+  end
+
+  // Scalers and threshold loop
+  threshold_loop u_threshold_loop (
+    .clk            (core_clk),
+    .rst            (core_rst),
+    .loop_enable    (loop_enable),
+    .loop_gate      (loop_gate),
+    .loop_gain      (loop_gain),
+    .setpoint_7     (setpoint_7),
+    .setpoint_19    (setpoint_19),
+    .limit_low      (limit_low),
+    .limit_high     (limit_high),
+    .host_write     (threshold_write),
+    .host_patch     (threshold_patch),
+    .host_threshold (threshold_data),
+    .hits           (hits),
+    .hits_time      (time_stage[trigger_path_pkg::HITS_DEPTH]),
+    .mask_ahead     (mask_stage[trigger_path_pkg::HITS_DEPTH - MASK_LEAD]),
+    .threshold      (threshold),
+    .read_patch     (loop_read_patch),
+    .read_threshold (loop_threshold),
+    .read_count     (loop_count)
   );
 
   // Trigger output

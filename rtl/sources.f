@@ -13,6 +13,7 @@ rtl/link_receivers.sv
 rtl/channel_delay_clip.sv
 rtl/patch_slice.sv
 rtl/trigger_path.sv
+rtl/threshold_loop.sv
 rtl/timebase.sv
 rtl/register_file.sv
 rtl/core_registers.sv

@@ -1,0 +1,26 @@
+# Netlist for simulation
+
+set top sector_trigger_top
+set out build/netlist
+set cells [exec yosys-config --datdir]/ecp5/cells_bb.v
+
+# read the design with the testbench host bus
+yosys read_slang -D SECTOR_SIM_HOST -v $cells --empty-blackboxes -f rtl/sources.f --top $top
+
+# keep the nets that the testbench probes
+# The debug tap has no load in the design, so without keep it would be optimized away.
+set probes {core_clk core_rst sys_clk sys_rst core_ack core_bin read_mask read_bin link_up
+  link_late arrival arrival_valid cable_clocks_ok codes codes_bin sum7 sum19 hits hits_bin
+  trigger_bits trigger_bin}
+set wires [lmap name $probes {string cat w:$name}]
+yosys select -assert-count [llength $probes] {*}$wires
+yosys setattr -set keep 1 {*}$wires
+
+# map to the device
+# Block RAM goes to distributed RAM and flip-flops, because the tool library has no
+# simulation model of DP16KD.
+yosys synth_ecp5 -nowidelut -nobram -top $top
+
+# write the netlist and its cell count
+yosys tee -o $out/stat.txt stat
+yosys write_verilog -noattr $out/$top.v
