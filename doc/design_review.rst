@@ -22,21 +22,23 @@ the plan. The last column says whether that test exists and passes in the curren
      - serious
      - A run of 64 hit bins in a gate marks the patch saturated and steps it up by two counts,
        and thresholds reset to the upper limit.
-     - Model statistics run (lid opening and star recovery), ``test_loop.py``
-     - model only
+     - Model statistics run (lid opening and star recovery), ``test_loop.py``, loop unit
+       testbench with hot patches
+     - statistics in the model, the RTL steps as the model in the loop unit testbench
    * - R2
      - A 2^20-bin gate expects 0.4 counts at 50 Hz, and an up/down window settles 60 % off.
      - serious
      - Integral controller on a 9.12 accumulator, gates of 2^10 to 2^28 bins chosen for at least
        32 counts. The step follows the log ratio of count to set point (see C3).
      - Model statistics run at a low and a high set point
-     - model only
+     - statistics in the model, the RTL steps as the model in the loop unit testbench
    * - R3
      - Frozen thresholds of patches with a dead board lose their rate by orders of magnitude.
      - serious
      - Save the threshold, keep the loop running on the live members, restore on return.
-     - Model statistics run with a dead board, ``test_loop.py`` save and restore
-     - model only, RTL loop not built
+     - Model statistics run with a dead board, ``test_loop.py`` save and restore, loop unit
+       testbench, testbench cases ``pull_board`` and ``pull_cable``
+     - passes in the model, the loop unit testbench and both testbench cases
    * - R4
      - A threshold of 511 with a carry wraps to 0 in a 9-bit compare.
      - moderate
@@ -76,7 +78,7 @@ the plan. The last column says whether that test exists and passes in the curren
      - Cable clock restart with a checked CLKDIVF phase, D set to the worst arrival plus two plus
        a guard of two.
      - Testbench case ``relock`` (same latency after every relock, arrival spread)
-     - testbench case listed as a known miss (boards masked after a relock)
+     - passes, arrival spread 0 bins over three relocks
    * - R10
      - The latency budget left out the stages before the playout write.
      - moderate
@@ -96,13 +98,13 @@ the plan. The last column says whether that test exists and passes in the curren
        ends reset together.
      - Murphi model ``register_handshake.m`` with two failing variants, testbench case
        ``reset_access``
-     - model checked, testbench case listed as a known miss
+     - model checked, testbench case passes
    * - R13
      - A sector that lost its clock clears BUSY and looks ready.
      - moderate
      - The core reset sets BUSY and clears the trigger outputs asynchronously.
      - Testbench case ``relock`` and the four-state reset run
-     - Verilator check passes, four-state run not on the design
+     - passes in Verilator and in the four-state run of the whole design
    * - R14
      - The cost of the four uncabled cells and the slice input count were misstated.
      - minor
@@ -128,14 +130,14 @@ the plan. The last column says whether that test exists and passes in the curren
      - serious
      - Host settings are cleared only at power-on, and the trigger stays off until D is written.
      - Testbench case ``relock`` without a rewrite of D
-     - settings kept through relocks in the testbench, case listed as a known miss
+     - passes, settings and latency kept through three relocks
    * - C3
      - A linear loop step overshoots by about 256 counts when a star enters a patch and blinds
        it for minutes, and a gain small enough to avoid it takes hours to come down.
      - serious
      - The step follows the log ratio of count to set point and is clamped to two counts.
      - Model statistics run (star entry against a linear step), ``test_loop.py``
-     - model only
+     - statistics in the model, the RTL steps as the model in the loop unit testbench
    * - C4
      - The ring overwrites an event's later bins during a copy that starts with under about 30
        clocks of margin.
@@ -148,12 +150,13 @@ the plan. The last column says whether that test exists and passes in the curren
      - serious
      - Save only when a fully live patch first loses a member, restore at each return, keep
        until all members are back.
-     - ``test_loop.py`` with two boards pulled in turn
-     - model only, RTL loop not built
+     - ``test_loop.py`` with two boards pulled in turn, loop unit testbench with overlapping
+       pulls
+     - passes in the model and the loop unit testbench
    * - C6
      - A register request stuck at the head of a shared FIFO delays PAUSE refreshes, and frames
        are lost during a server stall.
      - serious
      - PAUSE frames are decoded in the rx domain and reach the MAC through their own handshake.
-     - Testbench stall with register polling
-     - MAC not built
+     - Ethernet bridge unit testbench, PAUSE frames between and during request bursts
+     - passes, event frames not built yet

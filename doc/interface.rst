@@ -186,7 +186,8 @@ are cleared by writing one.
    * - 0x2000 + 4 p
      - ``THRESHOLD``
      - RW
-     - bits 12:0 threshold (9.4), bit 16 patch enable, for patch p (0..191)
+     - bits 12:0 threshold (9.4), bit 16 patch enable, for patch p (0..191). A read returns the
+       threshold in effect, which the loop changes while it is enabled.
    * - 0x2400 + 4 p
      - ``SCALER``
      - RO
