@@ -81,46 +81,47 @@ the testbench files are compiled with coverage too, but their points are not jud
 listed, the script also builds and runs ``tb/unit/tb_threshold_loop.sv`` on every case in
 ``tests/cases/loop/``.
 
-Every run counts, whether it passes or not. The two known misses of ``tb/known_misses.txt``
-(``pull_board`` and ``pull_cable_cable_noise``) fail only in the model check, and their
-coverage counts. A run that ends in ``$fatal`` would normally leave no data, so the script
+Every run counts, whether it passes or not, so a run listed in ``tb/known_misses.txt`` adds its
+coverage too. A run that ends in ``$fatal`` would normally leave no data, so the script
 compiles a replacement of the Verilator runtime's ``$stop`` handler into every coverage build,
 which writes the data before the run exits.
 
 Result
 ------
 
-Run ``tb/run_coverage.sh`` on the RTL of commit 43709e4, with the eight lines of
-``tb/ci_cases.txt`` and the trigger path and Ethernet bridge unit benches.
+Run ``tb/run_coverage.sh`` on the RTL of commit 237f60f, with the eight lines of
+``tb/ci_cases.txt`` and the unit benches of the trigger path, the Ethernet bridge and the
+threshold loop.
 
-=============================== ======= ========= =======
-File                            Covered Coverable Percent
-=============================== ======= ========= =======
-``rtl/cdc.sv``                  21      21        100.0
-``rtl/prbs7_checker.sv``        23      27        85.2
-``rtl/playout_buffer.sv``       5       5         100.0
-``rtl/link_delay_control.sv``   129     139       92.8
-``rtl/link_clock_restart.sv``   61      68        89.7
-``rtl/link_snapshot.sv``        12      12        100.0
-``rtl/bp_receiver.sv``          92      105       87.6
-``rtl/cable_receiver.sv``       102     110       92.7
-``rtl/link_receivers.sv``       45      47        95.7
-``rtl/channel_delay_clip.sv``   17      17        100.0
-``rtl/patch_slice.sv``          77      77        100.0
-``rtl/trigger_path.sv``         18      18        100.0
-``rtl/timebase.sv``             25      28        89.3
-``rtl/register_file.sv``        82      98        83.7
-``rtl/core_registers.sv``       217     228       95.2
-``rtl/clock_reset.sv``          24      24        100.0
-``rtl/rgmii_rx.sv``             4       4         100.0
-``rtl/eth_rx.sv``               111     117       94.9
-``rtl/eth_request_fifo.sv``     21      21        100.0
-``rtl/eth_bridge.sv``           143     144       99.3
-``rtl/eth_tx.sv``               88      88        100.0
-``rtl/eth_mac.sv``              51      51        100.0
-``rtl/sector_trigger_top.sv``   24      27        88.9
-**Total**                       1392    1476      94.31
-=============================== ======= ========= =======
+============================= ======= ========= =======
+File                          Covered Coverable Percent
+============================= ======= ========= =======
+``rtl/cdc.sv``                21      21        100.0
+``rtl/prbs7_checker.sv``      23      27        85.2
+``rtl/playout_buffer.sv``     5       5         100.0
+``rtl/link_delay_control.sv`` 132     139       95.0
+``rtl/link_clock_restart.sv`` 61      68        89.7
+``rtl/link_snapshot.sv``      12      12        100.0
+``rtl/bp_receiver.sv``        92      105       87.6
+``rtl/cable_receiver.sv``     102     110       92.7
+``rtl/link_receivers.sv``     45      47        95.7
+``rtl/channel_delay_clip.sv`` 17      17        100.0
+``rtl/patch_slice.sv``        77      77        100.0
+``rtl/trigger_path.sv``       18      18        100.0
+``rtl/threshold_loop.sv``     366     396       92.4
+``rtl/timebase.sv``           25      28        89.3
+``rtl/register_file.sv``      100     105       95.2
+``rtl/core_registers.sv``     298     317       94.0
+``rtl/clock_reset.sv``        24      24        100.0
+``rtl/rgmii_rx.sv``           4       4         100.0
+``rtl/eth_rx.sv``             122     128       95.3
+``rtl/eth_request_fifo.sv``   21      21        100.0
+``rtl/eth_bridge.sv``         143     144       99.3
+``rtl/eth_tx.sv``             88      88        100.0
+``rtl/eth_mac.sv``            51      51        100.0
+``rtl/sector_trigger_top.sv`` 29      32        90.6
+**Total**                     1876    1984      94.56
+============================= ======= ========= =======
 
 ``rtl/gen/geometry_pkg.sv``, ``rtl/trigger_path_pkg.sv``, ``rtl/eth_pkg.sv``,
 ``rtl/rgmii_tx.sv`` and ``rtl/eth_register_bridge.sv`` have no coverable line. The CRC step
@@ -129,6 +130,11 @@ not instrument the functions of a package.
 
 Uncovered lines
 ---------------
+
+The reasons below were worked out on the RTL of commit 43709e4, so their line numbers are those
+of that commit. In ``rtl/threshold_loop.sv`` of 237f60f the uncovered lines 53 to 72 and 138 to
+155 are functions that run only at elaboration, to derive constant tables, and lines 173 and 174
+set the loop gate from a value outside 10 to 28, which no case writes.
 
 .. list-table::
    :header-rows: 1
