@@ -21,19 +21,24 @@ The design is described in `doc/`:
 | `doc/model_files.rst` | files between the model and the testbench |
 | `doc/protocol_models.rst` | Murphi models of the handshake and frame FIFO |
 | `doc/design_review.rst` | review cases, fixes and their tests |
+| `doc/fault_check.rst` | planted faults that CI must catch |
+| `doc/coverage.rst` | line coverage of the RTL by the testbenches |
+| `doc/netlist_test.rst` | testbench run on the synthesized netlist |
+
 
 ## Build and test
 
 The test command is `make test`. It checks the generated geometry and pin tables against their
-generators, runs the model's and the pin check's unit tests, lints the RTL with Verilator,
-synthesizes the whole design with Yosys, checks every port's pin and I/O standard, packs the
-design for the device with nextpnr, runs the short top-level testbench cases against the model
-and runs the unit testbenches of the trigger path and the Ethernet bridge. `.ci/run` installs
-what it needs and calls it.
+generators, runs the model's and the pin check's unit tests, checks the flow settings, lints the
+RTL with Verilator, synthesizes the whole design with Yosys, checks every port's pin and I/O
+standard, packs the design for the device with nextpnr, runs the short top-level testbench
+cases against the model, runs the unit testbenches of the trigger path, the Ethernet bridge and
+the threshold loop, and plants every fault of `tests/cases/faults/table.csv` in a copy of the
+tree, failing unless each is caught. `.ci/run` installs what it needs and calls it.
 
 A top-level testbench run that fails on the current design is listed with its reason in
 `tb/known_misses.txt`. Such a run still runs in CI and must still fail, and any other failure
-fails the test command.
+fails the test command. The list is empty at present.
 
 You need Yosys with `read_slang`, nextpnr-ecp5 with the Trellis database, Verilator 5, Icarus
 Verilog, Python 3 with NumPy and pytest. `build/` holds every output.
@@ -47,6 +52,9 @@ Runs outside CI:
 | `make stats` | model statistics of the threshold loop |
 | `make queue` | readout queue simulation |
 | `make model` | Murphi protocol models and their failing variants |
+| `make coverage` | line coverage of the RTL by the CI cases and unit testbenches, against 90 % |
+| `make netlist` | the top-level testbench on the synthesized netlist, a shortened night case |
+| `make reset-x` | four-state reset run of the whole design under Icarus |
 | `make release` | all of the above and the full-length testbench cases |
 
 ## Status
@@ -60,54 +68,62 @@ rows are from the CI run of the commit that carries this README.
 | Lid opening from the floor at the highest night-sky level | recovered 76 gates after opening | `runs/model-statistics`, commit a04cb32 |
 | Queue at 30 kHz, 3 million accepts per scenario | no stale frame sent, 188 to 193 ms of hold | `runs/queue-simulation`, commit a04cb32 |
 | Trigger path alone, 167 MHz target | 214 to 228 MHz on three seeds | `runs/ooc-trigger-path`, commit 4b3674c |
+| Threshold loop alone, 167 MHz target | 181.7, 181.6 and 159.3 MHz on three seeds, two meet it | `runs/ooc-threshold-loop`, commit 607fe8e |
 | Ethernet MAC alone, 167 MHz target | 170 to 208 MHz on four seeds | `tb/unit/run_eth_bridge.sh --synth`, commit d4eddc8 |
 | Trigger path unit testbench | 332,720 checks pass | `make test` |
 | Ethernet bridge unit testbench | 1,068 checks pass, 35 replies byte for byte | `make test` |
+| Threshold loop unit testbench | 4 cases, 224,332 checks pass | `make test` |
+| Top-level testbench cases | 8 of 8 pass bin for bin against the model, pin-to-pin latency 38 bins | `make test` |
+| Planted faults | 6 of 6 caught, 1 dropped because it did not build | `make test` |
 | Pin plan | 289 port bits on 289 balls, 40 LVDS complements free, 14 bad files rejected | `make test` |
 | Protocol models | handshake and frame FIFO pass, their four variants fail | `make model` |
-| Full device, 125 MHz core clock | not met, best 82.3 MHz (seed 4 of three routed) | `runs/full-pnr-be89140`, commit be89140 |
-| Top-level testbench cases | 4 of 8 pass, the other 4 listed in `tb/known_misses.txt` | `make test` |
+| Line coverage of the RTL | 94.6 % of 1,984 coverable lines (target 90 %) | `make coverage`, commit 237f60f |
+| Four-state reset run | no unknown control output after reset, 88,000 checks | `make reset-x`, commit 607fe8e |
+| Testbench on the synthesized netlist | night case cut to 3,072 bins, 64,610 checks pass and the model check passes bin for bin | `make netlist`, commit 237f60f |
+| Full device without the loop, 125 MHz core clock | not met, 121.9 MHz at best, every other clock met on four seeds | `runs/full-pnr-200eb1a`, commit 200eb1a |
+| Full device with the loop | not placed: 69,782 FF (83 %) and 64,746 logic cells (77 %), the placers did not finish | `runs/full-pnr-607fe8e`, commit 607fe8e |
 
 ## Known issues
 
-1. **Four top-level runs fail.** The night-sky, moved-mark and threshold runs pass bin for bin
-   against the model, with the latency identical and within the limit. A replugged board does not
-   realign within 2,560 bins, the model finds hits that differ while a board or a cable is out,
-   three boards stay masked for 1,352 bins after a relock, and the core answers register reads
-   later after a relock than the reset case expects. Each run is listed with its reason in
-   `tb/known_misses.txt`. The causes lie in the link receivers' retraining and in the masking
-   timeline around a pull, and are not found yet.
-2. **Full-device timing is not met.** On commit cd2dc63 every one of four seeds failed the core
-   clock at 65 to 66 MHz against 125 MHz (`runs/full-pnr-cd2dc63`), limited by the core reset and
-   the core registers' write data crossing the die on general routing. Commit be89140 put the
-   reset on a global network and pipelined the setting writes, and its best seed reached
-   82.3 MHz (`runs/full-pnr-be89140`). It is now limited by the read-back address of the pin
-   error counters, which crosses the die in one cycle, and the sys and RGMII receive clocks still
-   miss by up to 11 %. Two well-founded attempts have been made so far. Hold is not reported by
-   nextpnr for this device.
-3. **Not built yet:** the threshold loop and scalers (the loop registers exist and `SCALER` reads
-   zero), the ring, event builder, frame FIFO and HyperRAM queue, event frames on RGMII, the
-   queue terms of BUSY and the later adjacency requirement. Their behaviour is fixed in the
-   specification and the model, and the model's loop and readout tests cover it.
-4. **The four-state reset run does not run on the design.** Icarus Verilog 13 rejects the array
-   parameters of the generated geometry package, so `tb/run_reset_x.sh` runs only on a stand-in
-   top level. The trigger outputs' reset behaviour is checked in Verilator instead.
-5. **Release checks not in place yet:** line coverage of the testbench (target 90 %), the smoke
-   test on the synthesized netlist, a check of the routed delay of every clock crossing, the three
-   planted bugs that CI must catch, and full-length runs at the stated rates.
-6. **The accept pair's sampling point is fixed at build time** by an 80-step DELAYF, whose step is
+1. **Full-device timing is not met.** Three attempts have missed the 125 MHz core clock: cd2dc63
+   (66 MHz, core reset and setting writes on general routing), be89140 (82.3 MHz, the read-back
+   address crossing the die) and 200eb1a (121.9 MHz at best, `runs/full-pnr-200eb1a`, the
+   register address decode). Commit 607fe8e adds the threshold loop and registers that decode,
+   and the design then fills 83 % of the flip-flops and 77 % of the logic cells. Neither
+   nextpnr's static placer (more than an hour in its final legalisation on four seeds) nor its
+   analytical placer finished within the session, so no routed figure exists for the design with
+   the loop (`runs/full-pnr-607fe8e`). The loop alone takes 17,110 flip-flops, mostly the
+   thresholds, saved thresholds and pending steps of 192 patches and the per-group input copies.
+   Hold is not reported by nextpnr for this device.
+2. **Not built yet:** the ring, event builder, frame FIFO and HyperRAM queue, event frames on
+   RGMII, the queue terms of BUSY and the later adjacency requirement. Their behaviour is fixed
+   in the specification and the model, and the model's readout tests cover it.
+3. **Release checks not in place yet:** a check of the routed delay of every clock crossing, and
+   full-length runs at the stated rates.
+4. **The accept pair's sampling point is fixed at build time** by an 80-step DELAYF, whose step is
    an assumed 25 ps. The interface timing budgets in `doc/timing_budget.rst` rest on assumed
    device and board figures throughout, because nextpnr does not time the pads.
-7. **The link test mode is not exercised** by any top-level case, and the PRBS sequence of each
-   pin in the serializer models is a project choice that the model does not reproduce yet.
-8. **The unit table's LUT estimates are exceeded in places:** the core registers take about 5,200
-   LUT4 against 1,500 for clocks, resets and registers, mostly for the read-back of 244 PRBS error
-   counters, and the trigger path packs 25,200 cells against 21,400. The whole design packs
-   48,700 cells (58 %) before the readout and loop.
-9. **The link receivers exceed their rows of the unit table:** about 10,600 LUT equivalents for
+5. **The link test mode is not exercised** by any top-level case, and the PRBS sequence of each
+   pin in the serializer models is a project choice that the model does not reproduce yet. No
+   case writes a per-pin delay offset either. Both are the main gaps of the line coverage.
+6. **The unit table's LUT estimates are exceeded.** Without the readout the design synthesizes
+   to 36,268 LUT4 and 9,710 CCU2C (about 55,700 LUTs) at commit 607fe8e, against 47,700 for the
+   whole table including the readout, and to 69,782 flip-flops. In detail, the core registers
+   take about 5,200 LUT4 against 1,500 for clocks, resets and registers, mostly for the
+   read-back of 244 PRBS error counters, the trigger path packs 25,200 cells against 21,400, and
+   the threshold loop takes about 15,800 LUT4 against 5,500, of which about 5,500 select each
+   threshold's next value and 3,600 pick a patch for the sweep and for reads.
+7. **The link receivers exceed their rows of the unit table:** about 10,600 LUT equivalents for
    the eight backplane receivers against 5,600, mostly the 16-bit PRBS error counter of every
-   pin, and 3,300 for the four cable receivers against 3,200. An addressed read port with the
-   counters in EBR would cut this and the read-back multiplexer that limits the core clock.
-10. **The receivers do not track phase.** A drift beyond about 1.6 ns on a backplane pin or 1 ns
-    on a cable lane takes the link down to retrain, which takes up to about 5,650 bins (45 us).
-    Phase wander of that size is not exercised by the testbench.
+   pin, and 3,300 for the four cable receivers against 3,200.
+8. **The receivers do not track phase.** A drift beyond about 1.6 ns on a backplane pin or 1 ns
+   on a cable lane takes the link down to retrain, which takes up to about 1,500 bins plus the
+   wait for the next frame mark. A per-pin offset adds 208 bins per tap on a backplane bus and 72
+   on a cable to every training. Phase wander of that size is not exercised by the testbench.
+9. **Loop corner cases not covered:** disabling the loop (the model does not cover it), a core
+   reset within a few bins of a gate step's load cycle, where the model's and the RTL's
+   boundaries differ by up to four bins, and gate ends closer than 256 bins after a jump of the
+   timestamp, whose counts the RTL merges into the next gate.
+10. **The netlist run differs from the release netlist:** it is synthesized with the testbench's
+    host ports and with distributed RAM instead of DP16KD, for which Yosys has no simulation
+    model, and it checks the night case only.
