@@ -17,7 +17,7 @@ for seed in "$@"; do
     echo "pnr: seed $seed is up to date"
     continue
   fi
-  rm -f "$out/key" "$out/report.json"
+  rm -f "$out/key" "$out/report.json" "$out/routed.json" "$out/top.config" "$out/top.bit"
   echo "pnr: seed $seed started, log in $out/nextpnr.log"
   (
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$netlist" --lpf "$lpf" \
