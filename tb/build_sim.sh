@@ -49,7 +49,7 @@ fi
 rm -f "$obj/.stamp"
 echo "build_sim: verilating"
 verilator --binary --timing --timescale 1ps/1ps -DSECTOR_SIM_HOST --top-module tb_top \
-  -Itb -Mdir "$obj" -o Vtb_top --build-jobs 2 -O2 \
+  -Itb -Mdir "$obj" -o Vtb_top --build-jobs 8 -O2 \
   "${sources[@]}" "${tb_files[@]}" 2>&1 | tee "$obj/build.log"
 echo "$stamp" > "$obj/.stamp"
 echo "build_sim: done"
