@@ -48,7 +48,7 @@ pins: synth
 	$(PYTHON) scripts/check_pins.py $(NETLIST) $(LPF) --interface doc/interface.rst
 
 pack: synth
-	nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --pack-only \
+	nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --pre-pack syn/carry_chains.py --pack-only \
 	  --log $(BUILD)/syn/pack.log
 	$(PYTHON) scripts/check_utilisation.py $(BUILD)/syn/pack.log --misses syn/known_misses.txt
 

@@ -45,9 +45,11 @@ FLOW_COMMANDS = [
     ("syn/synth.tcl", "read_slang", ["-v $cells", "--empty-blackboxes", "-f rtl/sources.f", "--top $top"]),
     ("syn/synth.tcl", "synth_ecp5", ["-nowidelut", "-top $top", "-json build/syn/$top.json"]),
     ("Makefile", "DEVICE", ["--85k", "--package CABGA756", "--speed 8"]),
-    ("Makefile", "nextpnr-ecp5", ["$(DEVICE)", "--json $(NETLIST)", "--lpf $(LPF)", "--pack-only"]),
+    ("Makefile", "nextpnr-ecp5", ["$(DEVICE)", "--json $(NETLIST)", "--lpf $(LPF)",
+                                  "--pre-pack syn/carry_chains.py", "--pack-only"]),
     ("scripts/run_pnr.sh", "nextpnr-ecp5",
-     ["--85k", "--package CABGA756", "--speed 8", '--json "$netlist"', '--lpf "$lpf"', "--placer static",
+     ["--85k", "--package CABGA756", "--speed 8", '--json "$netlist"', '--lpf "$lpf"',
+      "--pre-pack syn/carry_chains.py", "--placer static",
       "--router router2", '--seed "$seed"', '--report "$out/report.json"', '--textcfg "$out/top.config"',
       '--write "$out/routed.json"', '--sdf "$out/routed.sdf"', '--log "$out/nextpnr.log"']),
 ]

@@ -8,7 +8,7 @@ lpf=constraints/sector_trigger.lpf
 [ $# -gt 0 ] || { echo "usage: run_pnr.sh SEED..."; exit 1; }
 
 # redo a seed only when its inputs changed
-key=$(cat "$netlist" "$lpf" scripts/run_pnr.sh | sha256sum | cut -c1-16)
+key=$(cat "$netlist" "$lpf" syn/carry_chains.py scripts/run_pnr.sh | sha256sum | cut -c1-16)
 pids=()
 for seed in "$@"; do
   out=build/pnr/seed$seed
@@ -21,7 +21,7 @@ for seed in "$@"; do
   echo "pnr: seed $seed started, log in $out/nextpnr.log"
   (
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$netlist" --lpf "$lpf" \
-      --placer static --router router2 --seed "$seed" --report "$out/report.json" --detailed-timing-report \
+      --pre-pack syn/carry_chains.py --placer static --router router2 --seed "$seed" --report "$out/report.json" --detailed-timing-report \
       --textcfg "$out/top.config" --write "$out/routed.json" --sdf "$out/routed.sdf" --log "$out/nextpnr.log" \
       > /dev/null 2>&1 || true
     [ -f "$out/report.json" ] && echo "$key" > "$out/key"

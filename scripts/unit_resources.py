@@ -68,7 +68,7 @@ def unit_figures(module):
     print(f"unit_resources: {module}: pack", flush=True)
     try:
         run(["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8", "--out-of-context",
-             "--pack-only", "--json", str(netlist), "--log", str(out / "pack.log")], out / "pack.out")
+             "--pre-pack", "syn/carry_chains.py", "--pack-only", "--json", str(netlist), "--log", str(out / "pack.log")], out / "pack.out")
     except RuntimeError:
         if "must be connected" not in (out / "pack.out").read_text():
             raise

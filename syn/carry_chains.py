@@ -1,0 +1,102 @@
+# Carry chain clean-up before packing
+
+# nextpnr-ecp5 gives every carry output that drives a net a feed-out cell, even when the net has
+# no load, and every chain whose carry input is a constant a feed-in cell. Each costs two logic
+# cells, which on the many short adders of the patch slices is more than a tenth of the device.
+# This script runs as nextpnr's --pre-pack step. It leaves the function unchanged.
+
+MAX_CHAIN = 16
+
+
+def chain_group(name):
+    return name.rsplit(".", 1)[0] if "." in name else ""
+
+
+def constant_zero(net):
+    return net is not None and net.driver.cell is not None and net.driver.cell.type == "GND"
+
+
+def spare_top(cell):
+    sum_net = cell.ports["S1"].net
+    return (sum_net is None or len(sum_net.users) == 0) and cell.ports["COUT"].net is None
+
+
+carries = {}
+for name, cell in ctx.cells:
+    if cell.type == "CCU2C":
+        carries[name] = cell
+
+# Disconnect carry outputs that drive nothing
+dropped = 0
+for name, cell in carries.items():
+    net = cell.ports["COUT"].net
+    if net is not None and len(net.users) == 0:
+        ctx.disconnectPort(name, "COUT")
+        dropped += 1
+print(f"carry_chains: {dropped} unloaded carry outputs disconnected")
+
+# Follow the chains
+following = {}
+for name, cell in carries.items():
+    net = cell.ports["CIN"].net
+    if net is not None and net.driver.cell is not None and net.driver.cell.type == "CCU2C" \
+            and net.driver.port == "COUT":
+        following[net.driver.cell.name] = name
+chains = []
+for name in sorted(set(carries) - set(following.values())):
+    cells = [name]
+    while cells[-1] in following:
+        cells.append(following[cells[-1]])
+    chains.append(cells)
+print(f"carry_chains: {len(chains)} chains")
+
+# Join chains of one hierarchy level
+# The upper half of a chain's last cell is spare when the adder has an odd width. With an
+# all-zero function it neither propagates nor generates, so its carry output is a constant zero
+# that can start a chain of the same unit in place of a feed-in cell. A joined chain is built
+# from chains that end in a spare half while they fit, and is closed by one that does not.
+joined = 0
+
+
+def join(earlier, later):
+    global joined
+    tail = carries[earlier[-1]]
+    tail.setParam("INIT1", "0000000000000000")
+    tail.setParam("INJECT1_1", "NO")
+    net = ctx.createNet(f"$carry_join{joined}")
+    ctx.connectPort(net.name, earlier[-1], "COUT")
+    ctx.disconnectPort(later[0], "CIN")
+    ctx.connectPort(net.name, later[0], "CIN")
+    joined += 1
+
+
+groups = {}
+for cells in chains:
+    groups.setdefault(chain_group(cells[0]), []).append(cells)
+
+for group in sorted(groups):
+    members = groups[group]
+    open_ends = [cells for cells in members if spare_top(carries[cells[-1]])]
+    closed = [cells for cells in members if not spare_top(carries[cells[-1]])]
+    free = set(id(cells) for cells in members if constant_zero(carries[cells[0]].ports["CIN"].net))
+    while open_ends:
+        current = open_ends.pop(0)
+        free.discard(id(current))
+        length = len(current)
+        while True:
+            pick = None
+            for pool in (open_ends, closed):
+                pick = next((cells for cells in pool
+                             if id(cells) in free and length + len(cells) <= MAX_CHAIN), None)
+                if pick is not None:
+                    break
+            if pick is None:
+                break
+            pool.remove(pick)
+            free.discard(id(pick))
+            join(current, pick)
+            length += len(pick)
+            current = pick
+            if not spare_top(carries[pick[-1]]):
+                break
+print(f"carry_chains: {joined} chains joined to the spare half of another")
