@@ -14,12 +14,17 @@ export TMPDIR := /tmp
 SOURCES := $(shell grep -v '^\#' rtl/sources.f)
 SIM_MODELS := $(shell grep -v '^\#' sim/ecp5/models.f 2>/dev/null)
 
-.PHONY: test lint model-test geometry-check flow-check pins synth pack sim faults pnr pnr-seeds \
+.PHONY: test synth-checks lint model-test geometry-check flow-check pins synth pack sim faults pnr pnr-seeds \
         release stats queue model coverage netlist reset-x resources fulllength clean
 
 # CI
-test: geometry-check model-test flow-check lint synth pins pack sim faults
+# The simulations do not need the netlist, so they run beside synthesis and its checks.
+test: geometry-check model-test flow-check lint
+	$(MAKE) -j2 -Oline synth-checks sim
 	@echo "make test: all stages finished"
+
+synth-checks: synth
+	$(MAKE) pins pack faults
 
 # generated geometry must match its generator
 geometry-check:
