@@ -16,9 +16,10 @@ def run(command, **options):
     return subprocess.run(command, capture_output=True, text=True, **options)
 
 
-@pytest.mark.skipif(shutil.which("yosys") is None or shutil.which("verilator") is None,
-                    reason="needs yosys and verilator")
 def test_model_matches_rtl():
+    for tool in ("yosys", "yosys-config", "verilator"):
+        if shutil.which(tool) is None:
+            pytest.fail(f"{tool} is not installed")
     BUILD.mkdir(parents=True, exist_ok=True)
     datdir = pathlib.Path(run(["yosys-config", "--datdir"]).stdout.strip())
 
