@@ -16,6 +16,45 @@ def constant_zero(net):
     return net is not None and net.driver.cell is not None and net.driver.cell.type == "GND"
 
 
+# Clocks of the registers that a chain's cells load or are loaded from, directly or through one
+# LUT
+def neighbour_clocks(cell):
+    clocks = set()
+    for port in ("A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1", "S0", "S1"):
+        net = cell.ports[port].net
+        if net is None:
+            continue
+        ends = [net.driver] if port[0] != "S" else [net.users[i] for i in range(len(net.users))]
+        for end in ends:
+            other = end.cell
+            if other is None:
+                continue
+            if other.type == "TRELLIS_FF":
+                clocks.add(other.ports["CLK"].net.name if other.ports["CLK"].net else None)
+            elif other.type == "LUT4":
+                through = other.ports["Z"].net if port[0] == "S" else None
+                if port[0] != "S":
+                    for lut_input in ("A", "B", "C", "D"):
+                        source = other.ports[lut_input].net
+                        if source is not None and source.driver.cell is not None \
+                                and source.driver.cell.type == "TRELLIS_FF":
+                            flop = source.driver.cell
+                            clocks.add(flop.ports["CLK"].net.name if flop.ports["CLK"].net else None)
+                elif through is not None:
+                    for i in range(len(through.users)):
+                        flop = through.users[i].cell
+                        if flop is not None and flop.type == "TRELLIS_FF":
+                            clocks.add(flop.ports["CLK"].net.name if flop.ports["CLK"].net else None)
+    return clocks
+
+
+def chain_clock(cells):
+    clocks = set()
+    for name in cells:
+        clocks |= neighbour_clocks(carries[name])
+    return next(iter(clocks)) if len(clocks) == 1 and None not in clocks else None
+
+
 def spare_top(cell):
     sum_net = cell.ports["S1"].net
     return (sum_net is None or len(sum_net.users) == 0) and cell.ports["COUT"].net is None
@@ -50,7 +89,7 @@ for name in sorted(set(carries) - set(following.values())):
     chains.append(cells)
 print(f"carry_chains: {len(chains)} chains")
 
-# Join chains of one hierarchy level
+# Join chains of one hierarchy level and clock
 # The upper half of a chain's last cell is spare when the adder has an odd width. With an
 # all-zero function it neither propagates nor generates, so its carry output is a constant zero
 # that can start a chain of the same unit in place of a feed-in cell. A joined chain is built
@@ -70,9 +109,12 @@ def join(earlier, later):
     joined += 1
 
 
+# A joined chain is timed as one path, so only chains of one clock are joined.
 groups = {}
 for cells in chains:
-    groups.setdefault(chain_group(cells[0]), []).append(cells)
+    clock = chain_clock(cells)
+    if clock is not None:
+        groups.setdefault((chain_group(cells[0]), clock), []).append(cells)
 
 for group in sorted(groups):
     members = groups[group]
