@@ -4,8 +4,9 @@ Netlist smoke test
 The smoke test runs the top-level testbench on the synthesized netlist instead of the RTL, so
 that a difference between the simulation and the synthesis reading of the source shows up
 before the image is built. The netlist is the one that is placed, with its own ports, its
-block RAMs and the Ethernet register bridge, and the testbench reaches the registers through
-RGMII request frames. You run it with::
+block RAMs, the readout and the Ethernet register bridge. The testbench reaches the registers
+through RGMII request frames and checks every event frame at the RGMII transmit pins against
+the model. You run it with::
 
     tb/run_netlist.sh
 
@@ -16,19 +17,33 @@ output goes to ``build/netlist/``. The netlist is kept while the sources and the
 script do not change, and the testbench binary while the netlist, the cell library, the models
 and the testbench do not change.
 
-The build is the slow step. For the netlist of about 118,000 cells the synthesis takes about
-6 minutes (1.6 GB), the Verilator build about 12 minutes on four jobs (5 GB at most) and the
-3,072-bin run about 6 minutes. The C++ is compiled without optimization, because at ``-Os`` the
-build takes over an hour and saves only a few minutes of run time.
+For the netlist of 108,324 cells the synthesis takes 427 s (1.6 GB), the Verilator build 611 s
+on four jobs (4.6 GB at most) and the 3,072-bin run 900 s. The run is long because the netlist
+is synthesized without ``SECTOR_SIM_SHORT`` and keeps the full 150 us HyperRAM power-up wait,
+so the event frames wait in the frame FIFO and leave about 90 us after the case ends. The C++
+is compiled without optimization, because at ``-Os`` the build takes over an hour and saves
+only a few minutes of run time.
 
 Netlist
 -------
 
 ``syn/netlist_sim.tcl`` reads the sources as ``syn/synth.tcl`` does and maps them with the
 same ``synth_ecp5 -nowidelut`` flow, flattened. It differs from the netlist that is placed in
-one way only. The 21 nets that the testbench reads (clocks, resets, link state and the debug
-tap) carry ``keep``, and the tap's bin counters, which have no other load, stay in the netlist
-for that reason alone.
+one way only. The 30 nets that the testbench reads (clocks, resets, link state, the debug tap
+and nine readout nets) carry ``keep``. The registered sums of the tap (1,536 flip-flops) and
+the last stages of its bin counter have no other load, so they stay in the netlist for that
+reason alone. They make up nearly all of the 1,560 flip-flops by which the netlist exceeds the
+placed one:
+
+=================== ============== ======================
+Cells               Placed netlist Netlist for simulation
+=================== ============== ======================
+TRELLIS_FF          58,408         59,968
+LUT4                39,846         39,837
+CCU2C               7,685          7,671
+TRELLIS_DPR16X4     170            170
+DP16KD              128            128
+=================== ============== ======================
 
 The netlist is written with ``write_verilog -noattr`` and simulated against the Yosys ECP5
 cell library (``cells_sim.v`` under ``yosys-config --datdir``) and the project's models in
@@ -44,7 +59,7 @@ Block RAM
 
 The cell library declares DP16KD as an empty black box, so the script removes that declaration
 from a copy of the library in ``build/netlist/`` and simulates ``sim/ecp5/DP16KD.v`` instead.
-The model covers the two modes that Yosys maps to:
+The model covers the three modes that Yosys maps to:
 
 ============== ======================= ==================================================
 Mode           Ports                   Layout
@@ -52,17 +67,22 @@ Mode           Ports                   Layout
 18 bits        A and B, read and write address on AD13..4, byte enables on AD1..0,
                                        ``WRITEMODE`` NORMAL, WRITETHROUGH or
                                        READBEFOREWRITE
+9 bits         A and B, read and write address on AD13..3, no byte enables,
+                                       ``WRITEMODE`` as for 18 bits
 36 bits        write on A, read on B   address on AD13..5, byte enables on ADA3..0, low
                                        half on DIA and DOA, high half on DIB and DOB
 ============== ======================= ==================================================
 
-Both modes take ``INITVAL_00`` to ``INITVAL_3F`` as 16 words of 18 bits in 20-bit fields, as
-Yosys writes them, and a 36-bit word w is held as the 18-bit words 2w and 2w + 1. Output
-registers, chip-select decoding and other widths stop the simulation at time zero. A read on
-one port of the address that the other port writes in the same cycle returns the old word.
-``make test`` checks the model in ``tests/signoff/test_dp16kd_model.py``, which maps an
-initialized 18-bit RAM and a 36-bit RAM with Yosys and compares the netlist with the RTL in
-every cycle of 20,000, reads of the written address included.
+The netlist has 22 RAMs of 18 bits (the frame and transmit FIFOs, the settings shadow and the
+link test counts), 81 of 9 bits (the event ring and its link-mask store) and 25 of 36 bits (the
+playout buffers, the threshold loop and the Ethernet MAC). Every mode takes ``INITVAL_00`` to ``INITVAL_3F`` as 16 words of 18 bits in 20-bit fields, as
+Yosys writes them. A 9-bit word w is the low half of the 18-bit word w / 2 when w is even and
+its high half when w is odd, and a 36-bit word w is held as the 18-bit words 2w and 2w + 1.
+Output registers, chip-select decoding and other widths stop the simulation at time zero. A
+read on one port of the address that the other port writes in the same cycle returns the old
+word. ``make test`` checks the model in ``tests/signoff/test_dp16kd_model.py``, which maps an
+initialized 18-bit RAM, an initialized 2,048 by 9 RAM and a 36-bit RAM with Yosys and compares
+the netlist with the RTL in every cycle of 20,000, reads of the written address included.
 
 Host bus
 --------
@@ -71,7 +91,10 @@ The netlist has no host bus ports, so ``tb/netlist_top.sv`` stands in its place.
 name ``sector_trigger_top`` with the host bus ports of the testbench, instantiates the netlist
 (renamed ``sector_trigger_netlist`` by the script) and turns every host bus access into an
 Ethernet request frame on the RGMII receive pins, sent as broadcast. It decodes the replies from
-the RGMII transmit pins, checks their FCS and returns the status and data of the access.
+the RGMII transmit pins, checks their FCS and returns the status and data of the access. The
+testbench is built with ``SECTOR_SIM_HOST`` so that it drives these ports. Without it the
+testbench would send its own request frames on receive pins that ``tb/netlist_top.sv`` does
+not connect, and no access would be answered.
 
 =========================== ========================================================================
 Access                      Handling
@@ -103,6 +126,15 @@ every probe at the net of the same name in the flattened netlist (``dut.u_netlis
 ``dut.u_trigger_path.sum7``). The nets are the ports of the units in the RTL, so they carry the
 same values. Forcing a probe acts only on the named net.
 
+The readout probes (``TB_READOUT``) point at ``tb/netlist_top.sv`` itself, which carries the
+readout nets of the netlist under their RTL names. The nets inside the two frame FIFOs keep
+their instance prefix in the flattened netlist (``\u_frame_fifo.released_seen``), so
+``tb/netlist_top.sv`` gives them the scopes ``u_frame_fifo`` and ``u_transmit_fifo``. The
+testbench records the accepts, the accept latency, the released frame count and the resets
+from these probes, and waits on them until the readout is idle. ``TB_HRAM_RST``, ``TB_RX_RST``
+and ``TB_DELAY_PROBE`` are left undefined, because only cases with link or clock actions use
+them, and the script refuses those.
+
 Case and checks
 ---------------
 
@@ -112,13 +144,47 @@ and replaces the ``end`` action, and it refuses a case whose schedule has action
 register accesses. ``--bins N`` sets the length (at least 2,560, default 3,072), ``--case``
 another case.
 
+The default cut keeps the accepts at case bins 2,531 and 2,733. A cut keeps an accept only if
+it lies more than 64 bins before the end, so the shortest cut that holds an event frame is
+2,596 bins.
+
 The run passes when the testbench prints its summary with no failed check and exits 0, when
-``tap.txt``, ``pins.txt`` and ``latency.txt`` are written, when the Ethernet host prints its
-summary without a failure, and when the model check passes. The testbench checks the register
-accesses, the links coming up, the trigger pin against the tap, the latency and the continuity
-of the tap, and the model check compares every tapped bin and the trigger pins with the model.
+``tap.txt``, ``pins.txt``, ``latency.txt`` and ``readout.txt`` are written and ``frames.txt``
+exists, when the Ethernet host prints its summary without a failure, when the model check
+passes, and when at least one event frame equals the model. The last condition fails a cut
+without an accept, whose frame check would otherwise pass without comparing a frame.
+
+The testbench checks the register accesses, the links coming up, the trigger pin against the
+tap, the latency, the continuity of the tap, the preamble, FCS and EtherType of every frame at
+the transmit pins, the drain of the readout, the MAC's event frame count and the HyperRAM
+model's protocol checks. The model check compares every tapped bin and the trigger pins with
+the model, and every event frame byte for byte with the frame that the model builds from the
+tapped bins and the recorded accepts, together with the event counters and the queue level.
 Note that the trigger pin and the tap come from the same netlist, so a logic fault in the
 trigger path passes the testbench's own checks and is found by the model check alone.
+
+Results
+-------
+
+The ``night`` case gave these figures on the design with the readout, cut to its default
+length and run whole (``--bins 6144``):
+
+======================== ============================== ==============================
+Item                     3,072 bins                     6,144 bins
+======================== ============================== ==============================
+Run                      900 s, 243 us simulated        1,380 s, 397 us simulated
+Testbench checks         82,140 passed, 0 failed        115,600 passed, 0 failed
+Model check              3,071 tap bins and pins equal  6,143 tap bins and pins equal
+Event frames             2 of 2 equal byte for byte     12 of 12 equal byte for byte
+Event counters           equal                          equal
+Pin-to-pin latency       36 bins                        36 bins
+======================== ============================== ==============================
+
+The frame check fails when one byte of a captured frame is changed and when the model is given
+a frame byte or an event count that differs (``--bad frame_bytes`` and
+``--bad frame_counters`` of ``python3 -m sectortrig.check``). A cut of 2,560 bins holds no
+accept, so its model check passes without a frame and the run fails with ``no event frame
+compared with the model``.
 
 Options
 -------

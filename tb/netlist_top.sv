@@ -81,6 +81,25 @@ module sector_trigger_top (
 
   wire sys_clk = u_netlist.sys_clk;
 
+  // Readout probes under their RTL names
+  // The flattened netlist names the nets inside the frame FIFOs with their instance prefix,
+  // so the testbench reaches them through these scopes.
+  wire        accept          = u_netlist.accept;
+  wire [10:0] accept_latency  = u_netlist.accept_latency;
+  wire        clear_timestamp = u_netlist.clear_timestamp;
+  wire        hram_rst        = u_netlist.hram_rst;
+  wire [4:0]  events_waiting  = u_netlist.events_waiting;
+  wire [12:0] queue_level     = u_netlist.queue_level;
+
+  if (1) begin : u_frame_fifo
+    wire [7:0] released_seen = u_netlist.\u_frame_fifo.released_seen ;
+    wire [7:0] write_used    = u_netlist.\u_frame_fifo.write_used ;
+  end
+
+  if (1) begin : u_transmit_fifo
+    wire [7:0] write_used = u_netlist.\u_transmit_fifo.write_used ;
+  end
+
   typedef struct {
     bit          write;
     logic [15:0] address;

@@ -135,12 +135,14 @@ sed -i "s/^bins .*/bins $bins/" "$cases/case.txt"
 
 # Build the testbench around the netlist
 # The testbench probes are taken from nets of the flattened top level, which the synthesis
-# script keeps under their RTL names.
+# script keeps under their RTL names, and the readout probes from tb/netlist_top.sv, which
+# renames the nets inside the frame FIFOs. The testbench drives the host bus ports of
+# tb/netlist_top.sv, as in the RTL build with SECTOR_SIM_HOST.
 tb_files=(tb/verilator.vlt tb/tb_case_pkg.sv tb/models/tb_master.sv tb/models/tb_backplane_board.sv
           tb/models/tb_cable.sv tb/models/tb_oscillator.sv tb/models/tb_hyperram.sv tb/netlist_top.sv tb/tb_top.sv)
-probes=(-DTB_HIER_SVH -DTB_CORE_CLK=dut.u_netlist.core_clk -DTB_CORE_RST=dut.u_netlist.core_rst
+probes=(-DSECTOR_SIM_HOST -DTB_HIER_SVH -DTB_CORE_CLK=dut.u_netlist.core_clk -DTB_CORE_RST=dut.u_netlist.core_rst
         -DTB_SYS_CLK=dut.u_netlist.sys_clk -DTB_SYS_RST=dut.u_netlist.sys_rst
-        -DTB_CORE_ACK=dut.u_netlist.core_ack -DTB_TAP=dut.u_netlist -DTB_LINKS=dut.u_netlist)
+        -DTB_CORE_ACK=dut.u_netlist.core_ack -DTB_TAP=dut.u_netlist -DTB_LINKS=dut.u_netlist -DTB_READOUT=dut)
 library=$(realpath "$out/cells_sim.v")
 # Compile the C++ without optimization. At -Os the build takes 60 to 85 minutes on four jobs
 # against about 15 at -O0, and the run only 2 against 5 minutes.
@@ -169,7 +171,7 @@ fi
 
 # Run the case
 mkdir -p "$sim"
-rm -f "$sim/tap.txt" "$sim/pins.txt" "$sim/latency.txt" "$sim/check.log"
+rm -f "$sim/tap.txt" "$sim/pins.txt" "$sim/latency.txt" "$sim/frames.txt" "$sim/readout.txt" "$sim/check.log"
 echo "run_netlist: simulating $name, log in $sim/sim.log"
 start=$(date +%s)
 "$obj/Vtb_top" +case="$name" +case_dir="$cases" +out_dir="$sim" \
@@ -178,7 +180,7 @@ pid=$!
 trap 'kill "$pid" 2> /dev/null' EXIT
 while kill -0 "$pid" 2> /dev/null; do
   sleep 60
-  progress=$(grep -E '^\[tb\] (case bin|[0-9]+ (register_port_up_ns|core_up_ns|first_bin))' "$sim/sim.log" | tail -n 1)
+  progress=$(grep -E '^\[tb\] (case bin|[0-9]+ (register_port_up_ns|core_up_ns|first_bin|waiting for the readout|[0-9]+ event frames))' "$sim/sim.log" | tail -n 1)
   echo "run_netlist: $(elapsed "$start") s ${progress:+: $progress}"
 done
 wait "$pid"
@@ -197,10 +199,12 @@ host=$(grep -E '^\[host\] [0-9]+ posted writes, [0-9]+ failures' "$sim/sim.log" 
 [ -n "$host" ] || problems+=("the Ethernet host printed no summary")
 grep -E '^\[host\] ' "$sim/sim.log"
 grep -q '^\[host\] FAIL' "$sim/sim.log" && problems+=("the Ethernet host saw failed requests")
-for file in tap.txt pins.txt latency.txt; do
+for file in tap.txt pins.txt latency.txt readout.txt; do
   [ -s "$sim/$file" ] || problems+=("$sim/$file missing or empty")
 done
-grep -E '^\[tb\] (register_setup|links_up_at_start|pin_tap|latency_limit|tap_continuity) ' "$sim/sim.log"
+[ -f "$sim/frames.txt" ] || problems+=("$sim/frames.txt missing")
+grep -E '^\[tb\] (register_setup|links_up_at_start|pin_tap|latency_limit|tap_continuity|readout_drained|tx_events_count|hram_model_errors|frame_fcs) ' "$sim/sim.log"
+grep -E '^\[tb\] [0-9]+ (event_frames|readout_drain_bins) ' "$sim/sim.log"
 
 # Compare the tap and the pins with the model
 if [ -s "$sim/tap.txt" ]; then
@@ -209,6 +213,12 @@ if [ -s "$sim/tap.txt" ]; then
   check_status=${PIPESTATUS[0]}
   [ "$check_status" -eq 0 ] || problems+=("model check failed (exit $check_status)")
   grep -q "^check $name: PASS: " "$sim/check.log" || problems+=("model check gave no PASS line")
+
+  # Require at least one event frame equal to the model
+  # A cut that holds no accepted event would pass the frame check without comparing a frame.
+  compared=$(sed -nE "s/^check $name: frames: .*, ([0-9]+) equal to the model byte for byte.*/\1/p" "$sim/check.log")
+  [ -n "$compared" ] || problems+=("model check printed no frame summary")
+  [ -z "$compared" ] || [ "$compared" -ge 1 ] || problems+=("no event frame compared with the model")
 fi
 
 [ ${#problems[@]} -eq 0 ] || fail "$(IFS=';'; echo "${problems[*]}")"

@@ -94,9 +94,11 @@ module DP16KD (
   parameter [319:0] INITVAL_3F = 320'h0;
 
   // The model covers the modes that Yosys maps to: 18 bits on both ports with two byte
-  // enables on ADx1..0, and 36 bits written on port A and read on port B with four byte
-  // enables on ADA3..0. Each INITVAL row holds 16 words of 18 bits in 20-bit fields, and a
-  // 36-bit word w is held as 18-bit words 2w (DIA, DOA) and 2w + 1 (DIB, DOB).
+  // enables on ADx1..0, 9 bits on both ports addressed by ADx13..3, and 36 bits written on
+  // port A and read on port B with four byte enables on ADA3..0. Each INITVAL row holds 16
+  // words of 18 bits in 20-bit fields. A 9-bit word w is the low (w even) or high half of
+  // 18-bit word w / 2, and a 36-bit word w is held as 18-bit words 2w (DIA, DOA) and 2w + 1
+  // (DIB, DOB).
   reg [17:0] memory [0:1023];
   reg [17:0] out_a = 18'h0;
   reg [17:0] out_b = 18'h0;
@@ -109,6 +111,11 @@ module DP16KD (
   wire        select_a = {CSA2, CSA1, CSA0} == 3'b000;
   wire        select_b = {CSB2, CSB1, CSB0} == 3'b000;
   wire        wide = DATA_WIDTH_A == 36;
+  wire        narrow = DATA_WIDTH_A == 9;
+  wire [9:0]  row_a = address_a[13:4];
+  wire [9:0]  row_b = address_b[13:4];
+  wire [4:0]  half_a = address_a[3] ? 5'd9 : 5'd0;
+  wire [4:0]  half_b = address_b[3] ? 5'd9 : 5'd0;
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = wide ? wide_low : out_a;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = out_b;
@@ -120,7 +127,8 @@ module DP16KD (
 
   // Refuse modes outside the model and load the initial contents
   initial begin
-    if (!((DATA_WIDTH_A == 18 && DATA_WIDTH_B == 18) || (DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36))
+    if (!((DATA_WIDTH_A == 18 && DATA_WIDTH_B == 18) || (DATA_WIDTH_A == 9 && DATA_WIDTH_B == 9)
+          || (DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36))
         || REGMODE_A != "NOREG" || REGMODE_B != "NOREG" || CSDECODE_A != "0b000" || CSDECODE_B != "0b000"
         || CLKAMUX != "CLKA" || CLKBMUX != "CLKB")
       $fatal(1, "DP16KD %m: mode outside the model (widths %0d/%0d)", DATA_WIDTH_A, DATA_WIDTH_B);
@@ -202,6 +210,10 @@ module DP16KD (
           if (ADA2) memory[{address_a[13:5], 1'b1}][8:0]  <= in_b[8:0];
           if (ADA3) memory[{address_a[13:5], 1'b1}][17:9] <= in_b[17:9];
         end
+      end else if (narrow) begin
+        if (WEA) memory[row_a][half_a +: 9] <= in_a[8:0];
+        if (!WEA || WRITEMODE_A == "READBEFOREWRITE") out_a <= {9'h0, memory[row_a][half_a +: 9]};
+        else if (WRITEMODE_A == "WRITETHROUGH") out_a <= {9'h0, in_a[8:0]};
       end else if (WEA) begin
         if (ADA0) memory[address_a[13:4]][8:0]  <= in_a[8:0];
         if (ADA1) memory[address_a[13:4]][17:9] <= in_a[17:9];
@@ -223,6 +235,10 @@ module DP16KD (
       if (wide) begin
         wide_low <= memory[{address_b[13:5], 1'b0}];
         out_b <= memory[{address_b[13:5], 1'b1}];
+      end else if (narrow) begin
+        if (WEB) memory[row_b][half_b +: 9] <= in_b[8:0];
+        if (!WEB || WRITEMODE_B == "READBEFOREWRITE") out_b <= {9'h0, memory[row_b][half_b +: 9]};
+        else if (WRITEMODE_B == "WRITETHROUGH") out_b <= {9'h0, in_b[8:0]};
       end else if (WEB) begin
         if (ADB0) memory[address_b[13:4]][8:0]  <= in_b[8:0];
         if (ADB1) memory[address_b[13:4]][17:9] <= in_b[17:9];

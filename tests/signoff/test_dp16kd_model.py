@@ -23,7 +23,7 @@ def test_model_matches_rtl():
     BUILD.mkdir(parents=True, exist_ok=True)
     datdir = pathlib.Path(run(["yosys-config", "--datdir"]).stdout.strip())
 
-    # Map both RAM shapes to DP16KD and rename the netlist
+    # Map the three RAM shapes to DP16KD and rename the netlist
     script = (f"read_slang {CASES / 'rams.sv'} --top rams\n"
               "synth_ecp5 -nowidelut -top rams\n"
               "rename rams rams_netlist\n"
@@ -33,6 +33,7 @@ def test_model_matches_rtl():
     assert result.returncode == 0, result.stderr
     netlist = (BUILD / "rams_netlist.v").read_text()
     assert netlist.count("DATA_WIDTH_A(32'd18)") == 2 and netlist.count("DATA_WIDTH_A(32'd36)") == 1
+    assert netlist.count("DATA_WIDTH_A(32'd9)") == 1
 
     # Build with the cell library minus its DP16KD black box, as tb/run_netlist.sh does
     library = (datdir / "ecp5" / "cells_sim.v").read_text()
