@@ -376,7 +376,7 @@ two 125 MHz clocks and between the core clock and the oscillator.
      - ``eth_request_fifo`` ``memory``
      - 8 ns
    * - ``sys_rst``, ``hram_rst`` into the queue crossing
-     - sys and hram, both
+     - sys, hram and back
      - reset synchronizer
      - ``register_file`` ``sync_crossing_sys``, ``sync_crossing_hram``
      - none

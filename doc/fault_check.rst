@@ -165,10 +165,11 @@ File                   Command          Settings
 ``syn/synth.tcl``      ``synth_ecp5``   ``-nowidelut``, ``-top $top``, ``-json build/syn/$top.json``
 ``Makefile``           ``DEVICE``       ``--85k``, ``--package CABGA756``, ``--speed 8``
 ``Makefile``           ``nextpnr-ecp5`` ``$(DEVICE)``, ``--json $(NETLIST)``, ``--lpf $(LPF)``,
-                                        ``--pack-only``
+                                        ``--pre-pack syn/carry_chains.py``, ``--pack-only``
 ``scripts/run_pnr.sh`` ``nextpnr-ecp5`` ``--85k``, ``--package CABGA756``, ``--speed 8``,
-                                        ``--json "$netlist"``, ``--lpf "$lpf"``, ``--placer static``,
-                                        ``--router router2``, ``--seed "$seed"``,
+                                        ``--json "$netlist"``, ``--lpf "$lpf"``,
+                                        ``--pre-pack syn/carry_chains.py``, ``--placer static``,
+                                        ``--router router1``, ``--seed "$seed"``,
                                         ``--report "$out/report.json"``, ``--textcfg "$out/top.config"``,
                                         ``--write "$out/routed.json"``, ``--sdf "$out/routed.sdf"``,
                                         ``--log "$out/nextpnr.log"``

@@ -529,7 +529,7 @@ module core_registers (
 
   // Take the loop's answer for the patch of the request
   // The patch number is held from the decode to the end of the access, and the answer
-  // follows it by two cycles, long before the last stage.
+  // follows it by three cycles, long before the last stage.
   logic [12:0] threshold_value = '0;
   logic [27:0] count_value     = '0;
 

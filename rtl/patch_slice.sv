@@ -88,7 +88,7 @@ module patch_slice
   end
 
   // data bin phase, kept per slice like the codes
-  localparam int PHASE_STAGES = SLICE_INPUT_STAGES + 1;
+  localparam int PHASE_STAGES = SLICE_INPUT_STAGES + 2;
 
   logic [3:0] phase [PHASE_STAGES];
 
@@ -152,25 +152,14 @@ module patch_slice
 
       // thresholds with the sigma-delta carry
       // The loop's threshold registers feed this stage directly, so each threshold is held
-      // once in the design, and the placer puts those registers beside their slice.
-      logic        carry7;
-      logic        carry19;
-      logic [8:0]  whole7;
-      logic [8:0]  whole19;
+      // once in the design, and the placer puts those registers beside their slice. The carry
+      // select and the add share one cycle, which saves ten registers per patch.
       logic [9:0]  limit7;
       logic [9:0]  limit19;
 
-      // select the carry of the fraction
       always_ff @(posedge clk) begin
-        carry7  <= carry_by_fraction[threshold7[J][3:0]];
-        carry19 <= carry_by_fraction[threshold19[J][3:0]];
-        whole7  <= threshold7[J][12:4];
-        whole19 <= threshold19[J][12:4];
-      end
-
-      always_ff @(posedge clk) begin
-        limit7  <= 10'(whole7) + 10'(carry7);
-        limit19 <= 10'(whole19) + 10'(carry19);
+        limit7  <= 10'(threshold7[J][12:4]) + 10'(carry_by_fraction[threshold7[J][3:0]]);
+        limit19 <= 10'(threshold19[J][12:4]) + 10'(carry_by_fraction[threshold19[J][3:0]]);
       end
 
       always_ff @(posedge clk) begin

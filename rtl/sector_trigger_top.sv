@@ -443,18 +443,28 @@ module sector_trigger_top (
   logic         threshold_write_late;
   logic [7:0]   threshold_patch_late;
   logic [12:0]  threshold_data_late;
+  logic         loop_rst;
+
+  localparam int LOOP_INPUT_WIDTH = 192 + 1 + 1 + 8 + 13;
+
+  logic [LOOP_INPUT_WIDTH-1:0] loop_input [1:trigger_path_pkg::LOOP_INPUT_DELAY];
   /* verilator lint_off PROCASSINIT */
-  logic         loop_rst = 1'b1;
+  logic                        loop_rst_stage [1:trigger_path_pkg::LOOP_INPUT_DELAY] =
+                                 '{default: 1'b1};
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge core_clk) begin
-    loop_hits            <= hits;
-    loop_enable_late     <= loop_enable;
-    threshold_write_late <= threshold_write;
-    threshold_patch_late <= threshold_patch;
-    threshold_data_late  <= threshold_data;
-    loop_rst             <= core_rst;
+    loop_input[1]     <= {hits, loop_enable, threshold_write, threshold_patch, threshold_data};
+    loop_rst_stage[1] <= core_rst;
+    for (int s = 2; s <= trigger_path_pkg::LOOP_INPUT_DELAY; s++) begin
+      loop_input[s]     <= loop_input[s-1];
+      loop_rst_stage[s] <= loop_rst_stage[s-1];
+    end
   end
+
+  assign {loop_hits, loop_enable_late, threshold_write_late, threshold_patch_late,
+          threshold_data_late} = loop_input[trigger_path_pkg::LOOP_INPUT_DELAY];
+  assign loop_rst = loop_rst_stage[trigger_path_pkg::LOOP_INPUT_DELAY];
 
   // Scalers and threshold loop
   threshold_loop u_threshold_loop (

@@ -231,9 +231,10 @@ module threshold_loop
   end
 
   // Read decode
-  logic [7:0] read_place;
+  // The decode is registered before it fans out to the eight groups across the die.
+  logic [7:0] read_place = '0;
 
-  assign read_place = place(read_patch);
+  always_ff @(posedge clk) read_place <= place(read_patch);
 
   // Sweep order and group selects
   // The sweep takes the patches in number order, so group by group with the 7-patches first.
@@ -245,7 +246,7 @@ module threshold_loop
   logic                sweep_nineteen = 1'b0;
   logic [GROUPS-1:0]   sweep_group    = '0;
   logic [CENTRES-1:0]  sweep_centre   = '0;
-  logic                sweep_last;
+  logic                sweep_last     = 1'b0;
   logic [7:0]          sweep_address;
   logic                capture_now;
   logic                capture_go     = 1'b0;
@@ -272,7 +273,6 @@ module threshold_loop
   // A block end during a running sweep or a pending load, which only a jump of hits_time in
   // bits 7:0 can bring, is skipped, and the prescalers carry its edges into the next capture.
   assign capture_now = capture_1 && !(sweep_busy && !sweep_last) && !load_pending;
-  assign sweep_last  = sweep_nineteen && sweep_group[GROUPS-1] && sweep_centre[CENTRES-1];
   assign next_busy   = capture_go || (sweep_busy && !sweep_last);
   assign next_final  = capture_go ? capture_final : sweep_final;
   assign next_step   = next_busy && step_ok && (capture_go ? capture_final : sweep_step);
@@ -295,6 +295,16 @@ module threshold_loop
     sweep_busy    <= next_busy && !rst;
     sweep_final   <= next_final;
     sweep_step    <= next_step && !rst;
+    // sweep_last marks the sweep's last patch, found a cycle ahead so that the capture
+    // strobe to the groups takes one LUT.
+    if (rst || capture_go || sweep_last) begin
+      sweep_last <= 1'b0;
+    end else if (sweep_busy) begin
+      sweep_last <= (sweep_nineteen || (sweep_centre[CENTRES-1] && sweep_group[GROUPS-1]))
+                    && (sweep_centre[CENTRES-1] ? sweep_group[GROUPS-2] : sweep_group[GROUPS-1])
+                    && sweep_centre[CENTRES-2];
+    end
+
     if (rst) begin
       sweep_group <= '0;
     end else if (capture_go) begin

@@ -12,7 +12,7 @@ package trigger_path_pkg;
   // Cycles from an input change to the first output that uses it. The threshold loop and the
   // testbench read these, so nothing in the trigger path does.
   /* verilator lint_off UNUSEDPARAM */
-  localparam int THRESHOLD_TO_HITS = 3;
+  localparam int THRESHOLD_TO_HITS = 2;
   localparam int ENABLE_TO_TRIGGER = 3;
   localparam int ARMED_TO_TRIGGER = 1;
   /* verilator lint_on UNUSEDPARAM */

@@ -19,6 +19,8 @@ DOMAINS = {
     "cable": r"divider/CDIVX$",
     "sys": r"pll_b/CLKOP$",
     "hram": r"pll_b/CLKOS$",
+    "hram90": r"pll_b/CLKOS2$",
+    "hram read": r"pll_b/CLKOS3$",
     "osc": r"osc25\$tr_io/O$",
     "rx": r"rgmii_rxc\$tr_io/O$",
     "PLL A": r"pll_a/LOCK$",

@@ -50,7 +50,7 @@ FLOW_COMMANDS = [
     ("scripts/run_pnr.sh", "nextpnr-ecp5",
      ["--85k", "--package CABGA756", "--speed 8", '--json "$netlist"', '--lpf "$lpf"',
       "--pre-pack syn/carry_chains.py", "--placer static",
-      "--router router2", '--seed "$seed"', '--report "$out/report.json"', '--textcfg "$out/top.config"',
+      "--router router1", '--seed "$seed"', '--report "$out/report.json"', '--textcfg "$out/top.config"',
       '--write "$out/routed.json"', '--sdf "$out/routed.sdf"', '--log "$out/nextpnr.log"']),
 ]
 FLOW_FORBIDDEN = ["--timing-allow-fail", "--lpf-allow-unconstrained", "--ignore-loops", "--ignore-rel-clk",

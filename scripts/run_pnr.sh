@@ -21,7 +21,7 @@ for seed in "$@"; do
   echo "pnr: seed $seed started, log in $out/nextpnr.log"
   (
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$netlist" --lpf "$lpf" \
-      --pre-pack syn/carry_chains.py --placer static --router router2 --seed "$seed" --report "$out/report.json" --detailed-timing-report \
+      --pre-pack syn/carry_chains.py --placer static --router router1 --seed "$seed" --report "$out/report.json" --detailed-timing-report \
       --textcfg "$out/top.config" --write "$out/routed.json" --sdf "$out/routed.sdf" --log "$out/nextpnr.log" \
       > /dev/null 2>&1 || true
     [ -f "$out/report.json" ] && echo "$key" > "$out/key"

@@ -5,7 +5,7 @@
 # cells, which on the many short adders of the patch slices is more than a tenth of the device.
 # This script runs as nextpnr's --pre-pack step. It leaves the function unchanged.
 
-MAX_CHAIN = 16
+MAX_CHAIN = 24
 
 
 def chain_group(name):

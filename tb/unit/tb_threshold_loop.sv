@@ -7,7 +7,7 @@ module tb_threshold_loop;
   localparam int CLOCK_PS = 8000;
   localparam int PATCHES = 192;
   localparam int AHEAD = 4;
-  localparam int READ_LATENCY = 2;
+  localparam int READ_LATENCY = 3;
   localparam int DETAIL_LIMIT = 10;
   localparam int PROGRESS_CYCLES = 5000;
 
