@@ -11,22 +11,23 @@ monitor and the domain reset synchronizers.
 Clocks
 ------
 
-================ ========= ============================================= ==============================================
-Clock            Frequency Source                                        Used by
-================ ========= ============================================= ==============================================
-``core_clk``     125 MHz   PLL A CLKOP from ``mclk``                     backplane capture, playout read, trigger path,
-                                                                         timebase, core registers, outputs
-``edge_clk``     250 MHz   PLL A CLKOS                                   cable IDDRX2F through ECLKSYNCB, cable clock
-                                                                         phase check
-``cable_clk[0]`` 125 MHz   CLKDIVF of the bank 6 edge clock              cables 0 and 1, alignment and playout write
-``cable_clk[1]`` 125 MHz   CLKDIVF of the bank 7 edge clock              cables 2 and 3, alignment and playout write
-``sys_clk``      125 MHz   PLL B CLKOP from ``osc25``                    register file, MAC, RGMII transmit
-``hram_clk``     100 MHz   PLL B CLKOS                                   HyperRAM controller and queue
-``hram90_clk``   100 MHz   PLL B CLKOS2, 90 degrees after ``hram_clk``   HyperRAM clock output
-``rx_clk``       125 MHz   ``rgmii_rxc`` (PCLK ball)                     RGMII receive, frame decoding
-``osc25``        25 MHz    local oscillator                              PLL B, power-on reset, clock monitor,
-                                                                         PHY reset
-================ ========= ============================================= ==============================================
+================= ========= ============================================= ==============================================
+Clock             Frequency Source                                        Used by
+================= ========= ============================================= ==============================================
+``core_clk``      125 MHz   PLL A CLKOP from ``mclk``                     backplane capture, playout read, trigger path,
+                                                                          timebase, core registers, outputs
+``edge_clk``      250 MHz   PLL A CLKOS                                   cable IDDRX2F through ECLKSYNCB, cable clock
+                                                                          phase check
+``cable_clk[0]``  125 MHz   CLKDIVF of the bank 6 edge clock              cables 0 and 1, alignment and playout write
+``cable_clk[1]``  125 MHz   CLKDIVF of the bank 7 edge clock              cables 2 and 3, alignment and playout write
+``sys_clk``       125 MHz   PLL B CLKOP from ``osc25``                    register file, MAC, RGMII transmit
+``hram_clk``      100 MHz   PLL B CLKOS                                   HyperRAM controller and queue
+``hram90_clk``    100 MHz   PLL B CLKOS2, 90 degrees after ``hram_clk``   HyperRAM clock output
+``hram_read_clk`` 100 MHz   PLL B CLKOS3, phase trained at start-up       HyperRAM read capture
+``rx_clk``        125 MHz   ``rgmii_rxc`` (PCLK ball)                     RGMII receive, frame decoding
+``osc25``         25 MHz    local oscillator                              PLL B, power-on reset, clock monitor,
+                                                                          PHY reset
+================= ========= ============================================= ==============================================
 
 PLL A takes ``mclk`` on its dedicated input with CLKI_DIV 1 and CLKFB_DIV 1, and its feedback
 comes from CLKOP. CLKOP_DIV 4 gives the core clock at 125 MHz from a 500 MHz VCO, and CLKOS_DIV 2
@@ -38,6 +39,10 @@ PLL B takes ``osc25`` with CLKI_DIV 1 and CLKFB_DIV 5 and feeds back from CLKOP,
 25 MHz x 5 = 125 MHz and the VCO at 125 MHz x 4 = 500 MHz (CLKOP_DIV 4). CLKOS_DIV 5 gives
 ``hram_clk`` at 100 MHz with zero phase. CLKOS2_DIV 5 gives ``hram90_clk``, whose phase setting
 (CPHASE 5, FPHASE 2) delays it by 1.25 VCO cycles, which is 2.5 ns or 90 degrees at 100 MHz.
+CLKOS3_DIV 5 gives ``hram_read_clk``, which starts in phase with ``hram_clk`` and is moved by the
+HyperRAM queue in steps of 250 ps through the dynamic phase ports. The clock enable of the
+HyperRAM clock output is timed against ``hram90_clk``, which relies on ``PHASESEL`` 2 selecting
+CLKOS3 alone, as :doc:`design` (Read clock) assumes.
 
 Cable clocks
 ~~~~~~~~~~~~
@@ -192,6 +197,12 @@ toggle and capture             a toggle through ``cdc_sync`` announces a held wo
                                the source changes the word only after the acknowledge returns
 snapshot (``link_snapshot``)   a copy held for 16 source cycles, announced by a pulse, with
                                events collected since the last copy
+whole-record FIFO              a dual-clock RAM whose write and read sides each pass a Gray
+(``frame_fifo``)               record count, stepped by one per record, through ``cdc_sync``
+fixed phase                    a timed path between two clocks of PLL B, held to the time
+                               from the launching edge to the next capturing edge, less 1 ns
+trained phase                  a timed path from ``hram_read_clk``, taken on the edge of
+                               ``hram_clk`` that the trained read clock step selects
 ============================== ===============================================================
 
 Crossing list
@@ -199,7 +210,8 @@ Crossing list
 
 The bound is the largest routed delay from the source register to the first target register
 that the crossing tolerates. Unless stated, it is one period of the faster clock, 8 ns between
-two 125 MHz clocks and between the core clock and the oscillator.
+two 125 MHz clocks, between a 125 MHz clock and the 100 MHz hram clock, and between the core clock
+and the oscillator.
 
 .. list-table::
    :header-rows: 1
@@ -410,10 +422,76 @@ two 125 MHz clocks and between the core clock and the oscillator.
      - toggle and capture
      - ``register_file`` ``sync_limit_ack``
      - 8 ns
+   * - ``published_gray`` of the frame FIFO (8 bits)
+     - core, hram
+     - whole-record FIFO, count kept through a core reset
+     - ``frame_fifo`` ``sync_published``
+     - 8 ns
+   * - ``released_gray`` of the frame FIFO (8 bits)
+     - hram, core
+     - whole-record FIFO
+     - ``frame_fifo`` ``sync_released``
+     - 8 ns
+   * - frame FIFO words (288 bits)
+     - core, hram
+     - dual-clock RAM, a record read only after its count has crossed
+     - ``frame_fifo`` ``memory``
+     - 8 ns
+   * - ``high`` (queue above ``QUEUE_HIGH_WATER``)
+     - hram, core
+     - two-flop
+     - ``sync_queue_high``
+     - 8 ns
+   * - ``published_gray`` of the transmit FIFO (8 bits)
+     - hram, sys
+     - whole-record FIFO, count kept through an hram reset
+     - ``frame_fifo`` ``sync_published``
+     - 8 ns
+   * - ``released_gray`` of the transmit FIFO (8 bits)
+     - sys, hram
+     - whole-record FIFO
+     - ``frame_fifo`` ``sync_released``
+     - 8 ns
+   * - transmit FIFO words (16 bits)
+     - hram, sys
+     - dual-clock RAM, a record read only after its count has crossed
+     - ``frame_fifo`` ``memory``
+     - 8 ns
+   * - HyperRAM read words (``rise_word``, ``fall_word``, 18 bits)
+     - hram read, hram
+     - trained phase, taken on the hram clock edge away from their change
+     - ``hyperram_phy`` ``early_sample``, ``late_sample``
+     - 3 ns, with hold
+   * - ``ck_enable_late``
+     - hram, hram90
+     - fixed phase, falling ``hram_clk`` edge to the next rising ``hram90_clk`` edge
+     - ``hyperram_phy`` ``ck_cell``, ``ck_n_cell`` (ODDRX1F)
+     - 6.5 ns, with hold
 
 The pins that are sampled by a clock (backplane buses and ``macc`` on the core clock, cable lanes
 on the edge clock, RGMII receive on ``rx_clk``) are interfaces rather than crossings and are
 budgeted in :doc:`timing_budget`.
+
+Readout crossings
+~~~~~~~~~~~~~~~~~
+
+The frame FIFO (core to hram) and the transmit FIFO (hram to sys) are both ``frame_fifo``, which
+moves whole records between two clocks. Each side keeps its own slot base. The write side
+publishes an 8-bit record count in Gray code at each record end, which reaches the read side
+through ``sync_published``, and the read side returns its count of released records through
+``sync_released``. Both counts are registers of their own domain and step by one bit per record.
+They have no reset, so a reset of either side leaves them in step, and a record cut by a reset
+of the writer is never published and is written again from word 0 of the same slot. The words
+stay in the block RAM, and the read side addresses only slots whose count has crossed, so they
+have no routed path to bound.
+
+The queue's ``high`` flag is a register of the hram domain and reaches the core through
+``sync_queue_high`` for BUSY and the readout status. The queue level in the frame header is
+written on the hram side, and the level and dropped count reach the host through the queue
+crossing above, so no count of the queue crosses into the core.
+
+The PHY of the HyperRAM has two timed paths between clocks of PLL B, the read words and the
+clock enable, which are described under special cases below.
 
 Special cases
 ~~~~~~~~~~~~~
@@ -437,6 +515,20 @@ Its release is not synchronized to ``rx_clk``. It is harmless because ``rx_rst``
 three rx cycles after ``sys_rst``, so during the release every one of those flip-flops has its
 reset value at its input. The receive clock toggle is the exception, and a late release only
 delays it by one cycle.
+
+The HyperRAM read words are sampled on ``hram_read_clk`` and cross to ``hram_clk`` without a
+synchronizer, because their phase is known once the read clock is trained. They are taken on the
+rising edge of ``hram_clk`` for read clock steps 4 to 23 and on its falling edge otherwise, which
+keeps 1 ns of setup and hold for a delay of up to 3 ns (see :doc:`design`, Read clock). This
+assumes that each ``PHASESTEP`` pulse delays CLKOS3. With steps in the other direction, 24 of the
+40 steps (4 to 15 and 24 to 35) would take the words less than 1 ns from their change, and the
+training would pick its point among steps with less margin than stated.
+
+``ck_enable_late`` is launched on the falling edge of ``hram_clk`` and taken by the ODDRX1F
+cells of ``hr_ck`` and ``hr_ck_n`` on the next rising edge of ``hram90_clk``, 7.5 ns later. Its
+bound of 6.5 ns keeps 1 ns for the setup of the output cell and for the difference in insertion
+delay between the promoted ``hram_clk`` network and the DCCA of ``hram90_clk``. The previous
+``hram90_clk`` edge lies 2.5 ns before the launch, which is the hold margin.
 
 The release of every reset is a path inside its own domain, from the last stage of its
 synchronizer to every flip-flop that it resets. It must meet one period of that domain's clock.
@@ -472,23 +564,17 @@ check, and a clock on general routing has its routed skew. Both scripts stop wit
 any SDF line that they cannot read, and on a file without wires or a connected cell without its
 own section.
 
-The phase check paths between the core, edge and cable clocks are held to their 4 ns bound
-without the difference in clock insertion delay, and their hold side is not checked, because the
-hold check stays within one clock root. Flip-flops clocked on the falling edge are checked as if
-they used the rising edge, which understates their hold slack by half a period.
+The pre-pack step of the flow (``syn/carry_chains.py``) starts a carry chain from the spare upper
+half of another chain's last cell and zeroes that half, so the link between the two chains
+carries a constant zero. The SDF still times the link as a path from the first adder into the
+second. ``scripts/check_crossings.py`` therefore cuts every carry link between two cells that the
+synthesized netlist does not chain, where the later cell has a constant carry input and the upper
+half of the earlier one has no load. It prints how many links it cut and names each cut between
+chains that different clocks launch. The pre-pack step joins only chains of one clock, so such a
+cut is not expected.
 
-Crossings with the readout
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The readout and the HyperRAM queue are not built yet. Their crossings follow the architecture
-and enter the list above when they are built.
-
-================================ ============ ================================================
-Signal                           From, to     Method
-================================ ============ ================================================
-frame FIFO frame count           core, hram   Gray, stepped by one per frame, published at
-                                              frame ends and kept through a reset of the writer
-frame FIFO read count            hram, core   Gray
-queue high-water level           hram, core   two-flop
-transmit FIFO frame counts       hram, sys    Gray, as the frame FIFO
-================================ ============ ================================================
+The phase check paths between the core, edge and cable clocks and the two timed paths of the
+HyperRAM PHY are held to their bounds without the difference in clock insertion delay, and their
+hold side is not checked, because the hold check stays within one clock root. Flip-flops clocked
+on the falling edge are checked as if they used the rising edge, which understates their hold
+slack by half a period.

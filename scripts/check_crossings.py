@@ -116,13 +116,50 @@ def instance_names(module, sources):
     return names
 
 
-def net_aliases(netlist):
-    """Hierarchical name components of every net bit, and each cell's output bits."""
+def top_module(netlist):
     tops = [module for module in netlist["modules"].values()
             if str(module.get("attributes", {}).get("top", "0")).strip("0")]
     if len(tops) != 1:
         raise ListError(f"the netlist has {len(tops)} top modules")
-    module = tops[0]
+    return tops[0]
+
+
+def joined_carries(netlist, design):
+    """Carry links that the pre-pack clean-up made between two chains of the netlist."""
+    module = top_module(netlist)
+    carries = {name: cell for name, cell in module["cells"].items() if cell["type"] == "CCU2C"}
+    loads = set()
+    for cell in module["cells"].values():
+        directions_ = cell.get("port_directions", {})
+        for port, bits in cell["connections"].items():
+            if directions_.get(port) != "output":
+                loads.update(bit for bit in bits if isinstance(bit, int))
+    for port in module.get("ports", {}).values():
+        if port.get("direction") != "input":
+            loads.update(bit for bit in port["bits"] if isinstance(bit, int))
+    links = []
+    for (instance, pin), ((source, source_pin), _, _) in design.driver.items():
+        if pin != "FCI" or source_pin != "FCO":
+            continue
+        if not instance.endswith("$CCU2_COMB0") or not source.endswith("$CCU2_COMB1"):
+            continue
+        head, tail = carries.get(instance[:-len("$CCU2_COMB0")]), carries.get(source[:-len("$CCU2_COMB1")])
+        if head is None or tail is None or head is tail:
+            continue
+
+        # Take a link as joined only where the netlist gives the later chain a constant carry
+        # input and the upper half of the earlier cell has no load, which the clean-up zeroes.
+        carry_in = head["connections"].get("CIN", [])
+        upper = tail["connections"].get("COUT", []) + tail["connections"].get("S1", [])
+        if carry_in != ["0"] or any(bit in loads for bit in upper):
+            continue
+        links.append(((source, source_pin), (instance, pin)))
+    return links
+
+
+def net_aliases(netlist):
+    """Hierarchical name components of every net bit, and each cell's output bits."""
+    module = top_module(netlist)
     components = {}
     for name, net in module["netnames"].items():
         parts = frozenset(re.sub(r"\[\d+\]", "", part) for part in name.split("."))
@@ -247,16 +284,38 @@ def main():
     # Read the routed delays and the net names
     try:
         design = parse(args.sdf)
-        timing = Timing(design, unclocked_sources={"EHXPLLL": ("LOCK",)})
     except (OSError, SdfError) as error:
         print(f"check_crossings: FAIL: {error}")
         return 1
     try:
         with open(args.netlist) as handle:
-            components, outputs, types, cell_sources = net_aliases(json.load(handle))
+            netlist = json.load(handle)
+        components, outputs, types, cell_sources = net_aliases(netlist)
+        joined = joined_carries(netlist, design)
     except (OSError, ValueError, ListError) as error:
         print(f"check_crossings: FAIL: {args.netlist}: {error}")
         return 1
+
+    # Cut the carry links of joined chains
+    # Each carries a constant zero, and left in it would time one chain's adder into the next.
+    for _, sink in joined:
+        del design.driver[sink]
+    try:
+        timing = Timing(design, unclocked_sources={"EHXPLLL": ("LOCK",)})
+    except SdfError as error:
+        print(f"check_crossings: FAIL: {error}")
+        return 1
+    between = []
+    for (tail, _), (head, _) in joined:
+        before = set(timing.late.get((tail, "FCO"), {}))
+        after = set(timing.late.get((head, "F"), {}))
+        if before and after and before != after:
+            between.append(f"{tail} to {head}")
+    print(f"check_crossings: {len(joined)} carry links of joined chains cut, "
+          f"{len(between)} of them between launching clocks")
+    for text in between:
+        print(f"           cut {text}")
+
     sources_rtl = [os.path.join(args.rtl, name) for name in sorted(os.listdir(args.rtl)) if name.endswith(".sv")]
     print(f"check_crossings: read {len(design.cell_type)} cells and {len(types)} netlist cells "
           f"({time.time() - start:.0f} s)")

@@ -1,5 +1,6 @@
 # Hold and crossing checks on small routed inputs
 
+import json
 import pathlib
 import subprocess
 import sys
@@ -76,3 +77,47 @@ def test_crossing_not_found():
                          "--doc", CASES / "crossings_missing.rst")
     assert status == 1
     assert "FAIL, not found" in output
+
+
+# carry_join.sdf adds a sys chain whose spare upper half carries into a core chain, as the
+# pre-pack step joins them, and carry_join.json is the synthesized netlist without that link
+def test_joined_carry_link_cut():
+    status, output = run(CROSSINGS, CASES / "carry_join.sdf", CASES / "carry_join.json",
+                         "--doc", CASES / "crossings.rst")
+    assert status == 0
+    assert "1 carry links of joined chains cut, 1 of them between launching clocks" in output
+    assert "unlisted" not in output
+    assert "3.437     8.0  PASS" in output
+
+
+# The same link is a real path when the synthesized netlist has it
+def test_netlist_carry_link_kept(tmp_path):
+    netlist = json.loads((CASES / "carry_join.json").read_text())
+    cells = netlist["modules"]["sector_trigger_top"]["cells"]
+    cells["tally_CCU2C_S0"]["connections"]["CIN"] = cells["spare_CCU2C_S0"]["connections"]["COUT"]
+    linked = tmp_path / "linked.json"
+    linked.write_text(json.dumps(netlist))
+    status, output = run(CROSSINGS, CASES / "carry_join.sdf", linked, "--doc", CASES / "crossings.rst")
+    assert status == 1
+    assert "0 carry links of joined chains cut" in output
+    assert "unlisted sys to core: 1 endpoints, longest 1.393 ns" in output
+    assert "1.393 ns at tally_TRELLIS_FF_Q/DI" in output
+
+
+# A loaded upper half is not a spare half, so its carry is not taken as a constant
+def test_loaded_upper_half_kept(tmp_path):
+    netlist = json.loads((CASES / "carry_join.json").read_text())
+    cells = netlist["modules"]["sector_trigger_top"]["cells"]
+    cells["tally_TRELLIS_FF_Q"]["connections"]["DI"] = cells["spare_CCU2C_S0"]["connections"]["S1"]
+    loaded = tmp_path / "loaded.json"
+    loaded.write_text(json.dumps(netlist))
+    status, output = run(CROSSINGS, CASES / "carry_join.sdf", loaded, "--doc", CASES / "crossings.rst")
+    assert status == 1
+    assert "unlisted sys to core" in output
+
+
+def test_joined_carry_link_over_planted_bound():
+    status, output = run(CROSSINGS, CASES / "carry_join.sdf", CASES / "carry_join.json",
+                         "--doc", CASES / "crossings_tight.rst")
+    assert status == 1
+    assert "3.437     2.0  FAIL, over the bound" in output
