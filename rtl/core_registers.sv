@@ -42,6 +42,7 @@ module core_registers (
   output logic                   threshold_write,
   output logic [7:0]             threshold_patch,
   output logic [12:0]            threshold_data,
+  output logic                   loop_read_strobe,
   output logic [7:0]             loop_read_patch,
   input  logic [12:0]            loop_threshold,
   input  logic [27:0]            loop_count,
@@ -529,11 +530,12 @@ module core_registers (
 
   // Take the loop's answer for the patch of the request
   // The patch number is held from the decode to the end of the access, and the answer
-  // follows it by three cycles, long before the last stage.
+  // follows the strobe by five cycles, long before the last stage.
   logic [12:0] threshold_value = '0;
   logic [27:0] count_value     = '0;
 
-  assign loop_read_patch = a[9:2];
+  assign loop_read_strobe = access_state == ACCESS_ADDRESS && !request_write;
+  assign loop_read_patch  = a[9:2];
 
   always_ff @(posedge clk) begin
     threshold_value <= loop_threshold;

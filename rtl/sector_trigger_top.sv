@@ -244,6 +244,7 @@ module sector_trigger_top (
   logic                   threshold_write;
   logic [7:0]             threshold_patch;
   logic [12:0]            threshold_data;
+  logic                   loop_read_strobe;
   logic [7:0]             loop_read_patch;
   logic [12:0]            loop_threshold;
   logic [27:0]            loop_count;
@@ -306,6 +307,7 @@ module sector_trigger_top (
     .threshold_write (threshold_write),
     .threshold_patch (threshold_patch),
     .threshold_data  (threshold_data),
+    .loop_read_strobe (loop_read_strobe),
     .loop_read_patch (loop_read_patch),
     .loop_threshold  (loop_threshold),
     .loop_count      (loop_count),
@@ -484,6 +486,7 @@ module sector_trigger_top (
     .hits_time      (time_stage[LOOP_DEPTH]),
     .mask_ahead     (mask_stage[LOOP_DEPTH - MASK_LEAD]),
     .threshold      (threshold),
+    .read_strobe    (loop_read_strobe),
     .read_patch     (loop_read_patch),
     .read_threshold (loop_threshold),
     .read_count     (loop_count)

@@ -20,6 +20,7 @@ module threshold_loop
   input  logic [27:0]        hits_time,
   input  logic [11:0]        mask_ahead,
   output logic [191:0][12:0] threshold,
+  input  logic              read_strobe,
   input  logic [7:0]         read_patch,
   output logic [12:0]        read_threshold,
   output logic [27:0]        read_count
@@ -231,10 +232,17 @@ module threshold_loop
   end
 
   // Read decode
-  // The decode is registered before it fans out to the eight groups across the die.
+  // The decode is registered before it fans out to the eight groups across the die. A read
+  // borrows the sweep's patch multiplexer for one cycle (read_go), and the sweep waits that
+  // cycle.
   logic [7:0] read_place = '0;
+  logic       read_go    = 1'b0;
+  logic [2:0] read_wait  = '0;
 
-  always_ff @(posedge clk) read_place <= place(read_patch);
+  always_ff @(posedge clk) begin
+    read_place <= place(read_patch);
+    read_go    <= read_strobe;
+  end
 
   // Sweep order and group selects
   // The sweep takes the patches in number order, so group by group with the 7-patches first.
@@ -272,8 +280,11 @@ module threshold_loop
 
   // A block end during a running sweep or a pending load, which only a jump of hits_time in
   // bits 7:0 can bring, is skipped, and the prescalers carry its edges into the next capture.
-  assign capture_now = capture_1 && !(sweep_busy && !sweep_last) && !load_pending;
-  assign next_busy   = capture_go || (sweep_busy && !sweep_last);
+  logic sweep_done;
+
+  assign sweep_done  = sweep_last && !read_go;
+  assign capture_now = capture_1 && !(sweep_busy && !sweep_done) && !load_pending;
+  assign next_busy   = capture_go || (sweep_busy && !sweep_done);
   assign next_final  = capture_go ? capture_final : sweep_final;
   assign next_step   = next_busy && step_ok && (capture_go ? capture_final : sweep_step);
 
@@ -297,9 +308,9 @@ module threshold_loop
     sweep_step    <= next_step && !rst;
     // sweep_last marks the sweep's last patch, found a cycle ahead so that the capture
     // strobe to the groups takes one LUT.
-    if (rst || capture_go || sweep_last) begin
+    if (rst || capture_go || sweep_done) begin
       sweep_last <= 1'b0;
-    end else if (sweep_busy) begin
+    end else if (sweep_busy && !read_go) begin
       sweep_last <= (sweep_nineteen || (sweep_centre[CENTRES-1] && sweep_group[GROUPS-1]))
                     && (sweep_centre[CENTRES-1] ? sweep_group[GROUPS-2] : sweep_group[GROUPS-1])
                     && sweep_centre[CENTRES-2];
@@ -311,9 +322,9 @@ module threshold_loop
       sweep_nineteen <= 1'b0;
       sweep_group    <= GROUPS'(1);
       sweep_centre   <= CENTRES'(1);
-    end else if (sweep_last) begin
+    end else if (sweep_done) begin
       sweep_group <= '0;
-    end else if (sweep_busy) begin
+    end else if (sweep_busy && !read_go) begin
       sweep_centre <= {sweep_centre[CENTRES-2:0], sweep_centre[CENTRES-1]};
       if (sweep_centre[CENTRES-1]) begin
         sweep_group <= {sweep_group[GROUPS-2:0], sweep_group[GROUPS-1]};
@@ -385,7 +396,6 @@ module threshold_loop
   always_ff @(posedge clk) hits_1 <= hits;
 
   logic [GROUPS-1:0][PICK_WIDTH-1:0] sweep_pick = '0;
-  logic [GROUPS-1:0][12:0]           read_pick  = '0;
 
   logic                     pend_valid  = 1'b0;
   logic [2:0]               pend_group  = '0;
@@ -424,7 +434,6 @@ module threshold_loop
     logic [GROUP_PATCHES-1:0] pick_onehot  = '0;
     logic [GROUP_PATCHES-1:0] write_onehot = '0;
     logic [12:0]              write_data   = '0;
-    logic [GROUP_PATCHES-1:0] read_onehot  = '0;
 
     // Take the inputs of this cycle, which apply from the next cycle's changes on
     // The patch number of a write is split into one-hot nibbles, so that a patch finds its
@@ -468,12 +477,14 @@ module threshold_loop
       rise_late      <= rise;
       local_reset    <= rst;
       local_cancel   <= cancel;
-      pick_step      <= sweep_step && step_ok;
-      pick_onehot    <= sweep_group[g] ? (sweep_nineteen ? {sweep_centre, CENTRES'(0)}
+      pick_step      <= sweep_step && step_ok && !read_go;
+      if (read_go)
+        pick_onehot  <= read_place[7:5] == 3'(g) ? select_of(read_place[4], read_place[3:0]) : '0;
+      else
+        pick_onehot  <= sweep_group[g] ? (sweep_nineteen ? {sweep_centre, CENTRES'(0)}
                                                          : {CENTRES'(0), sweep_centre}) : '0;
       write_onehot   <= pend_valid && pend_group == 3'(g) ? pend_onehot : '0;
       write_data     <= pend_data;
-      read_onehot    <= read_place[7:5] == 3'(g) ? select_of(read_place[4], read_place[3:0]) : '0;
     end
 
     // Value of a host write or of the enable, by size
@@ -483,7 +494,6 @@ module threshold_loop
     assign bus[1] = rise ? {local_high[1], 4'd0} : write_value;
 
     logic [GROUP_PATCHES-1:0][PICK_WIDTH-1:0] fields;
-    logic [GROUP_PATCHES-1:0][12:0]           read_fields;
 
     for (genvar i = 0; i < GROUP_PATCHES; i++) begin : g_patch
       localparam int P = patch_of(g, i);
@@ -584,22 +594,15 @@ module threshold_loop
 
       assign fields[i]      = {acc_sync[P], threshold_value[P], block[P][8:0]}
                               & {PICK_WIDTH{sweep_here}};
-      assign read_fields[i] = threshold_value[P] & {13{read_onehot[i]}};
     end
 
-    // Gather the patch of the sweep and the patch of a read
-    // Both are zero in a group that holds neither patch, so the groups are merged by an OR.
+    // Gather the picked patch
+    // It is zero in a group that does not hold the patch, so the groups are merged by an OR.
     always_ff @(posedge clk) begin
       logic [PICK_WIDTH-1:0] gathered;
-      logic [12:0]           read_gathered;
-      gathered      = '0;
-      read_gathered = '0;
-      for (int i = 0; i < GROUP_PATCHES; i++) begin
-        gathered      = gathered | fields[i];
-        read_gathered = read_gathered | read_fields[i];
-      end
+      gathered = '0;
+      for (int i = 0; i < GROUP_PATCHES; i++) gathered = gathered | fields[i];
       sweep_pick[g] <= gathered;
-      read_pick[g]  <= read_gathered;
     end
   end
 
@@ -615,7 +618,7 @@ module threshold_loop
   logic [DEPTH:0][7:0]  stage_address = '0;
 
   always_ff @(posedge clk) begin
-    stage_valid[0]   <= sweep_busy && !rst;
+    stage_valid[0]   <= sweep_busy && !rst && !read_go;
     stage_final[0]   <= sweep_final;
     stage_step[0]    <= sweep_step && step_ok;
     stage_address[0] <= sweep_address;
@@ -687,6 +690,7 @@ module threshold_loop
   // Snapshot RAM, read by the host
   logic [27:0] snapshot_ram [256];
   logic [27:0] snapshot_read   = '0;
+  logic [7:0]  read_early      = '0;
   logic [7:0]  read_address    = '0;
 
   initial begin
@@ -701,16 +705,26 @@ module threshold_loop
 
   always_ff @(posedge clk) begin
     if (snapshot_write) snapshot_ram[stage_address[4]] <= gate_total;
-    read_address <= read_place;
+    read_early   <= read_place;
+    read_address <= read_early;
     if (snapshot_write && stage_address[4] == read_address) snapshot_read <= gate_total;
     else                                                   snapshot_read <= snapshot_ram[read_address];
   end
 
-  assign read_count     = snapshot_read;
-  always_comb begin
-    read_threshold = '0;
-    for (int g = 0; g < GROUPS; g++) read_threshold = read_threshold | read_pick[g];
+  logic [27:0] count_held = '0;
+
+  always_ff @(posedge clk) if (read_wait[2]) count_held <= snapshot_read;
+
+  assign read_count     = count_held;
+  // Take the read's threshold as it leaves the merge, and hold it until the next read
+  logic [12:0] read_held = '0;
+
+  always_ff @(posedge clk) begin
+    read_wait <= {read_wait[1:0], read_go};
+    if (read_wait[2]) read_held <= pick[21:9];
   end
+
+  assign read_threshold = read_held;
 
   // Step of the accumulator
   logic [27:0]        count_plus  = '0;

@@ -7,7 +7,7 @@ module tb_threshold_loop;
   localparam int CLOCK_PS = 8000;
   localparam int PATCHES = 192;
   localparam int AHEAD = 4;
-  localparam int READ_LATENCY = 3;
+  localparam int READ_LATENCY = 5;
   localparam int DETAIL_LIMIT = 10;
   localparam int PROGRESS_CYCLES = 5000;
 
@@ -31,6 +31,7 @@ module tb_threshold_loop;
   logic [27:0]         hits_time = '0;
   logic [11:0]         mask_ahead = '1;
   logic [191:0][12:0]  threshold;
+  logic                read_strobe = 1'b0;
   logic [7:0]          read_patch = '0;
   logic [12:0]         read_threshold;
   logic [27:0]         read_count;
@@ -52,6 +53,7 @@ module tb_threshold_loop;
     .hits_time     (hits_time),
     .mask_ahead    (mask_ahead),
     .threshold     (threshold),
+    .read_strobe   (read_strobe),
     .read_patch    (read_patch),
     .read_threshold(read_threshold),
     .read_count    (read_count)
@@ -263,6 +265,7 @@ module tb_threshold_loop;
       hits_time = 28'(v_time);
       mask_ahead = 12'(v_mask);
       read_patch = 8'(v_read_patch);
+      read_strobe = v_read != 0;
       if (v_rst != 0) hits = '0;
       else if (v_feed != 0) hits = v_hits_now;
       else hits = computed[cycle % AHEAD];

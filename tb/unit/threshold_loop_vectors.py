@@ -18,7 +18,7 @@ from sectortrig.trigger import ALL_LINKS, patch_sums, playout  # noqa: E402
 # Alignment of the unit's ports, in data bins after hits_time
 THRESHOLD_AHEAD = 4
 CHANGE_AHEAD = 6
-READ_LATENCY = 2
+READ_LATENCY = 5
 TIME_BITS = 28
 INITIAL_WRITES = NUM_PATCHES
 FRAME_BINS = 2048

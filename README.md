@@ -41,8 +41,12 @@ installs what it needs and calls it.
 A top-level testbench run that fails on the current design is listed with its reason in
 `tb/known_misses.txt`, and a resource check that fails in `syn/known_misses.txt`. Such a check
 still runs in CI and must still fail, and any other failure fails the test command.
-`tb/known_misses.txt` is empty at present, and `syn/known_misses.txt` lists the logic-cell
-ceiling.
+`tb/known_misses.txt` and `syn/known_misses.txt` are empty at present.
+
+The flow runs `syn/carry_chains.py` as nextpnr's pre-pack step wherever it packs the whole
+design. It disconnects carry outputs that have no load and joins short carry chains of one unit
+and clock, because nextpnr otherwise spends two logic cells on each end of every chain
+(`doc/design.rst`, Resources).
 
 You need Yosys with `read_slang`, nextpnr-ecp5 with the Trellis database, Verilator 5, Icarus
 Verilog, Python 3 with NumPy and pytest. `build/` holds every output.
@@ -90,15 +94,18 @@ rows are from the CI run of the commit that carries this README.
 | Server stall on the readout chain bench | PAUSE held 200 ms at 30 kHz: high water after 191.0 ms, 5,725 frames held, BUSY for 9.06 ms, drained in 85.4 ms with none lost, repeated or stale | `runs/readout-full-length`, commit d8735f7 |
 | Link test counts and pin offsets | injected errors on board 3 and cable 1 read back as specified before and after a clear, six pin offsets seen at their DELAYF with the links up | `make test` (cases `link_test_errors`, `pin_offsets`) |
 | Phase drift without retraining | backplane 800 ps, cable 425 ps held with the links up; beyond it each link retrains and returns at the same data bins | `make test` (cases `drift_hold`, `drift_retrain`) |
-| Resource ceiling, 58,500 logic cells and flip-flops | 58,408 flip-flops, within; 63,558 logic cells, over and listed as a miss | `make test` |
+| Resource ceiling, 58,500 logic cells and flip-flops | 58,456 logic cells and 58,408 flip-flops, within (63,558 logic cells without the carry chain clean-up) | `make test` |
+| Carry chain clean-up on a packed test design | 4,096 vectors on 565 output bits, no difference with or without the script, three planted script faults caught | `make test` (`tests/flow/test_carry_chains.py`) |
 | Pin plan | 289 port bits on 289 balls, 40 LVDS complements free, 14 bad files rejected | `make test` |
 | Protocol models | handshake and frame FIFO pass, their four variants fail | `make model` |
 | Line coverage of the RTL | 96.9 % of 2,611 coverable lines (target 90 %), with the readout | `make coverage`, commit eff7a2e |
 | Four-state reset run | no unknown control output after reset, 88,000 checks, with the readout | `make reset-x`, commit 65b005a |
-| Testbench on the synthesized netlist, with its block RAMs and RGMII requests | night case cut to 3,072 bins, 75,768 checks pass and the model check passes bin for bin, before the readout | `make netlist`, commit 98167ce |
-| Hold and clock crossings, routed | hold met with 394 ps at worst on 95,044 endpoints, every bounded crossing within its bound | `runs/full-pnr-13995e1` seed 2 |
+| Testbench on the synthesized netlist, with its block RAMs, RGMII requests and the readout | night case cut to 3,072 bins: 82,140 checks pass, the model check passes bin for bin and 2 of 2 event frames equal the model; the whole 6,144-bin case gives 115,600 checks and 12 of 12 frames | `make netlist`, commit 6c2c76b |
+| Hold, routed complete design | met with 394 ps at worst on 101,004 endpoints, seeds 2 and 4 | `runs/full-pnr-472878f` |
+| Clock crossings, routed complete design | every listed crossing within its bound; seven readout crossings not yet in the list | `runs/full-pnr-472878f` seed 4 |
 | Full device with the loop, without the readout, 125 MHz core clock | not met: seed 2 routed with core 75.5, sys 116.1 and cable 122.8 MHz, the other clocks met, seeds 1, 3 and 4 did not finish routing | `runs/full-pnr-13995e1`, commit 13995e1 |
 | Full device with the readout, 63,575 logic cells (76 %) | placed on two seeds, router2 did not converge in forty minutes (17,000 to 19,000 overused wires), no timing figure | `runs/full-pnr-fba289f`, commit fba289f |
+| Complete design within the ceiling, router1 | seeds 2 and 4 routed: every clock met except core (73.7 and 76.3 MHz), router2 did not converge on four seeds | `runs/full-pnr-472878f`, commit 472878f |
 
 ## Known issues
 
@@ -112,12 +119,13 @@ rows are from the CI run of the commit that carries this README.
    takes the sys reset off the setting enables and registers the arrival. The complete design
    with the readout (fba289f, 76 % of the logic cells) placed on two seeds, but router2 did not
    converge, so it has no routed figure (`runs/full-pnr-fba289f`).
-2. **The complete design is over the logic-cell ceiling.** With the readout it packs into
-   63,558 logic cells against 58,500 (listed in `syn/known_misses.txt`), while its
-   58,408 flip-flops are within the ceiling. The loop is the cause: 17,713 LUTs against the
-   5,500 of its row (`doc/design.rst`, Resources). Its three 13-bit values per patch stay in
-   flip-flops, because up to 192 patches restore and all 192 load a step in one bin.
-3. **The unit table's estimates are exceeded** by the receivers (+28 %), the loop (+222 %) and
+2. **The design fills its resource ceiling.** It packs into 58,456 logic cells and 58,408
+   flip-flops against 58,500 each, so a timing fix that adds registers must take as many out.
+   The loop is the largest cause: 17,713 LUTs and 14,513 flip-flops against the 5,500 LUTs of
+   its row (`doc/design.rst`, Resources). Its saved thresholds, pending steps and scaler
+   snapshots stay in flip-flops instead of RAM, because the specification restores up to 192
+   saved thresholds and loads all 192 steps in one bin.
+3. **The unit table's estimates are exceeded** by the receivers (+30 %), the loop (+222 %) and
    the clocks, timestamps and registers (+36 %), with their causes in `doc/design.rst`.
 4. **Not built yet:** the later adjacency requirement.
 5. **Release runs not done yet:** the netlist test on the design with the readout. Its netlist
