@@ -60,19 +60,22 @@ module bp_receiver (
   logic [25:0] first;
   logic [25:0] second;
 
-  always_ff @(posedge clk) begin
-    rise_last <= rise;
-    fall_last <= fall;
-    first <= order ? fall_last : rise_last;
-    second <= order ? rise : fall_last;
-  end
-
   logic        clock_good;
   logic        mark;
   logic        frame_bad;
   logic [47:0] word;
 
-  assign clock_good = first[CLOCK_PIN] && !second[CLOCK_PIN];
+  // Decode the clock pin from the same samples as first and second, so that the link state
+  // takes clock_good straight from a register.
+  always_ff @(posedge clk) begin
+    rise_last <= rise;
+    fall_last <= fall;
+    first <= order ? fall_last : rise_last;
+    second <= order ? rise : fall_last;
+    clock_good <= order ? fall_last[CLOCK_PIN] && !rise[CLOCK_PIN]
+                        : rise_last[CLOCK_PIN] && !fall_last[CLOCK_PIN];
+  end
+
   assign mark = first[FRAME_PIN];
   assign frame_bad = second[FRAME_PIN];
 

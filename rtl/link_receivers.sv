@@ -37,13 +37,12 @@ module link_receivers (
 
   logic [11:0]      in_time;
   logic [11:0]      down_event;
-  logic [8:0]       read_address;
   logic [10:0]      read_bin_early;
   logic [10:0]      read_bin_late;
   logic [7:0][50:0] bp_word;
   logic [3:0][34:0] cable_word;
 
-  // Read address two bins ahead of the word it returns. No word is used before the core bin
+  // Read bin two bins ahead of the word it returns. No word is used before the core bin
   // has seen a sync mark, so a link that is up before then cannot fill the delay lines.
   logic [10:0] read_bin_middle;
   logic [2:0]  synced;
@@ -62,43 +61,36 @@ module link_receivers (
     end
   end
 
-  assign read_address = read_bin_early[8:0];
-
   // Scan the pin error flags into their counts. Boards take indices 32 k + p and cables
   // 256 + 16 c + l, the pin numbers of BOARD_PIN and CABLE_LANE.
-  // The links sit on three sides of the die, so the index goes out and the flags come back
-  // through registers: side copy, link copy, flag, side OR, merged OR and flag_seen.
-  localparam int FLAG_DELAY = 6;
+  // The links sit on three sides of the die. Every link runs its own copy of the scan index,
+  // and the flags come back through registers: link copy, flag, side OR, merged OR, merged copy
+  // and flag_seen.
+  localparam int FLAG_DELAY = 7;
   // The side masks are one flat vector, because Icarus takes no packed array parameter.
   localparam logic [35:0] SIDE_LINKS = {12'b0000_1110_0000, 12'b1111_0001_0000, 12'b0000_0000_1111};
 
-  logic [8:0]       visit_index;
-  logic [2:0][8:0]  visit_side;
   logic [11:0]      visit_flag;
   logic [2:0]       side_flag;
   logic             visit_any;
+  logic             visit_merged;
 
   pin_error_counts #(.FLAG_DELAY(FLAG_DELAY)) error_counts (
-    .clk(core_clk), .rst(core_rst), .clear(clear_errors),
-    .visit_index(visit_index), .visit_flag(visit_any),
+    .clk(core_clk), .rst(core_rst), .clear(clear_errors), .visit_flag(visit_merged),
     .read_index(count_index), .read_count(count_data)
   );
 
-  // Copy the index once per side (top, left, right). Keep stops synthesis from merging the
-  // copies back into one net across the die.
-  (* keep *) always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) visit_side <= '0;
-    else          visit_side <= {3{visit_index}};
-  end
-
-  // merge the flags per side, then across the die
+  // Merge the flags per side, then across the die. The merged flag takes a second register on
+  // its way to the counts, so neither hop has to cross the whole die.
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       side_flag <= '0;
       visit_any <= 1'b0;
+      visit_merged <= 1'b0;
     end else begin
       for (int s = 0; s < 3; s++) side_flag[s] <= |(visit_flag & SIDE_LINKS[12 * s +: 12]);
       visit_any <= |side_flag;
+      visit_merged <= visit_any;
     end
   end
 
@@ -120,19 +112,26 @@ module link_receivers (
       .down_event(down_event[k]), .pin_errors(pin_errors)
     );
 
-    // decode the visit next to the board's flags
-    localparam int SIDE = k < 4 ? 0 : k == 4 ? 1 : 2;
-
+    // Run a copy of the scan index next to the board's flags and decode the visit from it.
+    // The copy follows the scan one cycle behind, so it restarts one cycle after each clear,
+    // and its restart flag is set by reset. A shared index copy drew the decode away from the
+    // flags and left 5 ns of routing between the decode and the flag select.
+    logic       scan_restart;
+    logic [8:0] scan_copy;
     logic       visit_here;
     logic [4:0] visit_pin;
 
     (* keep *) always_ff @(posedge core_clk or posedge core_rst) begin
       if (core_rst) begin
+        scan_restart <= 1'b1;
+        scan_copy <= '0;
         visit_here <= 1'b0;
         visit_pin <= '0;
       end else begin
-        visit_here <= !visit_side[SIDE][8] && visit_side[SIDE][7:5] == 3'(k);
-        visit_pin <= visit_side[SIDE][4:0];
+        scan_restart <= clear_errors;
+        scan_copy <= scan_restart ? 9'd0 : scan_copy + 9'd1;
+        visit_here <= !scan_copy[8] && scan_copy[7:5] == 3'(k);
+        visit_pin <= scan_copy[4:0];
       end
     end
 
@@ -140,6 +139,26 @@ module link_receivers (
       .clk(core_clk), .rst(core_rst), .clear(clear_errors), .set(pin_errors),
       .visit(visit_here), .visit_pin(visit_pin), .visit_flag(visit_flag[k])
     );
+
+    // Copy the core bin and D next to the buffer and subtract there. The copies take what
+    // read_bin_early takes, so the address equals its low bits in every cycle, and no single
+    // register drives the block RAMs of every link across the die. A copied difference would
+    // not do, because synthesis merges equal subtractors, and keep only holds the registers.
+    logic [8:0] bin_copy;
+    logic [8:0] delay_copy;
+    logic [8:0] read_address;
+
+    (* keep *) always_ff @(posedge core_clk or posedge core_rst) begin
+      if (core_rst) begin
+        bin_copy <= '0;
+        delay_copy <= '0;
+      end else begin
+        bin_copy <= core_bin[8:0];
+        delay_copy <= playout_delay;
+      end
+    end
+
+    assign read_address = bin_copy - delay_copy;
 
     playout_buffer #(.WIDTH(51)) buffer (
       .write_clk(core_clk), .write_enable(write_enable), .write_address(write_address),
@@ -285,6 +304,23 @@ module link_receivers (
       .pin_errors(pin_errors)
     );
 
+    // read address next to the buffer, as for the boards
+    logic [8:0] bin_copy;
+    logic [8:0] delay_copy;
+    logic [8:0] read_address;
+
+    (* keep *) always_ff @(posedge core_clk or posedge core_rst) begin
+      if (core_rst) begin
+        bin_copy <= '0;
+        delay_copy <= '0;
+      end else begin
+        bin_copy <= core_bin[8:0];
+        delay_copy <= playout_delay;
+      end
+    end
+
+    assign read_address = bin_copy - delay_copy;
+
     playout_buffer #(.WIDTH(35)) buffer (
       .write_clk(cable_clk[B]), .write_enable(write_enable), .write_address(write_address),
       .write_data(write_data), .read_clk(core_clk), .read_address(read_address), .read_data(cable_word[c])
@@ -311,17 +347,23 @@ module link_receivers (
     assign arrival_valid[8 + c] = status_seen[11] && state_seen[2];
     assign arrival[8 + c] = status_seen[10:0];
 
-    // decode the visit next to the cable's flags
+    // scan index copy and visit decode next to the cable's flags, as for the boards
+    logic       scan_restart;
+    logic [8:0] scan_copy;
     logic       visit_here;
     logic [3:0] visit_pin;
 
     (* keep *) always_ff @(posedge core_clk or posedge core_rst) begin
       if (core_rst) begin
+        scan_restart <= 1'b1;
+        scan_copy <= '0;
         visit_here <= 1'b0;
         visit_pin <= '0;
       end else begin
-        visit_here <= visit_side[1][8:6] == 3'b100 && visit_side[1][5:4] == 2'(c);
-        visit_pin <= visit_side[1][3:0];
+        scan_restart <= clear_errors;
+        scan_copy <= scan_restart ? 9'd0 : scan_copy + 9'd1;
+        visit_here <= scan_copy[8:6] == 3'b100 && scan_copy[5:4] == 2'(c);
+        visit_pin <= scan_copy[3:0];
       end
     end
 

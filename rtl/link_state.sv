@@ -43,7 +43,7 @@ module link_state #(
 
   link_state_t state;
   logic [11:0] count;
-  logic [1:0]  bad_run;
+  logic [2:0]  bad_run;
   logic [10:0] bin;
   logic        scrub_done;
   logic        training_seen;
@@ -51,7 +51,8 @@ module link_state #(
   logic        word_valid;
   logic        accept_mark;
 
-  assign lose_link = (mark != mark_expected) || frame_bad || (!clock_good && bad_run == 2'd3);
+  // Bad bins run as a thermometer code, so four in a row are one bit and not a compare
+  assign lose_link = (mark != mark_expected) || frame_bad || (!clock_good && bad_run[2]);
   assign word_valid = clock_good && !lose_link;
   assign accept_mark = state == WAIT_MARK && mark && clock_good && !frame_bad && scrub_done;
   assign align_load = state == ALIGN && count == 12'd15;
@@ -104,8 +105,8 @@ module link_state #(
         // wait for a frame mark once the buffer has been scrubbed
         WAIT_MARK: begin
           count <= count + 12'd1;
-          bad_run <= clock_good ? 2'd0 : bad_run + 2'd1;
-          if ((!clock_good && bad_run == 2'd3) || frame_bad || count == 12'hfff) begin
+          bad_run <= clock_good ? 3'd0 : {bad_run[1:0], 1'b1};
+          if ((!clock_good && bad_run[2]) || frame_bad || count == 12'hfff) begin
             train <= 1'b1;
             training_seen <= 1'b0;
             state <= TRAIN;
@@ -116,7 +117,7 @@ module link_state #(
         end
 
         UP: begin
-          bad_run <= clock_good ? 2'd0 : bad_run + 2'd1;
+          bad_run <= clock_good ? 3'd0 : {bad_run[1:0], 1'b1};
           if (lose_link) begin
             up <= 1'b0;
             down_event <= 1'b1;

@@ -1,13 +1,12 @@
 // Pin error count scan
 
 module pin_error_counts #(
-  // cycles from issuing an index to flag_seen holding its flag
+  // cycles from issuing an index to flag_seen holding its flag, at least 3
   parameter int FLAG_DELAY = 4
 ) (
   input  logic        clk,
   input  logic        rst,
   input  logic        clear,
-  output logic [8:0]  visit_index,
   input  logic        visit_flag,
   input  logic [8:0]  read_index,
   output logic [15:0] read_count
@@ -19,7 +18,8 @@ module pin_error_counts #(
   logic                        flag_seen;
 
   // Step the scan over every index. A clear or reset restarts it at 0 for one fresh sweep,
-  // which writes each count from its flag alone.
+  // which writes each count from its flag alone. Every link steps its own copy of the index
+  // a cycle behind, so the scan is never sent across the die.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       scan <= '0;
@@ -41,8 +41,6 @@ module pin_error_counts #(
     end
   end
 
-  assign visit_index = scan;
-
   // Update the count of each index as its flag arrives
   logic [15:0] counts [512];
   logic [15:0] count_old;
@@ -55,12 +53,25 @@ module pin_error_counts #(
   assign write_index = index_pipe[FLAG_DELAY-1];
   assign write_fresh = fresh_pipe[FLAG_DELAY-1];
 
-  always_ff @(posedge clk) count_old <= counts[index_pipe[FLAG_DELAY-2]];
+  // Read each count two cycles ahead and register it off the block RAM, whose output is slow.
+  // The updates still in flight are those of the two indices before it, so none is lost. Only
+  // a restart can repeat an index that soon, and the fresh sweep after it ignores the old count.
+  logic [15:0] count_read;
+
+  always_ff @(posedge clk) begin
+    count_read <= counts[index_pipe[FLAG_DELAY-3]];
+    count_old <= count_read;
+  end
+
+  // saturate on the carry out instead of comparing the old count with all ones
+  logic [16:0] count_sum;
+
+  assign count_sum = 17'(count_old) + 17'(flag_seen);
 
   always_comb begin
-    if (write_fresh)           count_new = 16'(flag_seen);
-    else if (count_old == '1)  count_new = count_old;
-    else                       count_new = count_old + 16'(flag_seen);
+    if (write_fresh)        count_new = 16'(flag_seen);
+    else if (count_sum[16]) count_new = '1;
+    else                    count_new = count_sum[15:0];
   end
 
   always_ff @(posedge clk) counts[write_index] <= count_new;

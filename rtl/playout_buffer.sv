@@ -11,7 +11,10 @@ module playout_buffer #(
   input  logic [8:0]       read_address,
   output logic [WIDTH-1:0] read_data
 );
-  logic [WIDTH-1:0] memory [512];
+  // Leave out the read-during-write bypass. A read and a write meet on one address only while
+  // the link is down or late, and its words are masked then. The bypass registered every write
+  // word beside the read side and dragged the receiver's write logic across the die.
+  (* no_rw_check *) logic [WIDTH-1:0] memory [512];
   logic [WIDTH-1:0] read_word;
 
   always_ff @(posedge write_clk) begin
