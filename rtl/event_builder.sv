@@ -11,7 +11,9 @@ module event_builder (
   input  logic [11:0]       codes_mask,
   input  logic [191:0]      hits,
   input  logic [10:0]       hits_bin,
-  input  logic [10:0]       core_bin,
+  input  logic [10:0]       codes_bin_next,
+  input  logic [10:0]       hits_bin_next,
+  input  logic              core_bin_clear,
   input  logic [47:0]       timestamp,
   input  logic              accept,
   input  logic [10:0]       accept_latency,
@@ -136,6 +138,14 @@ module event_builder (
 
   always_ff @(posedge clk) tick <= tick + 14'd1;
 
+  // Run a copy of the core bin counter, one count ahead
+  // The counter in timebase sits by the accept pins, across the die. The copy holds the core
+  // bin plus one, steps with the counter and is cleared by the same mark or reset, so that
+  // the fields of an accept can be found a cycle ahead from registers that sit here.
+  logic [10:0] bin_ahead = 11'd1;
+
+  (* keep *) always_ff @(posedge clk) bin_ahead <= core_bin_clear ? 11'd1 : bin_ahead + 11'd1;
+
   // Accept FIFO entry
   // Each entry carries the clock at which its first bin is overwritten and the clock from
   // which its last bin counts as ready, both taken from the lags of this cycle. They are kept
@@ -150,18 +160,47 @@ module event_builder (
   logic [13:0] new_ready_offset;
   logic [13:0] new_stale_left;
   logic [13:0] new_ready_left;
-  logic [10:0] codes_lag;
-  logic [10:0] hits_lag;
+  logic [10:0] latency;
 
-  assign codes_lag        = core_bin - codes_bin;
-  assign hits_lag         = core_bin - hits_bin;
-  assign new_header       = {events, timestamp - 48'(accept_latency)};
-  assign new_first_bin    = core_bin - accept_latency - 11'(PRE_BINS);
-  assign new_stale_offset = STALE_OFFSET + 14'(codes_lag) - 14'(accept_latency);
-  assign new_ready_offset = READY_OFFSET + 14'(hits_lag) - 14'(accept_latency);
-  assign new_entry        = {new_first_bin, tick + new_stale_offset, tick + new_ready_offset};
-  assign new_stale_left   = new_stale_offset - 14'd1;
-  assign new_ready_left   = new_ready_offset - 14'd1;
+  // Find the first bin and both offsets of an accept a cycle ahead
+  // Both values that the core bin can take next are worked through, and the clear picks one
+  // late, because it comes from the accept pins. With the counter cleared, the first bin is the
+  // complement of the latency plus seven, and each lag, the negated bin, is the complement of
+  // the bin plus a carry into the adder of its offset. Neither needs an adder of its own.
+  logic [10:0] first_lead;
+  logic [13:0] stale_base;
+  logic [13:0] ready_base;
+  logic [10:0] codes_lag_count;
+  logic [10:0] hits_lag_count;
+  logic        codes_carry;
+  logic        hits_carry;
+  logic [10:0] codes_lag_part;
+  logic [10:0] hits_lag_part;
+
+  assign first_lead      = accept_latency + 11'(PRE_BINS - 1);
+  assign stale_base      = STALE_OFFSET - 14'(accept_latency);
+  assign ready_base      = READY_OFFSET - 14'(accept_latency);
+  assign codes_lag_count = bin_ahead - codes_bin_next;
+  assign hits_lag_count  = bin_ahead - hits_bin_next;
+  assign codes_carry     = core_bin_clear && codes_bin_next != '0;
+  assign hits_carry      = core_bin_clear && hits_bin_next != '0;
+  assign codes_lag_part  = !core_bin_clear ? codes_lag_count : codes_carry ? ~codes_bin_next : '0;
+  assign hits_lag_part   = !core_bin_clear ? hits_lag_count : hits_carry ? ~hits_bin_next : '0;
+
+  always_ff @(posedge clk) begin
+    new_first_bin    <= core_bin_clear ? ~first_lead : bin_ahead + ~first_lead;
+    new_stale_offset <= stale_base + 14'(codes_lag_part) + 14'(codes_carry);
+    new_ready_offset <= ready_base + 14'(hits_lag_part) + 14'(hits_carry);
+  end
+
+  // Take the accept latency for the header a cycle late as well, like the fields
+  // A write of the latency therefore reaches the builder one cycle after the register.
+  always_ff @(posedge clk) latency <= accept_latency;
+
+  assign new_header     = {events, timestamp - 48'(latency)};
+  assign new_entry      = {new_first_bin, tick + new_stale_offset, tick + new_ready_offset};
+  assign new_stale_left = new_stale_offset - 14'd1;
+  assign new_ready_left = new_ready_offset - 14'd1;
 
   logic [3:0] head_index;
   logic [3:0] second_index;

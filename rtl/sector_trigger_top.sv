@@ -261,6 +261,7 @@ module sector_trigger_top (
   logic [15:0]            sync_errors;
   logic [47:0]            timestamp;
   logic [10:0]            core_bin;
+  logic                   core_bin_clear;
   logic [1:0]             acc_bits;
   logic                   accept;
   logic [10:0]            accept_latency;
@@ -338,6 +339,7 @@ module sector_trigger_top (
     .clear_timestamp (clear_timestamp),
     .clear_errors    (clear_errors),
     .core_bin        (core_bin),
+    .core_bin_clear  (core_bin_clear),
     .timestamp       (timestamp),
     .accept          (accept),
     .acc_bits        (acc_bits),
@@ -387,10 +389,12 @@ module sector_trigger_top (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [127:0][3:0] codes;
   logic [10:0]       codes_bin;
+  logic [10:0]       codes_bin_next;
   logic [95:0][6:0]  sum7;
   logic [95:0][8:0]  sum19;
   logic [191:0]      hits;
   logic [10:0]       hits_bin;
+  logic [10:0]       hits_bin_next;
   logic [10:0]       trigger_bin;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]        trigger_bits;
@@ -408,10 +412,12 @@ module sector_trigger_top (
     .armed         (armed),
     .codes         (codes),
     .codes_bin     (codes_bin),
+    .codes_bin_next(codes_bin_next),
     .sum7          (sum7),
     .sum19         (sum19),
     .hits          (hits),
     .hits_bin      (hits_bin),
+    .hits_bin_next (hits_bin_next),
     .trigger_bits  (trigger_bits),
     .trigger_bin   (trigger_bin)
   );
@@ -536,7 +542,9 @@ module sector_trigger_top (
     .codes_mask     (mask_stage[trigger_path_pkg::CODES_DEPTH]),
     .hits           (hits),
     .hits_bin       (hits_bin),
-    .core_bin       (core_bin),
+    .codes_bin_next (codes_bin_next),
+    .hits_bin_next  (hits_bin_next),
+    .core_bin_clear (core_bin_clear),
     .timestamp      (timestamp),
     .accept         (accept),
     .accept_latency (accept_latency),

@@ -9,6 +9,7 @@ module timebase (
   input  logic        clear_timestamp,
   input  logic        clear_errors,
   output logic [10:0] core_bin,
+  output logic        core_bin_clear,
   output logic [47:0] timestamp,
   output logic        accept,
   output logic [1:0]  acc_bits,
@@ -85,6 +86,9 @@ module timebase (
   end
 
   assign timestamp = {marks, core_bin};
+
+  // Flag a bin counter that starts from zero at the next edge, for the copies that step with it
+  assign core_bin_clear = rst || sync_capture;
 
   // Count sync errors
   always_ff @(posedge clk or posedge rst) begin

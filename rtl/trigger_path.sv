@@ -15,10 +15,12 @@ module trigger_path
   input  logic               armed,
   output logic [127:0][3:0]  codes,
   output logic [10:0]        codes_bin,
+  output logic [10:0]        codes_bin_next,
   output logic [95:0][6:0]   sum7,
   output logic [95:0][8:0]   sum19,
   output logic [191:0]       hits,
   output logic [10:0]        hits_bin,
+  output logic [10:0]        hits_bin_next,
   output logic [1:0]         trigger_bits,
   output logic [10:0]        trigger_bin
 );
@@ -38,6 +40,10 @@ module trigger_path
   assign codes_bin   = bin_stage[CODES_DEPTH];
   assign hits_bin    = bin_stage[HITS_DEPTH];
   assign trigger_bin = bin_stage[TRIGGER_PATH_DEPTH];
+
+  // Export the stage before each, which holds its value of the next cycle
+  assign codes_bin_next = bin_stage[CODES_DEPTH - 1];
+  assign hits_bin_next  = bin_stage[HITS_DEPTH - 1];
 
   // Force codes to zero and hold hits off after a reset until every delay slot and every
   // pipeline stage holds data written after the reset.

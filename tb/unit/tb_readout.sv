@@ -255,7 +255,9 @@ module tb_readout #(
   logic [11:0]       codes_mask = '0;
   logic [191:0]      hits = '0;
   logic [10:0]       hits_bin = '0;
-  logic [10:0]       core_bin = '0;
+  logic [10:0]       codes_bin_next = '0;
+  logic [10:0]       hits_bin_next = '0;
+  logic              core_bin_clear = 1'b1;
   logic [47:0]       timestamp = '0;
   logic              accept = 1'b0;
   logic [10:0]       accept_latency_input = '0;
@@ -287,7 +289,9 @@ module tb_readout #(
     .codes_mask     (codes_mask),
     .hits           (hits),
     .hits_bin       (hits_bin),
-    .core_bin       (core_bin),
+    .codes_bin_next (codes_bin_next),
+    .hits_bin_next  (hits_bin_next),
+    .core_bin_clear (core_bin_clear),
     .timestamp      (timestamp),
     .accept         (accept),
     .accept_latency (accept_latency_input),
@@ -544,9 +548,11 @@ module tb_readout #(
       // Drive the inputs of the next clock
       code_index = next - codes_lag;
       hit_index  = next - hits_lag;
-      core_bin   <= 11'(wrap(next, MARK));
       codes_bin  <= 11'(wrap(code_index, MARK));
       hits_bin   <= 11'(wrap(hit_index, MARK));
+      codes_bin_next <= 11'(wrap(code_index + 1, MARK));
+      hits_bin_next  <= 11'(wrap(hit_index + 1, MARK));
+      core_bin_clear <= wrap(next + 1, MARK) == 0;
       codes      <= (code_index >= 0 && code_index < clocks) ? data_codes[code_index % data_bins] : '0;
       codes_mask <= (code_index >= 0 && code_index < clocks) ? data_mask[code_index % data_bins] : '0;
       hits       <= (hit_index >= 0 && hit_index < clocks) ? data_hits[hit_index % data_bins] : '0;
@@ -1065,6 +1071,9 @@ module tb_readout #(
     @(posedge core_clk);
     #1;
     started = 1'b1;
+    core_bin_clear = 1'b0;
+    codes_bin_next = 11'(wrap(1 - codes_lag, MARK));
+    hits_bin_next = 11'(wrap(1 - hits_lag, MARK));
     $display("[tb_readout] every domain out of reset at %0d ns", $time / 1000);
 
     fork
