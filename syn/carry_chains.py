@@ -55,6 +55,27 @@ def chain_clock(cells):
     return next(iter(clocks)) if len(clocks) == 1 and None not in clocks else None
 
 
+# Whether every sum and carry output of a chain ends at a flip-flop. A join is timed as a path
+# from the earlier chain's inputs to the later chain's outputs, so a chain that receives a join
+# must not feed logic that could lead back to the earlier chain, which would be a combinational
+# loop for the timing analysis.
+def registered_outputs(cells):
+    for name in cells:
+        for port in ("S0", "S1", "COUT"):
+            net = carries[name].ports[port].net
+            if net is None:
+                continue
+            for i in range(len(net.users)):
+                user = net.users[i]
+                if user.cell is None:
+                    return False
+                if user.cell.type == "CCU2C" and port == "COUT" and user.port == "CIN":
+                    continue
+                if user.cell.type != "TRELLIS_FF":
+                    return False
+    return True
+
+
 def spare_top(cell):
     sum_net = cell.ports["S1"].net
     return (sum_net is None or len(sum_net.users) == 0) and cell.ports["COUT"].net is None
@@ -120,7 +141,8 @@ for group in sorted(groups):
     members = groups[group]
     open_ends = [cells for cells in members if spare_top(carries[cells[-1]])]
     closed = [cells for cells in members if not spare_top(carries[cells[-1]])]
-    free = set(id(cells) for cells in members if constant_zero(carries[cells[0]].ports["CIN"].net))
+    free = set(id(cells) for cells in members
+               if constant_zero(carries[cells[0]].ports["CIN"].net) and registered_outputs(cells))
     while open_ends:
         current = open_ends.pop(0)
         free.discard(id(current))
