@@ -163,3 +163,21 @@ built.
 - A core reset within the five cycles between the model's finish and the publish abandons a
   record that the model counts as sent. The window was three cycles before. The reset_core
   case passes, and whether any of its resets falls in that window was not checked.
+
+## Accept offsets loaded a cycle ahead (36718e5)
+
+On the full device (`runs/full-pnr-472878f`) the accept offsets failed the core clock by up to
+4.96 ns, because they started at `core_bin` across the die. At 36718e5 the builder keeps its
+own copy of the core bin counter and loads the first bin and both offsets into registers a
+cycle ahead, for both values the bin can take next. Out of context at 167 MHz:
+
+| Run | Seed 1 | Seed 2 |
+|---|---|---|
+| before | 172.74 MHz, `third_read_index` to `second_stale_left`, 5.79 ns | 180.80 MHz, `tick` to `second_ready_left`, 5.53 ns |
+| 36718e5 | 178.22 MHz, `third_read_index` to `second_ready_left`, 5.61 ns | 175.99 MHz, ring RAM output to `codes_staged`, 5.68 ns |
+
+The builder gains 61 flip-flops and 20 logic cells. The new inputs (`core_bin_clear` from the
+timebase, the next codes and hits bins from the trigger path) are not timed out of context.
+A scratch testbench, not kept, compared the old and the new builder in every cycle over five
+seeds of 400,000 cycles with accepts in core bin 0, resets and bin jumps, and caught six planted
+faults in the new logic.
