@@ -88,6 +88,7 @@ faults=(
   "tag_step|delay_0_15|+corrupt=trigger_bin"
   "trigger_depth|none|+corrupt=trigger_depth"
   "reset_trigger|reset|+corrupt=reset_trigger"
+  "bin_next|delay_0_15|+corrupt=bin_next"
   "no_hits|max_sums|+corrupt=no_hits"
   "max_sum|max_sums|+corrupt=max_sum"
   "carry_count|carry_sweep|+corrupt=carry_count"

@@ -48,6 +48,8 @@ module tb_trigger_path;
   logic [95:0][8:0]   sum19;
   logic [191:0]       hits;
   logic [10:0]        hits_bin;
+  logic [10:0]        codes_bin_next;
+  logic [10:0]        hits_bin_next;
   logic [1:0]         trigger_bits;
   logic [10:0]        trigger_bin;
 
@@ -64,10 +66,12 @@ module tb_trigger_path;
     .armed        (armed),
     .codes        (codes),
     .codes_bin    (codes_bin),
+    .codes_bin_next(codes_bin_next),
     .sum7         (sum7),
     .sum19        (sum19),
     .hits         (hits),
     .hits_bin     (hits_bin),
+    .hits_bin_next(hits_bin_next),
     .trigger_bits (trigger_bits),
     .trigger_bin  (trigger_bin)
   );
@@ -341,6 +345,11 @@ module tb_trigger_path;
     end
   endfunction
 
+  // The next-bin outputs of the cycle before, to be met by the bin outputs
+  logic [10:0] codes_bin_ahead = '0;
+  logic [10:0] hits_bin_ahead  = '0;
+  bit          ahead_valid     = 0;
+
   // Sample the outputs and check them
   task automatic monitor();
     logic [127:0][3:0] seen_codes = codes;
@@ -352,6 +361,7 @@ module tb_trigger_path;
     logic [1:0]        seen_trigger = trigger_bits;
     logic [10:0]       seen_trigger_bin = trigger_bin;
 
+    if (rst) ahead_valid = 0;
     if (rst && skip_reset_sample) begin
       skip_reset_sample = 0;
       tag_valid = '{0, 0, 0};
@@ -368,6 +378,22 @@ module tb_trigger_path;
       tag_valid = '{0, 0, 0};
       return;
     end
+
+    // Check that each next-bin output leads its bin output by one cycle
+    if (ahead_valid) begin
+      logic [10:0] expected_hits_bin = hits_bin_ahead;
+      if (corrupt == "bin_next" && !corrupted && seq >= check_from) begin
+        expected_hits_bin += 11'd1;
+        corrupted = 1;
+      end
+      note("bin_next", seen_codes_bin == codes_bin_ahead && seen_hits_bin == expected_hits_bin,
+           $sformatf("codes_bin %0d after codes_bin_next %0d, hits_bin %0d after hits_bin_next %0d",
+                     seen_codes_bin, codes_bin_ahead, seen_hits_bin, expected_hits_bin));
+    end
+    codes_bin_ahead = codes_bin_next;
+    hits_bin_ahead  = hits_bin_next;
+    ahead_valid     = 1;
+
     if (seq < check_from) return;
 
     // Plant single faults in the observed values
