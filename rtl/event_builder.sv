@@ -164,33 +164,29 @@ module event_builder (
 
   // Find the first bin and both offsets of an accept a cycle ahead
   // Both values that the core bin can take next are worked through, and the clear picks one
-  // late, because it comes from the accept pins. With the counter cleared, the first bin is the
-  // complement of the latency plus seven, and each lag, the negated bin, is the complement of
-  // the bin plus a carry into the adder of its offset. Neither needs an adder of its own.
+  // in front of the registers, because it comes from the accept pins across the die. With the
+  // counter cleared, the first bin is the complement of the latency plus seven, and each lag is
+  // the negated bin.
   logic [10:0] first_lead;
   logic [13:0] stale_base;
   logic [13:0] ready_base;
-  logic [10:0] codes_lag_count;
-  logic [10:0] hits_lag_count;
-  logic        codes_carry;
-  logic        hits_carry;
-  logic [10:0] codes_lag_part;
-  logic [10:0] hits_lag_part;
+  logic [13:0] stale_counting;
+  logic [13:0] ready_counting;
+  logic [13:0] stale_cleared;
+  logic [13:0] ready_cleared;
 
-  assign first_lead      = accept_latency + 11'(PRE_BINS - 1);
-  assign stale_base      = STALE_OFFSET - 14'(accept_latency);
-  assign ready_base      = READY_OFFSET - 14'(accept_latency);
-  assign codes_lag_count = bin_ahead - codes_bin_next;
-  assign hits_lag_count  = bin_ahead - hits_bin_next;
-  assign codes_carry     = core_bin_clear && codes_bin_next != '0;
-  assign hits_carry      = core_bin_clear && hits_bin_next != '0;
-  assign codes_lag_part  = !core_bin_clear ? codes_lag_count : codes_carry ? ~codes_bin_next : '0;
-  assign hits_lag_part   = !core_bin_clear ? hits_lag_count : hits_carry ? ~hits_bin_next : '0;
+  assign first_lead     = accept_latency + 11'(PRE_BINS - 1);
+  assign stale_base     = STALE_OFFSET - 14'(accept_latency);
+  assign ready_base     = READY_OFFSET - 14'(accept_latency);
+  assign stale_counting = stale_base + 14'(11'(bin_ahead - codes_bin_next));
+  assign ready_counting = ready_base + 14'(11'(bin_ahead - hits_bin_next));
+  assign stale_cleared  = stale_base + 14'(11'(11'd0 - codes_bin_next));
+  assign ready_cleared  = ready_base + 14'(11'(11'd0 - hits_bin_next));
 
   always_ff @(posedge clk) begin
     new_first_bin    <= core_bin_clear ? ~first_lead : bin_ahead + ~first_lead;
-    new_stale_offset <= stale_base + 14'(codes_lag_part) + 14'(codes_carry);
-    new_ready_offset <= ready_base + 14'(hits_lag_part) + 14'(hits_carry);
+    new_stale_offset <= core_bin_clear ? stale_cleared : stale_counting;
+    new_ready_offset <= core_bin_clear ? ready_cleared : ready_counting;
   end
 
   // Take the accept latency for the header a cycle late as well, like the fields
