@@ -2,7 +2,6 @@
 
 module event_builder (
   input  logic              clk,
-  // rst also gates the accept, which is safe because it is released on the clock
   /* verilator lint_off SYNCASYNCNET */
   input  logic              rst,
   /* verilator lint_on SYNCASYNCNET */
@@ -139,12 +138,21 @@ module event_builder (
   always_ff @(posedge clk) tick <= tick + 14'd1;
 
   // Run a copy of the core bin counter, one count ahead
-  // The counter in timebase sits by the accept pins, across the die. The copy holds the core
-  // bin plus one, steps with the counter and is cleared by the same mark or reset, so that
-  // the fields of an accept can be found a cycle ahead from registers that sit here.
-  logic [10:0] bin_ahead = 11'd1;
+  // The counter in timebase sits by the accept pins, across the die, and its clear comes
+  // straight from the pins. The clear is therefore registered here on arrival, and the copy
+  // works from it one cycle later: bin_late is the core bin plus one of the cycle before and
+  // clear_late the clear of the cycle before, so bin_ahead, the core bin plus one of this
+  // cycle, follows from registers that sit here.
+  logic        clear_late = 1'b1;
+  logic [10:0] bin_late   = 11'd0;
+  logic [10:0] bin_ahead;
 
-  (* keep *) always_ff @(posedge clk) bin_ahead <= core_bin_clear ? 11'd1 : bin_ahead + 11'd1;
+  assign bin_ahead = clear_late ? 11'd1 : bin_late + 11'd1;
+
+  (* keep *) always_ff @(posedge clk) begin
+    clear_late <= core_bin_clear;
+    bin_late   <= bin_ahead;
+  end
 
   // Accept FIFO entry
   // Each entry carries the clock at which its first bin is overwritten and the clock from
@@ -163,31 +171,36 @@ module event_builder (
   logic [10:0] latency;
 
   // Find the first bin and both offsets of an accept a cycle ahead
-  // Both values that the core bin can take next are worked through, and the clear picks one
-  // in front of the registers, because it comes from the accept pins across the die. With the
+  // Both values that the core bin can take next are worked through and registered, and the
+  // registered clear picks one of them in the next cycle, in which the accept comes. With the
   // counter cleared, the first bin is the complement of the latency plus seven, and each lag is
   // the negated bin.
   logic [10:0] first_lead;
   logic [13:0] stale_base;
   logic [13:0] ready_base;
+  logic [10:0] first_counting;
+  logic [10:0] first_cleared;
   logic [13:0] stale_counting;
   logic [13:0] ready_counting;
   logic [13:0] stale_cleared;
   logic [13:0] ready_cleared;
 
-  assign first_lead     = accept_latency + 11'(PRE_BINS - 1);
-  assign stale_base     = STALE_OFFSET - 14'(accept_latency);
-  assign ready_base     = READY_OFFSET - 14'(accept_latency);
-  assign stale_counting = stale_base + 14'(11'(bin_ahead - codes_bin_next));
-  assign ready_counting = ready_base + 14'(11'(bin_ahead - hits_bin_next));
-  assign stale_cleared  = stale_base + 14'(11'(11'd0 - codes_bin_next));
-  assign ready_cleared  = ready_base + 14'(11'(11'd0 - hits_bin_next));
+  assign first_lead = accept_latency + 11'(PRE_BINS - 1);
+  assign stale_base = STALE_OFFSET - 14'(accept_latency);
+  assign ready_base = READY_OFFSET - 14'(accept_latency);
 
   always_ff @(posedge clk) begin
-    new_first_bin    <= core_bin_clear ? ~first_lead : bin_ahead + ~first_lead;
-    new_stale_offset <= core_bin_clear ? stale_cleared : stale_counting;
-    new_ready_offset <= core_bin_clear ? ready_cleared : ready_counting;
+    first_counting <= bin_ahead + ~first_lead;
+    first_cleared  <= ~first_lead;
+    stale_counting <= stale_base + 14'(11'(bin_ahead - codes_bin_next));
+    ready_counting <= ready_base + 14'(11'(bin_ahead - hits_bin_next));
+    stale_cleared  <= stale_base + 14'(11'(11'd0 - codes_bin_next));
+    ready_cleared  <= ready_base + 14'(11'(11'd0 - hits_bin_next));
   end
+
+  assign new_first_bin    = clear_late ? first_cleared : first_counting;
+  assign new_stale_offset = clear_late ? stale_cleared : stale_counting;
+  assign new_ready_offset = clear_late ? ready_cleared : ready_counting;
 
   // Take the accept latency for the header a cycle late as well, like the fields
   // A write of the latency therefore reaches the builder one cycle after the register.
@@ -251,7 +264,11 @@ module event_builder (
   logic        accept_taken;
   logic        accept_room;
 
-  assign accept_taken = accept && !rst;
+  // The reset is not needed here: every register that this feeds either has the reset, which
+  // holds it whatever its input, or is loaded afresh before it is next used, as the head and
+  // second entries and the RAM slot of the first push are. Leaving it out keeps the reset
+  // network off the decision logic.
+  assign accept_taken = accept;
   assign accept_room  = accept_taken && !count[4];
 
   // Fetch the entry that will be second in the next cycle

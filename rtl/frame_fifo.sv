@@ -5,6 +5,8 @@ module frame_fifo #(
   parameter int SLOT_WORDS = 40,
   parameter int SLOTS = 25,
   parameter bit PUBLISH_WORD_POINTER = 1'b0,
+  // one more register after the block RAMs, for a FIFO whose RAMs lie far apart
+  parameter bit OUTPUT_STAGE = 1'b0,
   localparam int O = $clog2(SLOT_WORDS),
   localparam int A = $clog2(SLOTS * SLOT_WORDS)
 ) (
@@ -123,9 +125,19 @@ module frame_fifo #(
   end
 
   // Register the address, then read the block RAM
+  // The read data leaves a block RAM about 4.3 ns after the clock and then passes the select
+  // among the RAMs, so a FIFO of several RAMs takes it through one more register.
+  logic [W-1:0] memory_data;
+
   always_ff @(posedge read_clk) begin
     read_address <= read_base + A'(read_offset);
-    read_data    <= memory[read_address];
+    memory_data  <= memory[read_address];
+  end
+
+  if (OUTPUT_STAGE) begin : g_output_stage
+    always_ff @(posedge read_clk) read_data <= memory_data;
+  end else begin : g_direct
+    assign read_data = memory_data;
   end
 
 `ifndef SYNTHESIS

@@ -205,9 +205,22 @@ module link_state #(
   assign up_check_enable = link_test && state == UP;
   assign errors_gate = counter_clear || clear_errors;
 
+  // The reset sets the clear run and the clear at once, as it does the other state here, so
+  // that the reset net reaches only their set inputs. Synthesis would otherwise share one
+  // rst || clear_errors LUT among all links and route it across the die. The sync of the core
+  // reset holds it for at least three clock edges, after which the shift through the clear
+  // run leaves it full, as the preset does.
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      clear_run     <= '1;
+      counter_clear <= 1'b1;
+    end else begin
+      clear_run     <= {clear_run[1:0], clear_errors};
+      counter_clear <= clear_errors || clear_run != '0;
+    end
+  end
+
   (* keep *) always_ff @(posedge clk) begin
-    clear_run <= {clear_run[1:0], rst || clear_errors};
-    counter_clear <= rst || clear_errors || clear_run != '0;
     if (!check_enable || counter_clear) seed_left <= SEED_WIDTH'(SEED_BINS);
     else if (seed_left != '0)           seed_left <= seed_left - SEED_WIDTH'(1);
     counting <= check_enable && !seed && !counter_clear && !clear_errors;

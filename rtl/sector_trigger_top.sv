@@ -429,15 +429,22 @@ module sector_trigger_top (
   localparam int MASK_LEAD = 6;
   localparam int LOOP_DEPTH = trigger_path_pkg::HITS_DEPTH + trigger_path_pkg::LOOP_INPUT_DELAY;
 
+  // The timestamp comes from the timebase by the accept pins, across the die, so it and the
+  // read bin are registered first and the timestamp of the bin is formed in the second stage.
+  logic [27:0] read_timestamp;
+  logic [10:0] read_bin_late;
   logic [27:0] read_time;
-  logic [27:0] time_stage [1:LOOP_DEPTH];
+  logic [27:0] time_stage [2:LOOP_DEPTH];
   logic [11:0] mask_stage [1:LOOP_DEPTH - MASK_LEAD];
 
-  assign read_time = {17'(timestamp[27:11] - 17'(timestamp[10:0] < read_bin)), read_bin};
+  assign read_time = {17'(read_timestamp[27:11] - 17'(read_timestamp[10:0] < read_bin_late)),
+                      read_bin_late};
 
   always_ff @(posedge core_clk) begin
-    time_stage[1] <= read_time;
-    for (int s = 2; s <= LOOP_DEPTH; s++) time_stage[s] <= time_stage[s-1];
+    read_timestamp <= timestamp[27:0];
+    read_bin_late  <= read_bin;
+    time_stage[2]  <= read_time;
+    for (int s = 3; s <= LOOP_DEPTH; s++) time_stage[s] <= time_stage[s-1];
     mask_stage[1] <= read_mask;
     for (int s = 2; s <= LOOP_DEPTH - MASK_LEAD; s++) mask_stage[s] <= mask_stage[s-1];
   end
@@ -474,10 +481,24 @@ module sector_trigger_top (
           threshold_data_late} = loop_input[trigger_path_pkg::LOOP_INPUT_DELAY];
   assign loop_rst = loop_rst_stage[trigger_path_pkg::LOOP_INPUT_DELAY];
 
+  // The last stage of the loop reset again, once per loop group, each kept on its own cell
+  logic [7:0] loop_group_rst;
+
+  for (genvar g = 0; g < 8; g++) begin : g_loop_rst
+    /* verilator lint_off PROCASSINIT */
+    logic copy = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *) always_ff @(posedge core_clk) copy <= loop_rst_stage[trigger_path_pkg::LOOP_INPUT_DELAY - 1];
+
+    assign loop_group_rst[g] = copy;
+  end
+
   // Scalers and threshold loop
   threshold_loop u_threshold_loop (
     .clk            (core_clk),
     .rst            (loop_rst),
+    .group_rst      (loop_group_rst),
     .loop_enable    (loop_enable_late),
     .loop_gate      (loop_gate),
     .loop_gain      (loop_gain),
@@ -642,7 +663,7 @@ module sector_trigger_top (
   logic [5:0]  source_count;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  frame_fifo #(.W(16), .SLOT_WORDS(720), .SLOTS(4)) u_transmit_fifo (
+  frame_fifo #(.W(16), .SLOT_WORDS(720), .SLOTS(4), .OUTPUT_STAGE(1'b1)) u_transmit_fifo (
     .write_clk     (hram_clk),
     .write_rst     (hram_rst),
     .write_enable  (transmit_enable),
@@ -660,7 +681,7 @@ module sector_trigger_top (
   );
 
   // Event frames to the MAC
-  event_source u_event_source (
+  event_source #(.READ_LATENCY(3)) u_event_source (
     .clk              (sys_clk),
     .rst              (sys_rst),
     .transmit_ready   (source_ready),

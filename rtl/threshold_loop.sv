@@ -6,6 +6,8 @@ module threshold_loop
 (
   input  logic               clk,
   input  logic               rst,
+  // rst again, from one register per group, which keeps the reset of 192 patches off one net
+  input  logic [7:0]         group_rst,
   input  logic               loop_enable,
   input  logic [4:0]         loop_gate,
   input  logic [3:0]         loop_gain,
@@ -25,6 +27,13 @@ module threshold_loop
   output logic [12:0]        read_threshold,
   output logic [27:0]        read_count
 );
+
+`ifndef SYNTHESIS
+  // Every group's copy of the reset must be the reset itself
+  always_ff @(posedge clk) begin
+    if (group_rst !== {8{rst}}) $error("threshold_loop: group_rst %b differs from rst %b", group_rst, rst);
+  end
+`endif
 
   // Thresholds, saved values, block registers and the flags have no reset, so their power-on
   // values are given at the declarations.
@@ -438,22 +447,22 @@ module threshold_loop
     // Take the inputs of this cycle, which apply from the next cycle's changes on
     // The patch number of a write is split into one-hot nibbles, so that a patch finds its
     // write with one gate. Saves, restores, host writes and the enable whose inputs arrive
-    // while rst is high are dropped. The load needs the loop enabled in its own bin and the one
-    // before, which step_ok has not seen yet.
+    // while the reset is high are dropped. The load needs the loop enabled in its own bin and
+    // the one before, which step_ok has not seen yet.
     (* keep *)
     always_ff @(posedge clk) begin
-      mask_now     <= rst ? '1 : mask_ahead;
+      mask_now     <= group_rst[g] ? '1 : mask_ahead;
       mask_before  <= mask_now;
-      link_back    <= mask_now & ~(rst ? '1 : mask_ahead);
-      active       <= loop_enable && !rst;
-      rise         <= loop_enable && !on && !rst;
-      if (!rst) on <= loop_enable;
-      write_enable <= host_write && !rst;
+      link_back    <= mask_now & ~(group_rst[g] ? '1 : mask_ahead);
+      active       <= loop_enable && !group_rst[g];
+      rise         <= loop_enable && !on && !group_rst[g];
+      if (!group_rst[g]) on <= loop_enable;
+      write_enable <= host_write && !group_rst[g];
       write_low    <= 16'(1) << host_patch[3:0];
       write_value  <= host_threshold;
       local_high   <= limit_high;
-      load_set     <= load_pulse && loop_enable && !rst;
-      load_due     <= load_set && loop_enable && !rst;
+      load_set     <= load_pulse && loop_enable && !group_rst[g];
+      load_due     <= load_set && loop_enable && !group_rst[g];
     end
 
     // Take the upper nibble of the write's patch number where this group has a patch
@@ -475,7 +484,7 @@ module threshold_loop
       local_window   <= window_1;
       window_late    <= local_window;
       rise_late      <= rise;
-      local_reset    <= rst;
+      local_reset    <= group_rst[g];
       local_cancel   <= cancel;
       pick_step      <= sweep_step && step_ok && !read_go;
       if (read_go)
@@ -523,7 +532,7 @@ module threshold_loop
       assign still_saved = saved_valid[P] && !rise;
       assign save        = active && !lost_before && lost_now && !still_saved;
       assign restore     = active && returned && still_saved;
-      assign load        = load_due && !rst && !replaced[P] && !event_late[P];
+      assign load        = load_due && !group_rst[g] && !replaced[P] && !event_late[P];
 
       // Select the saved value, the host value or upper limit, or the pending step
       // A host write is taken before the bin, so a restore or the enable in the same bin

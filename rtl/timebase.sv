@@ -65,7 +65,6 @@ module timebase (
   logic        expected_mark;
   logic        sync_error;
 
-  assign expected_mark = core_bin == 11'd2047;
   assign sync_error    = sync_seen && (expected_mark != sync_capture);
 
   always_ff @(posedge clk or posedge rst) begin
@@ -73,12 +72,15 @@ module timebase (
       accept    <= 1'b0;
       sync_mark <= 1'b0;
       core_bin  <= '0;
+      expected_mark <= 1'b0;
       marks     <= '0;
       sync_seen <= 1'b0;
     end else begin
       accept    <= accept_capture;
       sync_mark <= sync_capture;
       core_bin  <= sync_capture ? 11'd0 : core_bin + 11'd1;
+      // core_bin == 2047 from the next edge on, kept in a register of its own
+      expected_mark <= !sync_capture && core_bin == 11'd2046;
       if (clear_timestamp)                    marks <= '0;
       else if (sync_capture || expected_mark) marks <= marks + 37'd1;
       if (sync_capture) sync_seen <= 1'b1;

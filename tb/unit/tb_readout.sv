@@ -393,7 +393,7 @@ module tb_readout #(
   logic                            transmit_release;
   logic [5:0]                      transmit_count;
 
-  frame_fifo #(.W(16), .SLOT_WORDS(TRANSMIT_SLOT_WORDS), .SLOTS(4)) u_transmit_fifo (
+  frame_fifo #(.W(16), .SLOT_WORDS(TRANSMIT_SLOT_WORDS), .SLOTS(4), .OUTPUT_STAGE(1'b1)) u_transmit_fifo (
     .write_clk     (hram_clk),
     .write_rst     (hram_rst),
     .write_enable  (transmit_write),
@@ -418,7 +418,7 @@ module tb_readout #(
   logic        event_last;
   logic [31:0] events_sent;
 
-  event_source u_event_source (
+  event_source #(.READ_LATENCY(3)) u_event_source (
     .clk              (sys_clk),
     .rst              (sys_rst),
     .transmit_ready   (transmit_ready),

@@ -39,6 +39,7 @@ module tb_threshold_loop;
   threshold_loop dut (
     .clk           (clk),
     .rst           (rst),
+    .group_rst     ({8{rst}}),
     .loop_enable   (loop_enable),
     .loop_gate     (loop_gate),
     .loop_gain     (loop_gain),
