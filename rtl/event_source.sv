@@ -139,9 +139,11 @@ module event_source #(
         event_last  <= last_next;
 
         // Decode the kind of the next byte a clock ahead
-        header_next <= position_next < 11'(HEADER_BYTES - 1);
-        sector_next <= position_next == 11'(HEADER_BYTES);
-        last_next   <= position_next == 11'(FRAME_BYTES - 2);
+        // Each compare of position_next is made on position against one less, which keeps the
+        // adder off these paths; position stays below FRAME_BYTES, so it never wraps.
+        header_next <= position < 11'(HEADER_BYTES - 2);
+        sector_next <= position == 11'(HEADER_BYTES - 1);
+        last_next   <= position == 11'(FRAME_BYTES - 3);
 
         if (header_next)      event_data <= header[103:96];
         else if (sector_next) event_data <= sector;
