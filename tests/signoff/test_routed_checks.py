@@ -121,3 +121,28 @@ def test_joined_carry_link_over_planted_bound():
                          "--doc", CASES / "crossings_tight.rst")
     assert status == 1
     assert "3.437     2.0  FAIL, over the bound" in output
+
+
+SETUP = ROOT / "scripts" / "setup_paths.py"
+
+
+# The setup listing ranks the two register inputs of routed.sdf and traces the worst one back
+# to the flip-flop that launches it.
+def test_setup_listing_and_path():
+    status, output = run(SETUP, CASES / "routed.sdf", "--clock", "pll_a/CLKOP", "--period", "8")
+    assert status == 0
+    assert "2 endpoints on u_clock_reset.pll_a/CLKOP, 0 below zero slack at 8.0 ns, worst 6921 ps" in output
+    assert "path to count_TRELLIS_FF_Q_1/DI (6921 ps):" in output
+    assert "395 ps  count_TRELLIS_FF_Q/Q [TRELLIS_FF]" in output
+
+
+def test_setup_listing_below_zero_at_short_period():
+    status, output = run(SETUP, CASES / "routed.sdf", "--clock", "pll_a/CLKOP", "--period", "1")
+    assert status == 0
+    assert "1 below zero slack at 1.0 ns, worst -79 ps" in output
+
+
+def test_setup_listing_fails_on_unknown_clock():
+    status, output = run(SETUP, CASES / "routed.sdf", "--clock", "no_such_clock", "--period", "8")
+    assert status == 1
+    assert "setup_paths: FAIL: no endpoint on a clock named like 'no_such_clock'" in output
