@@ -180,8 +180,9 @@ current tree.
        are dropped. Saved and pending thresholds stay in flip-flops, because the specification
        restores and loads up to 192 patches in one bin.
      - Out-of-context synthesis of the loop, full-device packing
-     - not fixed, the loop synthesizes to 14,513 flip-flops (17,110 before), and the device
-       would be at about 80 % with it
+     - the loop synthesizes to 14,280 flip-flops (17,110 before) at 75cd574, and the complete
+       design, readout included, packs within the 70 % ceiling (56,135 flip-flops at fe361b3);
+       saved and pending thresholds still stay in flip-flops
    * - L1
      - A reset that starts in G + 249 to G + 252 cancels the load in the RTL, while the model,
        run four bins past the last hits, keeps it. 428 threshold checks fail.
@@ -239,9 +240,11 @@ current tree.
      - serious
      - None within the specified timing. The options are spreading restores and the gate load
        over several bins, or dropping the trigger path's threshold copies and other units'
-       flip-flops.
-     - Out-of-context synthesis of the loop
-     - open
+       flip-flops. The slices now compare straight from the loop's threshold registers, and
+       the loop reads registers through its sweep multiplexer.
+     - Out-of-context synthesis of the loop, full-device packing in ``make pack``
+     - the device is at 67.1 % of its flip-flops and 68.2 % of its logic cells at fe361b3,
+       within the ceiling; the loop's saved and pending values stay in flip-flops
    * - L9
      - A ``SCALER`` read in the 210 bins after a gate end mixes two gates, and a read of the
        word being written meets the write on the other RAM port.

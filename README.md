@@ -83,7 +83,7 @@ rows are from the CI run of the commit that carries this README.
 | Ethernet MAC alone, 167 MHz target | 170 to 208 MHz on four seeds | `tb/unit/run_eth_bridge.sh --synth`, commit d4eddc8 |
 | HyperRAM queue alone without its I/O cells, 133 MHz target | 135.1, 141.8 and 135.7 MHz on three seeds | `runs/ooc-readout-queue-mac`, commit 6f92f95 |
 | MAC with the event source without the RGMII cells, 167 MHz target | sys 171.2 to 177.3 MHz, rx 175.8 to 184.2 MHz on three seeds | `runs/ooc-readout-queue-mac`, commit 6f92f95 |
-| Trigger path unit testbench | 332,184 checks pass | `make test` |
+| Trigger path unit testbench | 361,649 checks pass, with the next-bin outputs | `make test` |
 | Ethernet bridge unit testbench | 1,211 checks pass, with the queue registers | `make test` |
 | Threshold loop unit testbench | 7 cases, 402,596 checks pass | `make test` |
 | Readout chain unit testbench | 10 of 10 runs pass byte for byte against the model, HyperRAM read delay 1.0 and 5.5 ns, 36 and 35 clocks of margin, PAUSE past high water, full queue, each reset alone | `make test` |
@@ -94,72 +94,82 @@ rows are from the CI run of the commit that carries this README.
 | Server stall on the readout chain bench | PAUSE held 200 ms at 30 kHz: high water after 191.0 ms, 5,725 frames held, BUSY for 9.06 ms, drained in 85.4 ms with none lost, repeated or stale | `runs/readout-full-length`, commit d8735f7 |
 | Link test counts and pin offsets | injected errors on board 3 and cable 1 read back as specified before and after a clear, six pin offsets seen at their DELAYF with the links up | `make test` (cases `link_test_errors`, `pin_offsets`) |
 | Phase drift without retraining | backplane 800 ps, cable 425 ps held with the links up; beyond it each link retrains and returns at the same data bins | `make test` (cases `drift_hold`, `drift_retrain`) |
-| Resource ceiling, 58,500 logic cells and flip-flops | 58,456 logic cells and 58,408 flip-flops, within (63,558 logic cells without the carry chain clean-up) | `make test` |
+| Resource ceiling, 58,500 logic cells and flip-flops | 57,032 logic cells (68.2 %) and 56,135 flip-flops (67.1 %), within (63,558 logic cells without the carry chain clean-up, at 472878f) | `make test` |
 | Carry chain clean-up on a packed test design | 4,096 vectors on 565 output bits, no difference with or without the script, three planted script faults caught | `make test` (`tests/flow/test_carry_chains.py`) |
 | Pin plan | 289 port bits on 289 balls, 40 LVDS complements free, 14 bad files rejected | `make test` |
 | Protocol models | handshake and frame FIFO pass, their four variants fail | `make model` |
 | Line coverage of the RTL | 96.9 % of 2,611 coverable lines (target 90 %), with the readout | `make coverage`, commit eff7a2e |
 | Four-state reset run | no unknown control output after reset, 88,000 checks, with the readout | `make reset-x`, commit 65b005a |
 | Testbench on the synthesized netlist, with its block RAMs, RGMII requests and the readout | night case cut to 3,072 bins: 82,140 checks pass, the model check passes bin for bin and 2 of 2 event frames equal the model; the whole 6,144-bin case gives 115,600 checks and 12 of 12 frames | `make netlist`, commit 6c2c76b |
-| Hold, routed complete design | met with 394 ps at worst on 101,004 endpoints, seeds 2 and 4 | `runs/full-pnr-472878f` |
-| Clock crossings, routed complete design | every listed crossing within its bound; seven readout crossings not yet in the list | `runs/full-pnr-472878f` seed 4 |
-| Full device with the loop, without the readout, 125 MHz core clock | not met: seed 2 routed with core 75.5, sys 116.1 and cable 122.8 MHz, the other clocks met, seeds 1, 3 and 4 did not finish routing | `runs/full-pnr-13995e1`, commit 13995e1 |
-| Full device with the readout, 63,575 logic cells (76 %) | placed on two seeds, router2 did not converge in forty minutes (17,000 to 19,000 overused wires), no timing figure | `runs/full-pnr-fba289f`, commit fba289f |
-| Complete design within the ceiling, router1 | seeds 2 and 4 routed: every clock met except core (73.7 and 76.3 MHz), router2 did not converge on four seeds | `runs/full-pnr-472878f`, commit 472878f |
+| Hold, routed complete design | met on all four seeds, 98,827 endpoints on nine clocks, worst slack 317 ps | `runs/full-pnr-fe361b3`, commit fe361b3 |
+| Clock crossings, routed complete design | every crossing of the table in `doc/clocks_resets.rst` found and within its bound, on all four seeds | `runs/full-pnr-fe361b3`, commit fe361b3 |
+| Complete design on the full device, every clock at its target (core 125 MHz) | met on seed 1, the seed of `make pnr`, and on seed 4: core 129.35 and 128.17 MHz, every other clock met; seeds 2 and 3 miss the core clock at 124.86 and 119.25 MHz | `runs/full-pnr-fe361b3`, commit fe361b3 |
+| The same, before the long paths were registered | every clock but core met on seeds 2 and 4, core 107.8 to 118.0 MHz on four seeds | `runs/full-pnr-c3c1331`, commit c3c1331 |
 
 ## Known issues
 
-1. **Full-device timing is not met.** Three attempts without the loop missed the 125 MHz core
-   clock, the best 121.9 MHz at 200eb1a (`runs/full-pnr-200eb1a`). With the loop and within the
-   flip-flop ceiling, 13995e1 places in ten minutes, but only seed 2 routed, with the core clock
-   at 75.5 MHz (the link test scan reads a flag across the die in one cycle), sys at 116.1 MHz
-   (the sys reset on the enables of the MAC address registers) and the cable clocks at 122.8 and
-   123.1 MHz (the arrival subtraction in one cycle). Seeds 1, 3 and 4 were still routing with
-   overused wires after an hour (`runs/full-pnr-13995e1`). Commit 91b57b8 pipelines the scan,
-   takes the sys reset off the setting enables and registers the arrival. The complete design
-   with the readout (fba289f, 76 % of the logic cells) placed on two seeds, but router2 did not
-   converge, so it has no routed figure (`runs/full-pnr-fba289f`).
-2. **The design fills its resource ceiling.** It packs into 58,456 logic cells and 58,408
-   flip-flops against 58,500 each, so a timing fix that adds registers must take as many out.
-   The loop is the largest cause: 17,713 LUTs and 14,513 flip-flops against the 5,500 LUTs of
-   its row (`doc/design.rst`, Resources). Its saved thresholds, pending steps and scaler
-   snapshots stay in flip-flops instead of RAM, because the specification restores up to 192
-   saved thresholds and loads all 192 steps in one bin.
-3. **The unit table's estimates are exceeded** by the receivers (+30 %), the loop (+222 %) and
-   the clocks, timestamps and registers (+36 %), with their causes in `doc/design.rst`.
-4. **Not built yet:** the later adjacency requirement.
-5. **Release runs not done yet:** the netlist test on the design with the readout. Its netlist
-   bench has no readout probes yet, so its frame check is expected to fail until it gets them.
-   The full-length runs use the readout chain bench, because the top level is too slow for
-   200 ms, and run one seed each. The queue meets 133 MHz out of context with 0.12 ns to spare
-   on two of three seeds, limited by the select of its 288-bit word register, and the receive
-   logic of the MAC meets 167 MHz only with the placement of the latest netlist.
-6. **The accept pair's sampling point is fixed at build time** by an 80-step DELAYF, whose step is
+1. **Full-device timing is met on two seeds of four, with little margin.** At fe361b3 seeds 1
+   and 4 meet every clock, with 0.27 and 0.20 ns of core slack. Seed 2 misses the core clock
+   by 9 ps, in the carry select of a slice's 7-patch limit (the loop's threshold fraction picks
+   one of 16 carry bits in four LUT levels, which the placer put by the loop, 2.7 ns from the
+   adder). Seed 3 misses it by 386 ps, in the event builder's header, where the timestamp comes
+   6.2 ns across the die from the timebase by the accept pins into a 48-bit subtraction. Seed
+   1's worst path is of the same kind, board 4's link state into the link-down counter across
+   the die. The figures hold for Yosys 0.69 and nextpnr-ecp5 0.11.1; another version places
+   differently (`runs/full-pnr-fe361b3`).
+2. **The design is close to its resource ceiling.** It packs into 57,032 logic cells and
+   56,135 flip-flops against 58,500 each, so a fix that adds registers has 2,365 flip-flops to
+   spend, and one that adds logic 1,468 logic cells.
+3. **The loop keeps its saved thresholds and pending steps in flip-flops**, not in RAM as a
+   serial engine would. The specification restores up to 192 saved thresholds and loads all 192
+   pending steps in one bin, which a RAM visited one patch per clock cannot do. The counts,
+   scaler snapshots and accumulators are in RAM and are visited one patch per clock. This is
+   the largest part of the loop's overrun below.
+4. **The unit table's estimates are exceeded** by the receivers (+29 %), the loop (+193 %) and
+   the clocks, timestamps and registers (+36 %) at 75cd574, with their causes in
+   `doc/design.rst`, Resources.
+5. **Not built yet:** the later adjacency requirement.
+6. **Readout runs on the chain bench.** The full-length runs use the readout chain bench,
+   because the top level is too slow for 200 ms, and run one seed each. The queue meets
+   133 MHz out of context with 0.12 ns to spare on two of three seeds, limited by the select of
+   its 288-bit word register.
+7. **The accept pair's sampling point is fixed at build time** by an 80-step DELAYF, whose step is
    an assumed 25 ps. The interface timing budgets in `doc/timing_budget.rst` rest on assumed
    device and board figures throughout, because nextpnr does not time the pads. The HyperRAM
    device figures (latency, read delay, refresh limit) and the PLL B phase step are assumed too.
-7. **The receivers do not track phase.** A drift beyond 800 ps on a backplane pin or 425 ps on a
+8. **The receivers do not track phase.** A drift beyond 800 ps on a backplane pin or 425 ps on a
    cable lane may take the link down to retrain, which takes up to about 1,500 bins plus the
    wait for the next frame mark. The backplane budget in `doc/timing_budget.rst` counts 400 ps
    of centring loss, while the training can leave the point 500 ps off centre. A data pin that
    drifts against its own clock pin corrupts codes without taking the link down.
-8. **Loop limits:** a timestamp clear within the six bins before a gate end can put a host write
+9. **Loop limits:** a timestamp clear within the six bins before a gate end can put a host write
    or restore on the wrong side of that gate end, a jump of timestamp bits 7:0 without a core
    reset is outside the model, and a core reset shorter than the rest of the load wait is not
-   tested.
-9. **Readout limits:** at the top level a core reset cannot be placed during a copy into the
-   frame FIFO, because the case writer leaves out accepts near a clock stop, so only the readout
-   chain bench covers it; an hram reset restarts the queue and loses the records stored in the
-   HyperRAM without counting them; waiting accepts and a copy in progress are dropped at a core
-   reset without being counted, and a core reset in the five cycles between the model's finish
-   of a copy and its publish drops a record that the model counts as sent; the queue level field
-   is checked against bounds, not exactly; the builder's accept and free-slot inputs are not
-   registered at its ports.
-10. **Global clock networks are full.** The design uses eleven global networks, and nextpnr
+   tested. The sweep's register reads are bounded at 18 per sweep by the argument in
+   `doc/design.rst` (Scalers and sweep), from the eleven core cycles of a register access,
+   not by an assertion.
+10. **Readout limits:** at the top level a core reset cannot be placed during a copy into the
+    frame FIFO, because the case writer leaves out accepts near a clock stop, so only the
+    readout chain bench covers it; an hram reset restarts the queue and loses the records stored
+    in the HyperRAM without counting them; waiting accepts and a copy in progress are dropped at
+    a core reset without being counted, and a core reset in the five cycles between the model's
+    finish of a copy and its publish drops a record that the model counts as sent; the queue
+    level field is checked against bounds, not exactly. A write of `ACCEPT_LATENCY` takes
+    effect in the builder one cycle after the register, while the model applies it at once; no
+    case places an accept in that cycle.
+11. **Some RTL rules rest on construction, not on a check.** The link receivers' copies of
+    the scan index stay in step because they are restarted by the same clear and reset; the
+    playout buffers carry `no_rw_check`, and a read meets a write on one address only while
+    the link is down or late, when its channels are masked; the event builder relies on the
+    timebase holding `accept` low during a core reset (`doc/design.rst`). The carry chain clean-up is checked for function on a packed test design
+    (`tests/flow/test_carry_chains.py`) and is run in every full-device run, but the netlist
+    test runs the synthesized netlist before packing.
+12. **Global clock networks are full.** The design uses eleven global networks, and nextpnr
     0.11 lets only eight of them feed logic. `core_rst` lands on one of those by the order of
     the DCCA names, which nextpnr does not document; `scripts/pnr_summary.py` fails a seed that
     leaves a net unrouted.
-11. **CI takes longer than its twenty-minute aim.** A clean-clone `.ci/run` with an empty HOME
-    took 28 min 34 s on commit 3da3baa, of which synthesis takes about nine minutes, the
-    fourteen top-level cases about eight, the unit testbenches about five and the Python tests
-    two and a half.
+13. **CI takes longer than its twenty-minute aim.** A clean-clone `.ci/run` with an empty HOME
+    took 46 min 59 s on commit c3c1331 while four place-and-route runs shared the machine, and
+    28 min 34 s on commit 3da3baa. Synthesis takes about nine minutes of it, the fourteen
+    top-level cases about eight, the unit testbenches about five and the Python tests two and a
+    half, and synthesis runs beside the simulations.
