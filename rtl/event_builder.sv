@@ -161,7 +161,6 @@ module event_builder (
   // one difference. The header fields and the decision fields sit in separate LUT RAMs, because
   // each is read at its own index.
   logic [79:0] header_ram [ACCEPT_EVENTS];
-  logic [79:0] new_header;
   logic [38:0] new_entry;
   logic [10:0] new_first_bin;
   logic [13:0] new_stale_offset;
@@ -206,7 +205,6 @@ module event_builder (
   // A write of the latency therefore reaches the builder one cycle after the register.
   always_ff @(posedge clk) latency <= accept_latency;
 
-  assign new_header     = {events, timestamp - 48'(latency)};
   assign new_entry      = {new_first_bin, tick + new_stale_offset, tick + new_ready_offset};
   assign new_stale_left = new_stale_offset - 14'd1;
   assign new_ready_left = new_ready_offset - 14'd1;
@@ -225,11 +223,18 @@ module event_builder (
   // Write the header one cycle late
   // push waits for pop, which leaves too little time for the LUT RAM write enable, so the
   // header is written from registers in the next cycle. A read of that slot in between takes
-  // the registered header, and whether it does is found a cycle ahead.
+  // the registered header, and whether it does is found a cycle ahead. The timestamp comes
+  // from the timebase across the die, so it is registered as it comes and the latency is
+  // taken off in the next cycle.
   logic        header_write;
   logic [3:0]  header_write_index;
+  logic [31:0] header_write_number;
+  logic [47:0] header_write_time;
+  logic [10:0] header_write_latency;
   logic [79:0] header_write_data;
   logic        header_bypass;
+
+  assign header_write_data = {header_write_number, header_write_time - 48'(header_write_latency)};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -242,8 +247,10 @@ module event_builder (
   end
 
   always_ff @(posedge clk) begin
-    header_write_index <= tail_index;
-    header_write_data  <= new_header;
+    header_write_index   <= tail_index;
+    header_write_number  <= events;
+    header_write_time    <= timestamp;
+    header_write_latency <= latency;
     if (header_write) header_ram[header_write_index] <= header_write_data;
   end
 
