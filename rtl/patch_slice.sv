@@ -102,15 +102,6 @@ module patch_slice
     end
   end
 
-  // carry of every fraction in the bin that meets the thresholds next
-  logic [15:0] carry_by_fraction;
-
-  always_ff @(posedge clk) begin
-    for (int fraction = 0; fraction < 16; fraction++) begin
-      carry_by_fraction[fraction] <= CARRY_TABLE[{phase[PHASE_STAGES-1], 4'(fraction)}];
-    end
-  end
-
   logic hit_enable_local;
 
   (* keep *)
@@ -124,6 +115,17 @@ module patch_slice
 
   // centres in rows b, columns a
   for (genvar b = 0; b < 3; b++) begin : g_centre_row
+    // carry of every fraction in the bin that meets the thresholds next
+    // Each row of centres has its own copy, kept on its cells, so that the carry select of each
+    // patch sits by its limit adder rather than by one register that feeds the whole slice.
+    logic [15:0] carry_by_fraction;
+
+    (* keep *) always_ff @(posedge clk) begin
+      for (int fraction = 0; fraction < 16; fraction++) begin
+        carry_by_fraction[fraction] <= CARRY_TABLE[{phase[PHASE_STAGES-1], 4'(fraction)}];
+      end
+    end
+
     for (genvar a = 0; a < 4; a++) begin : g_centre
       localparam int J = 4 * b + a;
 
