@@ -181,7 +181,7 @@ current tree.
        restores and loads up to 192 patches in one bin.
      - Out-of-context synthesis of the loop, full-device packing
      - the loop synthesizes to 14,280 flip-flops (17,110 before) at 75cd574, and the complete
-       design, readout included, packs within the 70 % ceiling (56,135 flip-flops at fe361b3);
+       design, readout included, packs within the 70 % ceiling (56,358 flip-flops at 15bd831);
        saved and pending thresholds still stay in flip-flops
    * - L1
      - A reset that starts in G + 249 to G + 252 cancels the load in the RTL, while the model,
@@ -243,7 +243,7 @@ current tree.
        flip-flops. The slices now compare straight from the loop's threshold registers, and
        the loop reads registers through its sweep multiplexer.
      - Out-of-context synthesis of the loop, full-device packing in ``make pack``
-     - the device is at 67.1 % of its flip-flops and 68.2 % of its logic cells at fe361b3,
+     - the device is at 67.4 % of its flip-flops and 68.3 % of its logic cells at 15bd831,
        within the ceiling; the loop's saved and pending values stay in flip-flops
    * - L9
      - A ``SCALER`` read in the 210 bins after a gate end mixes two gates, and a read of the

@@ -79,7 +79,7 @@ rows are from the CI run of the commit that carries this README.
 | Queue at 30 kHz, 3 million accepts per scenario | no stale frame sent, 188 to 193 ms of hold | `runs/queue-simulation`, commit a04cb32 |
 | Trigger path alone, 167 MHz target | 229.5 and 238.5 MHz on two seeds | `runs/ooc-trigger-path-slim`, commit 0407efb |
 | Threshold loop alone, 167 MHz target | 178.8 and 181.3 MHz with router1, router2 did not finish | `runs/ooc-threshold-loop-b4f691b`, commit b4f691b |
-| Event builder alone, 167 MHz target | 172.7, 180.8 and 172.4 MHz on three seeds | `runs/ooc-event-builder` |
+| Event builder alone, 167 MHz target | 178.2 and 176.0 MHz on two seeds, with the accept offsets loaded a cycle ahead | `runs/ooc-event-builder`, commit 36718e5 |
 | Ethernet MAC alone, 167 MHz target | 170 to 208 MHz on four seeds | `tb/unit/run_eth_bridge.sh --synth`, commit d4eddc8 |
 | HyperRAM queue alone without its I/O cells, 133 MHz target | 135.1, 141.8 and 135.7 MHz on three seeds | `runs/ooc-readout-queue-mac`, commit 6f92f95 |
 | MAC with the event source without the RGMII cells, 167 MHz target | sys 171.2 to 177.3 MHz, rx 175.8 to 184.2 MHz on three seeds | `runs/ooc-readout-queue-mac`, commit 6f92f95 |
@@ -94,32 +94,35 @@ rows are from the CI run of the commit that carries this README.
 | Server stall on the readout chain bench | PAUSE held 200 ms at 30 kHz: high water after 191.0 ms, 5,725 frames held, BUSY for 9.06 ms, drained in 85.4 ms with none lost, repeated or stale | `runs/readout-full-length`, commit d8735f7 |
 | Link test counts and pin offsets | injected errors on board 3 and cable 1 read back as specified before and after a clear, six pin offsets seen at their DELAYF with the links up | `make test` (cases `link_test_errors`, `pin_offsets`) |
 | Phase drift without retraining | backplane 800 ps, cable 425 ps held with the links up; beyond it each link retrains and returns at the same data bins | `make test` (cases `drift_hold`, `drift_retrain`) |
-| Resource ceiling, 58,500 logic cells and flip-flops | 57,032 logic cells (68.2 %) and 56,135 flip-flops (67.1 %), within (63,558 logic cells without the carry chain clean-up, at 472878f) | `make test` |
+| Resource ceiling, 58,500 logic cells and flip-flops | 57,088 logic cells (68.3 %) and 56,358 flip-flops (67.4 %), within (63,558 logic cells without the carry chain clean-up, at 472878f) | `make test` |
 | Carry chain clean-up on a packed test design | 4,096 vectors on 565 output bits, no difference with or without the script, three planted script faults caught | `make test` (`tests/flow/test_carry_chains.py`) |
 | Pin plan | 289 port bits on 289 balls, 40 LVDS complements free, 14 bad files rejected | `make test` |
 | Protocol models | handshake and frame FIFO pass, their four variants fail | `make model` |
 | Line coverage of the RTL | 96.9 % of 2,611 coverable lines (target 90 %), with the readout | `make coverage`, commit eff7a2e |
 | Four-state reset run | no unknown control output after reset, 88,000 checks, with the readout | `make reset-x`, commit 65b005a |
 | Testbench on the synthesized netlist, with its block RAMs, RGMII requests and the readout | night case cut to 3,072 bins: 82,140 checks pass, the model check passes bin for bin and 2 of 2 event frames equal the model; the whole 6,144-bin case gives 115,600 checks and 12 of 12 frames | `make netlist`, commit 6c2c76b |
-| Hold, routed complete design | met on all four seeds, 98,827 endpoints on nine clocks, worst slack 317 ps | `runs/full-pnr-fe361b3`, commit fe361b3 |
-| Clock crossings, routed complete design | every crossing of the table in `doc/clocks_resets.rst` found and within its bound, on all four seeds | `runs/full-pnr-fe361b3`, commit fe361b3 |
-| Complete design on the full device, every clock at its target (core 125 MHz) | met on seed 1, the seed of `make pnr`, and on seed 4: core 129.35 and 128.17 MHz, every other clock met; seeds 2 and 3 miss the core clock at 124.86 and 119.25 MHz | `runs/full-pnr-fe361b3`, commit fe361b3 |
-| The same, before the long paths were registered | every clock but core met on seeds 2 and 4, core 107.8 to 118.0 MHz on four seeds | `runs/full-pnr-c3c1331`, commit c3c1331 |
+| Hold, routed complete design | met on all four seeds, 99,034 endpoints on nine clocks, worst slack 317 ps | `runs/full-pnr-15bd831`, commit 15bd831 |
+| Clock crossings, routed complete design | every crossing of the table in `doc/clocks_resets.rst` found and within its bound, on all four seeds | `runs/full-pnr-15bd831`, commit 15bd831 |
+| Complete design on the full device, every clock at its target (core 125 MHz) | met on seed 1, the seed of `make pnr`, and on seeds 2 and 4: core 130.41, 128.73 and 129.95 MHz, every other clock met; seed 3 meets core at 131.63 MHz and misses sys at 117.41 MHz | `runs/full-pnr-15bd831`, commit 15bd831 |
+| The same without the slices' carry copies | met on seeds 2, 3 and 4 (core 125.90, 128.88 and 127.44 MHz); seed 1 misses core at 117.63 MHz | `runs/full-pnr-621895f`, commit 621895f |
+| The same without the builder's header register | met on seeds 1 and 4 (core 129.35 and 128.17 MHz); seeds 2 and 3 miss core at 124.86 and 119.25 MHz | `runs/full-pnr-fe361b3`, commit fe361b3 |
+| The same before the long paths were registered | every clock but core met on seeds 2 and 4, core 107.8 to 118.0 MHz on four seeds | `runs/full-pnr-c3c1331`, commit c3c1331 |
 
 ## Known issues
 
-1. **Full-device timing is met on two seeds of four, with little margin.** At fe361b3 seeds 1
-   and 4 meet every clock, with 0.27 and 0.20 ns of core slack. Seed 2 misses the core clock
-   by 9 ps, in the carry select of a slice's 7-patch limit (the loop's threshold fraction picks
-   one of 16 carry bits in four LUT levels, which the placer put by the loop, 2.7 ns from the
-   adder). Seed 3 misses it by 386 ps, in the event builder's header, where the timestamp comes
-   6.2 ns across the die from the timebase by the accept pins into a 48-bit subtraction. Seed
-   1's worst path is of the same kind, board 4's link state into the link-down counter across
-   the die. The figures hold for Yosys 0.69 and nextpnr-ecp5 0.11.1; another version places
-   differently (`runs/full-pnr-fe361b3`).
-2. **The design is close to its resource ceiling.** It packs into 57,032 logic cells and
-   56,135 flip-flops against 58,500 each, so a fix that adds registers has 2,365 flip-flops to
-   spend, and one that adds logic 1,468 logic cells.
+1. **Full-device timing is met on three seeds of four, with little margin.** At 15bd831 seeds
+   1, 2 and 4 meet every clock, with 0.33, 0.23 and 0.30 ns of core slack. Seed 3 meets the
+   core clock at 131.63 MHz but misses sys at 117.41 MHz: one of the transmit FIFO's three EBRs
+   was placed across the die from the other two, and its output, 4.26 ns after the clock,
+   passes the select among them before the output register. The carry select of the patch
+   slices stays the most frequent worst core path (seed 2 of fe361b3, seed 1 of 621895f, seed
+   4 of 15bd831): four LUT levels that the placer keeps by the carry register, up to 2.8 ns from
+   the limit adder. Paths across the die from the link state of board 4 and from the link-test
+   count RAM follow. The figures hold for Yosys 0.69 and nextpnr-ecp5 0.11.1; another version
+   places differently (`runs/full-pnr-15bd831`).
+2. **The design is close to its resource ceiling.** It packs into 57,088 logic cells and
+   56,358 flip-flops against 58,500 each, so a fix that adds registers has 2,142 flip-flops to
+   spend, and one that adds logic 1,412 logic cells.
 3. **The loop keeps its saved thresholds and pending steps in flip-flops**, not in RAM as a
    serial engine would. The specification restores up to 192 saved thresholds and loads all 192
    pending steps in one bin, which a RAM visited one patch per clock cannot do. The counts,
@@ -169,7 +172,7 @@ rows are from the CI run of the commit that carries this README.
     the DCCA names, which nextpnr does not document; `scripts/pnr_summary.py` fails a seed that
     leaves a net unrouted.
 13. **CI takes longer than its twenty-minute aim.** A clean-clone `.ci/run` with an empty HOME
-    took 46 min 59 s on commit c3c1331 while four place-and-route runs shared the machine, and
-    28 min 34 s on commit 3da3baa. Synthesis takes about nine minutes of it, the fourteen
-    top-level cases about eight, the unit testbenches about five and the Python tests two and a
-    half, and synthesis runs beside the simulations.
+    took 50 min 34 s on commit 15bd831 and 45 min 30 s on c0136cf, each while four
+    place-and-route runs shared the machine, and 28 min 34 s on commit 3da3baa. Synthesis takes
+    about nine minutes of it, the fourteen top-level cases about eight, the unit testbenches
+    about five and the Python tests two and a half, and synthesis runs beside the simulations.
