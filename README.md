@@ -172,7 +172,9 @@ rows are from the CI run of the commit that carries this README.
     the DCCA names, which nextpnr does not document; `scripts/pnr_summary.py` fails a seed that
     leaves a net unrouted.
 13. **CI takes longer than its twenty-minute aim.** A clean-clone `.ci/run` with an empty HOME
-    took 50 min 34 s on commit 15bd831 and 45 min 30 s on c0136cf, each while four
-    place-and-route runs shared the machine, and 28 min 34 s on commit 3da3baa. Synthesis takes
-    about nine minutes of it, the fourteen top-level cases about eight, the unit testbenches
-    about five and the Python tests two and a half, and synthesis runs beside the simulations.
+    took 47 min 54 s on commit 9968105, whose code is that of 15bd831, with the machine
+    otherwise idle after its first minutes; 50 min 34 s on 15bd831 and 45 min 30 s on c0136cf
+    while four place-and-route runs shared the machine; and 28 min 34 s on commit 3da3baa,
+    before the carry chain test. The time of each stage was measured only on 3da3baa
+    (synthesis about nine minutes, the top-level cases about eight, the unit testbenches about
+    five, the Python tests two and a half); synthesis runs beside the simulations.
