@@ -8,10 +8,11 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 
-from check_pins import BANK_VCCIO, complement_ball, load_package  # noqa: E402
+from check_pins import BANK_VCCIO, complement_ball, load_package, read_interface  # noqa: E402
 
 LPF_PATH = ROOT / "constraints" / "sector_trigger.lpf"
 DOC_PATH = ROOT / "doc" / "pinout.rst"
+INTERFACE_PATH = ROOT / "doc" / "interface.rst"
 COMMAND = "python3 scripts/gen_pins.py"
 
 LVDS_IN = "IO_TYPE=LVDS DIFFRESISTOR=100"
@@ -73,6 +74,20 @@ class Plan:
 
 def bits(name, first, count):
     return [f"{name}[{index}]" for index in range(first, first + count)]
+
+
+def port_of(name):
+    return name.split("[")[0]
+
+
+def termination(settings):
+    """Termination that the settings give a pin, as nextpnr writes it into the bitstream."""
+    words = dict(word.split("=") for word in settings.split())
+    if words["IO_TYPE"] == "LVDS":
+        return "100 ohm differential" if words.get("DIFFRESISTOR") == "100" else "none"
+    pull = {"DOWN": "pull-down", "UP": "pull-up", "NONE": "none", "KEEPER": "bus keeper"}
+    # The Trellis default of PULLMODE is DOWN, so a pin without the setting keeps a weak pull-down.
+    return pull[words["PULLMODE"]] if "PULLMODE" in words else "pull-down (default)"
 
 
 def board_bits(board):
@@ -182,7 +197,7 @@ def rst_table(header, rows):
     return out
 
 
-def bank_table(plan):
+def bank_table(plan, directions):
     rows = []
     for bank in sorted({site["bank"] for site in plan.sites.values()}):
         balls = [ball for ball, site in plan.sites.items() if site["bank"] == bank]
@@ -192,23 +207,50 @@ def bank_table(plan):
             used = len(balls)
         side = plan.sites[balls[0]]["side"]
         vccio = f"{BANK_VCCIO[bank]:.1f} V" if bank in BANK_VCCIO else "-"
-        rows.append((bank, side, len(balls), vccio, used, kept, len(balls) - used - kept, BANK_USE[bank]))
-    header = ("Bank", "Side", "Balls", "VCCIO", "Used", "Complement", "Free", "Use")
+
+        # nextpnr sets the bank's VCCIO bits only where a port drives a ball
+        drives = any(directions.get(port_of(plan.assigned.get(ball, "")), "input") != "input" for ball in balls)
+        bits = "-" if bank not in BANK_VCCIO else vccio if drives else "not set"
+        rows.append((bank, side, len(balls), vccio, bits, used, kept, len(balls) - used - kept, BANK_USE[bank]))
+    header = ("Bank", "Side", "Balls", "VCCIO", "VCCIO bits", "Used", "Complement", "Free", "Use")
+    return rst_table(header, rows)
+
+
+def port_table(plan, directions):
+    ports = {}
+    for _, _, entries in plan.groups:
+        for name, ball, settings in entries:
+            ports.setdefault(port_of(name), []).append((ball, settings))
+    rows = []
+    for port in sorted(ports, key=list(directions).index):
+        placed = ports[port]
+        banks = sorted({plan.sites[ball]["bank"] for ball, _ in placed})
+        standards = sorted({settings.split()[0].split("=")[1] for _, settings in placed})
+        terminations = sorted({termination(settings) for _, settings in placed})
+        slews = sorted({"fast" if "SLEWRATE=FAST" in settings else "slow" for _, settings in placed})
+        direction = {"input": "in", "output": "out", "inout": "inout"}[directions[port]]
+        balls = placed[0][0] if len(placed) == 1 else f"{len(placed)} balls"
+        vccio = ", ".join(sorted({f"{BANK_VCCIO[bank]:.1f} V" for bank in banks}))
+        slew = ", ".join(slews) if direction != "in" and standards != ["LVDS"] else "-"
+        rows.append((f"``{port}``", direction, balls, ", ".join(str(bank) for bank in banks), ", ".join(standards),
+                     vccio, ", ".join(terminations), slew))
+    header = ("Port", "Dir", "Ball", "Banks", "Standard", "VCCIO", "Termination", "Slew")
     return rst_table(header, rows)
 
 
 def pin_table(plan):
-    standards = {name: settings.split()[0].split("=")[1]
-                 for _, _, entries in plan.groups for name, _, settings in entries}
+    settings_of = {name: settings for _, _, entries in plan.groups for name, _, settings in entries}
     rows = []
     for site in sorted(plan.sites.values(), key=lambda s: (s["bank"], s["row"] + s["col"], s["pio"])):
         if site["bank"] == 8:
             continue
         user = plan.assigned.get(site["ball"], "free")
-        standard = standards.get(user, "")
-        rows.append((site["ball"], site["bank"], site["pad"], site["function"] or "", f"``{user}``"
-                     if user in standards else user, standard))
-    return rst_table(("Ball", "Bank", "Pad", "Function", "Use", "Standard"), rows)
+        settings = settings_of.get(user)
+        standard = settings.split()[0].split("=")[1] if settings else ""
+        vccio = f"{BANK_VCCIO[site['bank']]:.1f} V"
+        rows.append((site["ball"], site["bank"], vccio, site["pad"], site["function"] or "",
+                     f"``{user}``" if settings else user, standard, termination(settings) if settings else ""))
+    return rst_table(("Ball", "Bank", "VCCIO", "Pad", "Function", "Use", "Standard", "Termination"), rows)
 
 
 def replace_block(text, marker, lines):
@@ -233,9 +275,15 @@ def main():
     placed = sum(len(entries) for _, _, entries in plan.groups)
     print(f"gen_pins: {placed} port bits placed in {len(plan.groups)} groups")
 
+    directions = {port: direction for port, (direction, _, _) in read_interface(INTERFACE_PATH).items()}
+    unknown = sorted({port_of(name) for _, _, entries in plan.groups for name, _, _ in entries} - set(directions))
+    if unknown:
+        raise SystemExit(f"gen_pins: {', '.join(unknown)} not in the port table of {INTERFACE_PATH.name}")
+
     lpf = lpf_text(plan)
     doc = DOC_PATH.read_text()
-    doc = replace_block(doc, "bank table", bank_table(plan))
+    doc = replace_block(doc, "bank table", bank_table(plan, directions))
+    doc = replace_block(doc, "port table", port_table(plan, directions))
     doc = replace_block(doc, "pin list", pin_table(plan))
 
     stale = []

@@ -9,12 +9,15 @@ import sys
 
 import pytest
 
+from rst_tables import read_tables
+
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases" / "pins"
 BUILD = ROOT / "build" / "pins" / "tests"
 LPF = ROOT / "constraints" / "sector_trigger.lpf"
 INTERFACE = ROOT / "doc" / "interface.rst"
 CHECK = ROOT / "scripts" / "check_pins.py"
+sys.path.insert(0, str(ROOT / "scripts"))
 GENERATE = ROOT / "scripts" / "gen_pins.py"
 DEVICE = ["--85k", "--package", "CABGA756", "--speed", "8"]
 
@@ -225,3 +228,184 @@ def test_lvds_pio_rule(probe_netlist, name):
     config = stem.with_suffix(".config").read_text()
     assert "PIOC.BASE_TYPE INPUT_LVDS" in config
     assert "IOLOGICC.IDDRXN.MODE IDDRX2" in config
+
+
+# Pin tables of the pinout page against the Trellis database and the bitstream
+
+PINOUT = ROOT / "doc" / "pinout.rst"
+SIDE_PREFIX = {"left": "PL", "right": "PR", "top": "PT", "bottom": "PB"}
+
+
+def nextpnr_iodb():
+    """iodb.json of the device in the Trellis database that the installed nextpnr-ecp5 uses."""
+    prefix = pathlib.Path(tool("nextpnr-ecp5")).resolve().parent.parent
+    path = prefix / "share" / "trellis" / "database" / "ECP5" / "LFE5U-85F" / "iodb.json"
+    if not path.is_file():
+        pytest.fail(f"no Trellis iodb.json at {path}")
+    return path
+
+
+def iodb_balls(path):
+    """Ball -> (bank, pad, function) read straight from iodb.json."""
+    import json
+    data = json.loads(pathlib.Path(path).read_text())
+    metadata = {(pio["row"], pio["col"], pio["pio"]): pio for pio in data["pio_metadata"]}
+    last_row = max(row for row, _, _ in metadata)
+    last_col = max(col for _, col, _ in metadata)
+    balls = {}
+    for ball, place in data["packages"]["CABGA756"].items():
+        row, col, letter = place["row"], place["col"], place["pio"]
+        side = "left" if col == 0 else "right" if col == last_col else "top" if row == 0 else "bottom"
+        index = row if side in ("left", "right") else col
+        assert row in (0, last_row) or col in (0, last_col), ball
+        meta = metadata[(row, col, letter)]
+        balls[ball] = (meta["bank"], f"{SIDE_PREFIX[side]}{index}{letter}", meta.get("function", ""), (row, col, letter))
+    return balls
+
+
+def pin_tables(text):
+    tables = {header[0]: rows for _, header, rows in read_tables(text)}
+    pins = {row[0]: dict(zip(("ball", "bank", "vccio", "pad", "function", "use", "standard", "termination"), row))
+            for row in tables["Ball"]}
+    banks = {row[0]: row for row in tables["Bank"]}
+    return pins, banks
+
+
+def iodb_faults(text, lpf_text, balls):
+    pins, banks = pin_tables(text)
+    faults = []
+    user_balls = {ball for ball, (bank, _, _, _) in balls.items() if bank != 8}
+    for ball in sorted(user_balls ^ set(pins)):
+        faults.append(f"ball {ball} is {'missing from' if ball in user_balls else 'not in the package but in'} "
+                      "the pin list")
+    for ball, pin in sorted(pins.items()):
+        if ball not in balls:
+            continue
+        bank, pad, function, _ = balls[ball]
+        if (pin["bank"], pin["pad"], pin["function"]) != (str(bank), pad, function):
+            faults.append(f"ball {ball} is bank {bank} {pad} {function or '-'} in iodb.json, the pin list gives "
+                          f"bank {pin['bank']} {pin['pad']} {pin['function'] or '-'}")
+    for bank, row in banks.items():
+        count = sum(1 for owner, _, _, _ in balls.values() if str(owner) == bank)
+        if row[2] != str(count):
+            faults.append(f"bank {bank} has {count} balls in iodb.json, the bank table gives {row[2]}")
+    for name, ball in re.findall(r'LOCATE COMP "([^"]+)" SITE "(\w+)";', lpf_text):
+        if pins.get(ball, {}).get("use") != f"``{name}``":
+            faults.append(f"{name} is on {ball} in the constraints, the pin list gives {pins.get(ball, {}).get('use')}")
+    return faults
+
+
+def test_pin_list_matches_iodb():
+    path = nextpnr_iodb()
+    from check_pins import IODB
+    print(f"iodb.json of nextpnr-ecp5: {path}, of check_pins.py: {IODB}")
+    assert path.resolve() == pathlib.Path(IODB).resolve(), "check_pins.py reads another Trellis database"
+    faults = iodb_faults(PINOUT.read_text(), LPF.read_text(), iodb_balls(path))
+    print("\n".join(faults))
+    assert not faults
+
+
+def bitstream_settings(config, balls):
+    """(ball -> {setting: value}, bank -> VCCIO) from a Trellis text configuration."""
+    by_place = {place: ball for ball, (_, _, _, place) in balls.items()}
+    settings = {}
+    vccio = {}
+    tile = None
+    for line in config.splitlines():
+        if line.startswith(".tile "):
+            tile = re.match(r"\.tile MIB_R(\d+)C(\d+):(\w+)", line)
+            continue
+        match = re.match(r"enum: (PIO[A-D]|BANK)\.(\w+) (\S+)", line)
+        if not match or tile is None:
+            continue
+        row, col, kind = int(tile.group(1)), int(tile.group(2)), tile.group(3)
+        if match.group(1) == "BANK":
+            if match.group(2) == "VCCIO":
+                vccio[int(re.fullmatch(r"BANKREF(\d)A?", kind).group(1))] = match.group(3)
+            continue
+
+        # The settings of a pio spread over tiles up to two rows below and one column right of
+        # it, and pios of one letter lie far enough apart for the owner to be unique.
+        letter = match.group(1)[-1]
+        places = [(row - down, col - right, letter) for down in range(3) for right in range(2)]
+        owners = [by_place[place] for place in places if place in by_place]
+        if len(owners) != 1:
+            raise ValueError(f"cannot map {line.strip()} in tile R{row}C{col} to one ball ({owners})")
+        settings.setdefault(owners[0], {})[match.group(2)] = match.group(3)
+    return settings, vccio
+
+
+def bitstream_faults(text, config, balls):
+    pins, banks = pin_tables(text)
+    settings, vccio = bitstream_settings(config, balls)
+    directions = {port: direction.upper() if direction != "inout" else "BIDIR"
+                  for port, (direction, _, _) in check_pins_interface().items()}
+    faults = []
+    for ball, pin in sorted(pins.items()):
+        if not pin["use"].startswith("``"):
+            continue
+        port = pin["use"].strip("`").split("[")[0]
+        found = settings.get(ball, {})
+        expected = {"BASE_TYPE": f"{directions[port]}_{pin['standard']}",
+                    "PULLMODE": {"100 ohm differential": "NONE", "none": "NONE"}.get(pin["termination"], "DOWN")}
+        if pin["termination"] == "100 ohm differential":
+            expected["DIFFRESISTOR"] = "100"
+        actual = {key: found.get(key, "DOWN" if key == "PULLMODE" else None) for key in expected}
+        if "DIFFRESISTOR" in found and "DIFFRESISTOR" not in expected:
+            actual["DIFFRESISTOR"] = found["DIFFRESISTOR"]
+        if actual != expected:
+            faults.append(f"{ball} ({pin['use']}) is {actual} in the bitstream, the pin list gives {expected}")
+    for bank, row in banks.items():
+        written = {"not set": None, "-": None}.get(row[4], row[4].replace(".", "V").replace(" V", ""))
+        if vccio.get(int(bank)) != written:
+            faults.append(f"bank {bank} VCCIO bits are {vccio.get(int(bank))} in the bitstream, the bank table gives "
+                          f"{row[4]}")
+    return faults
+
+
+def check_pins_interface():
+    from check_pins import read_interface
+    return read_interface(INTERFACE)
+
+
+@pytest.fixture(scope="module")
+def io_config(io_netlist):
+    """Text configuration of the routed I/O stub."""
+    config = BUILD / "sector_trigger_io.config"
+    result = run([tool("nextpnr-ecp5"), *DEVICE, "--lpf", LPF, "--json", io_netlist, "--threads", "1",
+                  "--textcfg", config], BUILD / "sector_trigger_io.route.log")
+    assert result.returncode == 0, result.stderr[-2000:]
+    return config.read_text()
+
+
+def test_pin_list_matches_bitstream(io_config):
+    faults = bitstream_faults(PINOUT.read_text(), io_config, iodb_balls(nextpnr_iodb()))
+    print("\n".join(faults))
+    assert not faults
+
+
+# Edits of the pinout page (pattern, replacement, expected fault), each of which a table check must refuse
+PIN_TABLE_EDITS = {
+    "wrong bank": ("iodb", r"^B3   0 ", "B3   1 ", r"ball B3 is bank 0 PT4A"),
+    "wrong pad": ("iodb", r"PR44A  PCLKT2_1", "PR44B  PCLKT2_1", r"ball N27 is bank 2 PR44A"),
+    "bank ball count": ("iodb", r"^(4    bottom )24", r"\g<1>23", r"bank 4 has 24 balls in iodb.json"),
+    "wrong termination": ("bitstream", r"(``osc25``                 LVCMOS25 )pull-down \(default\)", r"\g<1>none     ",
+                          r"AD32 \(``osc25``\)"),
+    "missing resistor": ("bitstream", r"(``macc``                  LVDS     )100 ohm differential", r"\g<1>none",
+                         r"C4 \(``macc``\)"),
+    "VCCIO bits": ("bitstream", r"^(0    top    56    2.5 V )not set", r"\g<1>2.5 V  ", r"bank 0 VCCIO bits are None"),
+}
+
+
+@pytest.mark.parametrize("name", sorted(PIN_TABLE_EDITS))
+def test_pin_table_edit_fails(name, io_config):
+    check, pattern, replacement, expected = PIN_TABLE_EDITS[name]
+    text, count = re.subn(pattern, replacement, PINOUT.read_text(), count=1, flags=re.M)
+    assert count == 1, f"edit '{pattern}' does not match the pinout page"
+    balls = iodb_balls(nextpnr_iodb())
+    if check == "iodb":
+        faults = iodb_faults(text, LPF.read_text(), balls)
+    else:
+        faults = bitstream_faults(text, io_config, balls)
+    print("\n".join(faults))
+    assert any(re.search(expected, fault) for fault in faults), f"expected fault '{expected}'"
