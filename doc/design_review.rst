@@ -4,8 +4,9 @@ Design review
 The architecture was reviewed against the requirements by working concrete cases through it.
 Every fault that could be shown is listed below with its fix and the test or run that covers
 it. Rows R1 to R15 come from the review of the plan, rows C1 to C6 from a second reading of
-the plan, row A1 from the first full-device runs, and rows L1 to L9 from the review of the
-threshold loop's storage. The last column says whether that test exists and passes in the
+the plan, row A1 from the first full-device runs, rows L1 to L9 from the review of the
+threshold loop's storage, and rows B1 to B5 from the review of the interface timing budgets and
+the pin plan. The last column says whether that test exists and passes in the
 current tree.
 
 .. list-table::
@@ -253,3 +254,52 @@ current tree.
        of the interface lists both cases.
      - Loop unit case ``jump`` reads patches 0 to 5 in the cycles of their writes
      - passes, and fails without the pass-around
+   * - B1
+     - A backplane clock edge just beyond tap 124 leaves the trained point at tap 64, 60 taps
+       (1,500 ps) from that edge and 500 ps off centre, while the budget counted 400 ps of
+       centring loss peak to peak (200 ps a side).
+     - moderate
+     - The budget is counted on the shorter side of the eye with the 500 ps of the RTL, which
+       leaves 300 ps with a sharp transition.
+     - ``tests/pins/test_timing_budget.py`` (model of the sweep and ``place_base``)
+     - passes
+   * - B2
+     - The sweep takes the edge at the first unclean tap, so a transition that it sees 1,400 ps
+       wide with its first unclean tap at 64 gives a = 62 and b = 127, only 35 taps (875 ps)
+       from the middle of the transition. A cable transition seen 1,100 ps wide puts the point
+       575 ps off centre, inside the transition.
+     - serious
+     - None in the RTL yet. The budget shows -325 ps (backplane) and -425 ps (cable). Taking the
+       edge in the middle of the transition, by sweeping on until the clock pin reads clean again,
+       and centring the cable between both edges would remove the loss.
+     - ``tests/pins/test_timing_budget.py``; no testbench case, because the serializer models
+       have sharp edges
+     - open, listed in the known issues
+   * - B3
+     - Data offsets learned with the backplane clock edge at a = 62 (b = 127, up to 17 taps early
+       in the eye) are reloaded after a relock that finds the edge one sweep step later (a = 66,
+       b = 0, up to 16 taps late), so a move of the edge by about one tap shifts every data pin by
+       about 33 taps (825 ps). Over all placement rows b moves by up to 37 taps (925 ps).
+     - serious
+     - None in the RTL yet. The budget shows -150 ps. A readable base tap with the link test
+       repeated after every retrain, or a base placed at a fixed distance from the edge, would
+       remove the loss.
+     - ``tests/pins/test_timing_budget.py``
+     - open, listed in the known issues
+   * - B4
+     - The pin plan said ``phy_mdio`` has a pull-up, but the LPF sets no pull mode and the
+       bitstream keeps the device's default pull-down, so MDIO idles high only through a board
+       pull-up.
+     - minor
+     - The pinout page gives the pull-down and asks for the board pull-up, and the termination of
+       every ball is compared with the bitstream. The LPF is unchanged.
+     - ``test_pin_list_matches_bitstream`` in ``tests/pins``
+     - passes
+   * - B5
+     - nextpnr-ecp5 writes the VCCIO bits only in banks where a port drives a ball, so the
+       input-only banks 0, 1 and 6 carry no VCCIO setting in the bitstream.
+     - minor
+     - The bank table gives the bits as written and the check compares them with the bitstream.
+       Whether the unset bits change the input thresholds is not known from the Trellis database.
+     - ``test_pin_list_matches_bitstream`` in ``tests/pins``
+     - passes, effect on the inputs unchecked

@@ -119,7 +119,9 @@ The per-pin offsets are kept through a retrain and added to the new base. Betwee
 the table the place of b in the clock pin's eye changes by up to 37 taps, from 20 taps late in
 the last row to 17 taps early in the second. A data pin centred by its offset at one training
 can therefore lie 925 ps off centre after the next, when the clock edge has crossed a row
-boundary in between (after a relock or a replug, with the drift below). A data pin whose offset
+boundary in between (after a relock or a replug, with the drift below). For example, a sharp
+edge that moves from tap 63.9 to 64.1 takes b from 127 to 0 and shifts every data pin by 33 taps
+within its eye. A data pin whose offset
 was learned at the current training is limited by the same 128 taps, so the first two columns
 apply to it as well.
 
