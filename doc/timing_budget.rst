@@ -434,7 +434,9 @@ differs from its section. It also runs a model of the sweep and ``place_base`` o
 3, 10, 17 and 28 taps, and compares the off-centre figures and every row of the placement table
 with it. Seven planted errors in copies of this page must each fail the check.
 
-The model is written from the RTL. The RTL itself has not been simulated with a transition of
-finite width, because the testbench's serializer models have sharp edges, so the w = 0 columns
-are the only ones that a testbench case covers (``drift_hold``). No assumed figure has yet been
-replaced by a data sheet value or a board measurement.
+The model is written from the RTL, and the test fails when the receivers' ``UI_TAPS`` and
+``STEP_TAPS`` or the constants of ``place_base`` and of the sweep's end change under it. The RTL
+itself has not been simulated with a transition of finite width, because the testbench's
+serializer models have sharp edges, so the w = 0 columns are the only ones that a testbench case
+covers (``drift_hold``). No assumed figure has yet been replaced by a data sheet value or a
+board measurement.

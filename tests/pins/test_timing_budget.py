@@ -16,10 +16,10 @@ SOURCES = ("requirements", "specification", "RTL", "derived", "routed", "assumed
 BUDGET_ROWS = {"Unit interval", "Period", "Bin", "PLL input jitter tolerance"}
 MARGIN_ROW = re.compile(r"^(Margin|Setup margin|Hold margin|Valid window)")
 
-# Training of link_delay_control per link kind: unit interval and sweep step in taps, budget section
+# Training of link_delay_control per link kind: receiver, unit interval and sweep step in taps, budget section
 LINKS = {
-    "backplane": {"ui": 160, "step": 4, "section": "Backplane bus"},
-    "cable": {"ui": 80, "step": 2, "section": "Cable LVDS"},
+    "backplane": {"rtl": "bp_receiver.sv", "ui": 160, "step": 4, "section": "Backplane bus"},
+    "cable": {"rtl": "cable_receiver.sv", "ui": 80, "step": 2, "section": "Cable LVDS"},
 }
 
 # Summary row -> section and index of its table among the section's tables with margins
@@ -257,6 +257,23 @@ def budget_faults(text):
     check_placement(tables, faults)
     check_summary(tables, faults)
     return faults
+
+
+def test_training_parameters_match_rtl():
+    for kind, link in LINKS.items():
+        text = (ROOT / "rtl" / link["rtl"]).read_text()
+        match = re.search(r"link_delay_control #\(.*\.UI_TAPS\((\d+)\), \.STEP_TAPS\((\d+)\)\)", text)
+        assert match, f"no link_delay_control instance with UI_TAPS and STEP_TAPS in {link['rtl']}"
+        print(f"{kind}: UI_TAPS {match.group(1)}, STEP_TAPS {match.group(2)} in {link['rtl']}")
+        assert (int(match.group(1)), int(match.group(2))) == (link["ui"], link["step"])
+
+    # the constants of place_base and of the sweep's end that the model copies
+    control = (ROOT / "rtl" / "link_delay_control.sv").read_text()
+    for line in ("if (!found)                        place_base = 7'd64;",
+                 "else if (at < 7'd64)               place_base = LAST_TAP;",
+                 "end else if (int'(tap) > 127 - STEP_TAPS) begin",
+                 "edge_tap <= tap >= 7'(STEP_TAPS / 2) ? tap - 7'(STEP_TAPS / 2) : '0;"):
+        assert line in control, f"link_delay_control no longer has: {line}"
 
 
 def test_budget_holds():
