@@ -337,10 +337,16 @@ saved threshold is restored in the bin where the link's mask clears, before that
 and the accumulator is set to the saved value shifted left by 8. A second masked link does not
 overwrite the saved value. Within one bin the G + 257 load comes first, then saving and
 restoring, then the compare, so a restore or host write in bins G + 1 to G + 257 replaces that
-gate's step. A core reset clears the scalers, the run counts and the previous hit bits. A core
-reset in any bin from G + 1 to the load cancels the step of gate G together with its load, and
-every accumulator then restarts from its threshold in effect shifted left by 8. When the loop
-is disabled, nothing is saved, restored or stepped, a pending load is cancelled and host writes
+gate's step. G is the bin whose own timestamp ends the gate, so a ``CONTROL.clear_timestamp``
+in the six bins before it, which can make bin G a gate end or remove a gate end there, leaves
+every host write and restore on its side of that bin. One in bin G or earlier is stepped with
+gate G, one in bins G + 1 to G + 257 replaces the step of gate G, and one in a bin whose gate
+end was removed is stepped with the next gate end.
+
+A core reset clears the scalers, the run counts and the previous hit bits. A core reset in any
+bin from G + 1 to the load cancels the step of gate G together with its load, and every
+accumulator then restarts from its threshold in effect shifted left by 8. When the loop is
+disabled, nothing is saved, restored or stepped, a pending load is cancelled and host writes
 still take effect, and enabling it again drops every saved threshold. The snapshot of the last
 gate's counts is readable.
 

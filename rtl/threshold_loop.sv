@@ -198,12 +198,15 @@ module threshold_loop
   // Bin strobes
   // The scalers take the hits through one register, so a strobe that their group copies
   // take from here describes the bin of hits_time one cycle before. The window strobe is
-  // for the bin whose events are decided two cycles later, the last bin of a gate.
+  // for the bin whose events are decided two cycles later. It is taken from bits 9:0 alone
+  // and so marks every 1,024th bin, not only the gate ends, because a timestamp clear before
+  // a gate end can still change the higher bits. The extra strobes clear replaced flags
+  // between gates, where no sweep or load reads them.
   logic [27:0] time_in_gate;
-  logic [27:0] ahead_in_gate;
+  logic [9:0]  ahead_in_shortest_gate;
 
-  assign time_in_gate  = hits_time & gate_mask;
-  assign ahead_in_gate = (hits_time + 28'(EVENT_AHEAD + 1 + 2)) & gate_mask;
+  assign time_in_gate           = hits_time & gate_mask;
+  assign ahead_in_shortest_gate = hits_time[9:0] + 10'(EVENT_AHEAD + 1 + 2);
 
   logic       capture_1 = 1'b0;
   logic       final_1   = 1'b0;
@@ -218,7 +221,7 @@ module threshold_loop
   always_ff @(posedge clk) begin
     capture_1 <= &hits_time[7:0] && !rst;
     final_1   <= time_in_gate == gate_mask && !rst;
-    window_1  <= ahead_in_gate == '0;
+    window_1  <= ahead_in_shortest_gate == '0;
     if (final_1)                         position <= '0;
     else if (position != 6'(RUN_LIMIT - 1)) position <= position + 6'd1;
   end

@@ -286,3 +286,48 @@ def test_relabelled_bins_keep_their_gate_until_its_end():
     assert [g.end_bin for g in loop.gates] == [4095, 16383]
     assert loop.gates[1].counts[0] == (9088 - 4096) // 32 + 1
     assert loop.gates[1].saturated[1]
+
+
+def run_with_writes(loop, bins, masks, writes):
+    """Process the bins, applying each host write (index, patch, value) before its bin."""
+    sums = np.zeros((len(bins), 192), dtype=np.int64)
+    thresholds = np.zeros(sums.shape, dtype=np.int64)
+    start = 0
+    for index, patch, value in sorted(writes) + [(len(bins), None, None)]:
+        if index > start:
+            span = slice(start, index)
+            loop.process(sums[span], bins[span], masks[span], thresholds[span], relabel=True)
+        if patch is not None:
+            loop.host_write(patch, value)
+        start = index
+    return thresholds
+
+
+def test_timestamp_clear_before_a_gate_end_leaves_writes_and_restores_on_their_side():
+    # A clear at 6141 makes 6143 a gate end, one at 10236 removes the end at 10239
+    bins = np.arange(12600, dtype=np.int64)
+    bins[6141:] += 2048
+    bins[10236:] += 2048
+    assert (bins[6143] + 1) % 4096 == 0 and (bins[10239] + 1) % 4096 != 0
+    masks = np.zeros(len(bins), dtype=np.int64)
+    masks[5500:6142] = 1 << 2
+    setting = LoopSettings(gate=12, gain=0, setpoint_7=32, setpoint_19=32)
+    loop = ThresholdLoop(setting, np.zeros(192, dtype=np.int64))
+    loop.enable_bin = 0
+    pulled = [p for p in range(192) if loop.patch_links[p] == 1 << 2]
+    writes = [(5000, 0, 4000), (6140, 4, 1500), (6142, 1, 3000), (6143, 2, 2000),
+              (6144, 3, 1000), (5800, pulled[0], 2000), (10238, 5, 2500)]
+    thresholds = run_with_writes(loop, bins, masks, writes)
+    assert [g.end_bin for g in loop.gates] == [4095, 8191, 16383]
+
+    # Every write up to the new gate end is stepped with it, the one after replaces the step
+    after = thresholds[6143 + 257]
+    assert [int(after[p]) for p in (0, 4, 1, 2, 3)] == [3968, 1468, 2968, 1968, 1000]
+    assert int(thresholds[6399, 2]) == 2000
+    assert int(thresholds[6142, pulled[0]]) == 8144
+    assert int(after[pulled[0]]) == 8112
+
+    # No step follows the removed gate end
+    assert int(thresholds[10239 + 257, 5]) == 2500
+    assert int(thresholds[10239 + 257, 6]) == 8112
+    assert int(thresholds[12287 + 257, 5]) == 2468
