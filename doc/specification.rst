@@ -343,8 +343,9 @@ every host write and restore on its side of that bin. One in bin G or earlier is
 gate G, one in bins G + 1 to G + 257 replaces the step of gate G, and one in a bin whose gate
 end was removed is stepped with the next gate end.
 
-A core reset clears the scalers, the run counts and the previous hit bits. A core reset in any
-bin from G + 1 to the load cancels the step of gate G together with its load, and every
+A core reset clears the scalers, the run counts and the previous hit bits. A core reset that
+starts in any bin from G + 1 to the load cancels the step of gate G together with its load,
+also when the reset is a single cycle that ends long before the load was due, and every
 accumulator then restarts from its threshold in effect shifted left by 8. When the loop is
 disabled, nothing is saved, restored or stepped, a pending load is cancelled and host writes
 still take effect, and enabling it again drops every saved threshold. The snapshot of the last

@@ -43,13 +43,16 @@ def pack_hex(values, width):
 
 
 class Run:
-    def __init__(self, index, spec, gate):
+    def __init__(self, index, spec, gate, reset_cycles):
         self.index = index
         self.start = int(spec["start"])
         self.cycles = int(spec["cycles"])
         self.gate = gate
+        self.reset_cycles = int(spec.get("reset_cycles", reset_cycles))
         if self.cycles < 64:
             raise CaseError(f"run {index} is too short")
+        if self.reset_cycles < 1:
+            raise CaseError(f"run {index} needs at least one reset cycle")
 
         # Model bins reach the last threshold output, masks and enables the last input
         count = self.cycles + THRESHOLD_AHEAD
@@ -99,8 +102,8 @@ def build(case, corrupt=None, verbose=True):
     if not 10 <= settings.gate <= 28:
         raise CaseError("gate k must be 10..28")
     gate = 1 << settings.gate
-    runs = [Run(i, spec, gate) for i, spec in enumerate(case["runs"])]
     reset_cycles = int(case.get("reset_cycles", 16))
+    runs = [Run(i, spec, gate, reset_cycles) for i, spec in enumerate(case["runs"])]
 
     # Link masks of every run
     for pull in case.get("pulls", []):
@@ -284,8 +287,8 @@ def build(case, corrupt=None, verbose=True):
     for run in runs:
         # Reset cycles, with hits_time jumping to the run start
         enabled = int(run.enable[0])
-        for i in range(reset_cycles):
-            time = (run.start - reset_cycles + i) & time_mask
+        for i in range(run.reset_cycles):
+            time = (run.start - run.reset_cycles + i) & time_mask
             lines.append(f"1 {enabled} 0 0 0 {time} {ALL_LINKS} 0 0 0 0 0 0 0 "
                          f"{zero_sums} {zero_thresholds} {zero_hits} {zero_hits}")
 
