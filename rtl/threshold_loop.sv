@@ -366,6 +366,25 @@ module threshold_loop
     end
   end
 
+`ifndef SYNTHESIS
+  // Check the reads that stall one sweep, and the load time
+  // Read strobes come at least twelve cycles apart, the eleven cycles of a register access and
+  // an idle cycle, so a sweep of 192 + n cycles takes at most READ_LIMIT reads, and the last
+  // pending value is written long before the load is due.
+  localparam int READ_LIMIT = 18;
+
+  logic [7:0] sweep_reads = '0;
+
+  always_ff @(posedge clk) begin
+    if (rst || capture_go) sweep_reads <= '0;
+    else if (sweep_busy && read_go) sweep_reads <= sweep_reads + 8'd1;
+    if (!rst && !capture_go && sweep_busy && read_go && sweep_reads == 8'(READ_LIMIT))
+      $error("threshold_loop: more than %0d register reads in one sweep", READ_LIMIT);
+    if (!rst && step_ok && load_pending && load_timer == 8'd1 && step_outstanding)
+      $error("threshold_loop: load due while pending values are still being written");
+  end
+`endif
+
   // Count RAM staleness
   // A core reset makes every count RAM word stale. The flag moves to the sweep of the next
   // capture, whose block holds no edge from before the reset, and that sweep reads every word

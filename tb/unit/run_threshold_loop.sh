@@ -85,12 +85,13 @@ generate() {
 # Run one vector file, print the exit status and the summary line
 simulate() {
   local vectors=$1 log=$2 show=$3
+  shift 3
   local status
   if [ "$show" -eq 1 ]; then
-    timeout 1800 "$obj/Vtb_threshold_loop" "+vectors=$vectors" 2>&1 | tee "$log" >&2
+    timeout 1800 "$obj/Vtb_threshold_loop" "+vectors=$vectors" "$@" 2>&1 | tee "$log" >&2
     status=${PIPESTATUS[0]}
   else
-    timeout 1800 "$obj/Vtb_threshold_loop" "+vectors=$vectors" >"$log" 2>&1
+    timeout 1800 "$obj/Vtb_threshold_loop" "+vectors=$vectors" "$@" >"$log" 2>&1
     status=$?
   fi
   local summary
@@ -108,7 +109,11 @@ if [ "$selftest" -eq 0 ]; then
     status=${result%%|*}
     summary=${result#*|}
     read -r passed _ failed _ <<<"$summary"
-    if [ "$summary" = "no summary line" ]; then
+    assertions=$(grep -c '%Error: .*Assertion failed' "$out/$name.log")
+    if [ "$assertions" -ne 0 ]; then
+      echo "run_threshold_loop: case $name FAIL: $assertions assertion errors, $summary, exit $status"
+      failures=$((failures + 1))
+    elif [ "$summary" = "no summary line" ]; then
       echo "run_threshold_loop: case $name FAIL: no summary line, exit $status"
       failures=$((failures + 1))
     elif [ "$status" -ne 0 ] || [ "$failed" -ne 0 ] || [ "$passed" -eq 0 ]; then
@@ -161,5 +166,23 @@ for entry in "${faults[@]}"; do
   fi
   rm -f "$vectors"
 done
+
+# Reads faster than the register access allows must fire both sweep assertions of the loop.
+# The error limit lets the run go on past the first one.
+vectors=$out/selftest_sweep_reads.vec
+log=$out/selftest_sweep_reads.log
+generate "$name" "$vectors" --quiet --corrupt sweep_reads
+result=$(simulate "$vectors" "$log" 0 +verilator+error+limit+1000000)
+base_errors=$(grep -c '%Error: .*Assertion failed' "$base_log")
+bound=$(grep -c 'register reads in one sweep' "$log")
+late=$(grep -c 'load due while' "$log")
+if [ "$base_errors" -eq 0 ] && [ "$bound" -gt 0 ] && [ "$late" -gt 0 ]; then
+  echo "run_threshold_loop:   caught  sweep_reads: read bound fired $bound times, late load $late times"
+else
+  echo "run_threshold_loop:   MISSED  sweep_reads: read bound fired $bound times, late load $late times, $base_errors assertion errors in the baseline"
+  missed=$((missed + 1))
+fi
+rm -f "$vectors"
+
 [ "$missed" -eq 0 ] || fail "$missed planted faults were not caught"
 echo "run_threshold_loop: self-test PASS, every planted fault was caught"

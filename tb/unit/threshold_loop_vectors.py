@@ -22,7 +22,8 @@ READ_LATENCY = 5
 TIME_BITS = 28
 INITIAL_WRITES = NUM_PATCHES
 FRAME_BINS = 2048
-CORRUPTIONS = ("threshold", "hits", "count", "read_threshold", "gain")
+CORRUPTIONS = ("threshold", "hits", "count", "read_threshold", "gain", "sweep_reads")
+SWEEP_READS = 64
 
 
 class CaseError(Exception):
@@ -272,6 +273,19 @@ def build(case, corrupt=None, verbose=True):
     elif corrupt == "gain":
         gain_written = (settings.gain + 1) % 16
         corrupt_note = f"gain {gain_written} driven, model run with {settings.gain}"
+    elif corrupt == "sweep_reads":
+        # Read in every cycle of the sweep after a stepped gate end, far faster than the
+        # register access can, so that the sweep overruns the load
+        steps = [int(end) for end in first.gate_end_indices()
+                 if end >= check_from and first.enable[end:end + 300].all()]
+        if not steps:
+            raise CaseError("run 0 has no stepped gate end for the planted reads")
+        base = steps[0] + 8
+        for j in range(SWEEP_READS):
+            if (0, base + j) in reads:
+                raise CaseError(f"planted read meets a read in cycle {base + j}")
+            reads[(0, base + j)] = (j % NUM_PATCHES, 0, 0, 0)
+        corrupt_note = f"{SWEEP_READS} reads in the sweep of the gate ending in cycle {steps[0]}"
     elif corrupt is not None:
         raise CaseError(f"unknown corruption {corrupt}")
 
