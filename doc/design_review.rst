@@ -4,8 +4,8 @@ Design review
 The architecture was reviewed against the requirements by working concrete cases through it.
 Every fault that could be shown is listed below with its fix and the test or run that covers
 it. Rows R1 to R15 come from the review of the plan, rows C1 to C6 from a second reading of
-the plan, row A1 from the first full-device runs, and rows L1 to L9 from the review of the
-threshold loop's storage. The last column says whether that test exists and passes in the
+the plan, row A1 from the first full-device runs, rows L1 to L9 from the review of the
+threshold loop's storage, and rows L10 to L13 from the work on the loop's listed limits. The last column says whether that test exists and passes in the
 current tree.
 
 .. list-table::
@@ -195,8 +195,9 @@ current tree.
      - A three-cycle reset that ends before G + 252 would not cancel a load timed in cycles.
      - serious
      - A reset in any cycle from G + 1 to G + 252 drops the pending load.
-     - Loop unit case ``reset_near_load`` (16-cycle resets inside the wait)
-     - passes, a reset shorter than the wait's rest is not run
+     - Loop unit cases ``reset_near_load`` (16-cycle resets inside the wait) and ``reset_short``
+       (row L11)
+     - passes in both
    * - L3
      - A reset at G + 21 leaves the sweep running until about G + 210, so a gate end after the
        reset is skipped and every patch stays behind the model. 2,698 checks fail.
@@ -253,3 +254,41 @@ current tree.
        of the interface lists both cases.
      - Loop unit case ``jump`` reads patches 0 to 5 in the cycles of their writes
      - passes, and fails without the pass-around
+   * - L10
+     - A ``CONTROL.clear_timestamp`` three bins before a label of 2^k - 1 makes that bin a gate
+       end, but the window that clears ``replaced`` was taken from the label seven bins earlier
+       and missed it. Host writes and restores earlier in that gate kept ``replaced``, so the
+       load dropped their steps. 14,508 threshold checks fail.
+     - moderate
+     - The window is taken from bits 9:0 of the look-ahead label, which a clear never changes,
+       and marks every 1,024th bin. The specification states that a write or restore stays on
+       its side of the gate end whose own label ends the gate.
+     - Loop unit case ``jump_gate_end`` (clears that make or remove a gate end, three, four and
+       six bins before it and in its bin), ``test_loop.py`` timestamp clear before a gate end
+     - passes, and the case fails on the previous window
+   * - L11
+     - No core reset shorter than the rest of the load wait was run, because every reset of the
+       loop unit cases lasted 16 cycles.
+     - minor
+     - The loop vectors take a reset length per run, and the specification states that a reset
+       of any length cancels a step whose load it precedes.
+     - Loop unit case ``reset_short`` (resets of one to five cycles from G + 1 to G + 253 and
+       over a block end)
+     - passes, and 11,175 threshold checks fail on a loop whose reset leaves the pending load
+   * - L12
+     - The sweep's register reads were bounded at 18 per sweep only by an argument, so nothing
+       showed that reads never delay the load.
+     - minor
+     - Simulation checks in ``threshold_loop`` report a 19th read in one sweep and a load that
+       falls due while pending values are still being written.
+     - Every simulation of the loop, loop unit self-test ``sweep_reads`` (reads in 64
+       consecutive cycles of one sweep)
+     - no unit case fires either check, and the self-test sees both fire
+   * - L13
+     - A simulation check in the RTL that fails in a top-level case does not fail it, because
+       the case script sets a high Verilator error limit and reads only the testbench's summary
+       and the model check.
+     - moderate
+     - None yet. The case script must count ``Assertion failed`` errors in its log.
+     - None
+     - open, the loop unit script already fails on them
