@@ -198,12 +198,15 @@ module threshold_loop
   // Bin strobes
   // The scalers take the hits through one register, so a strobe that their group copies
   // take from here describes the bin of hits_time one cycle before. The window strobe is
-  // for the bin whose events are decided two cycles later, the last bin of a gate.
+  // for the bin whose events are decided two cycles later. It is taken from bits 9:0 alone
+  // and so marks every 1,024th bin, not only the gate ends, because a timestamp clear before
+  // a gate end can still change the higher bits. The extra strobes clear replaced flags
+  // between gates, where no sweep or load reads them.
   logic [27:0] time_in_gate;
-  logic [27:0] ahead_in_gate;
+  logic [9:0]  ahead_in_shortest_gate;
 
-  assign time_in_gate  = hits_time & gate_mask;
-  assign ahead_in_gate = (hits_time + 28'(EVENT_AHEAD + 1 + 2)) & gate_mask;
+  assign time_in_gate           = hits_time & gate_mask;
+  assign ahead_in_shortest_gate = hits_time[9:0] + 10'(EVENT_AHEAD + 1 + 2);
 
   logic       capture_1 = 1'b0;
   logic       final_1   = 1'b0;
@@ -218,7 +221,7 @@ module threshold_loop
   always_ff @(posedge clk) begin
     capture_1 <= &hits_time[7:0] && !rst;
     final_1   <= time_in_gate == gate_mask && !rst;
-    window_1  <= ahead_in_gate == '0;
+    window_1  <= ahead_in_shortest_gate == '0;
     if (final_1)                         position <= '0;
     else if (position != 6'(RUN_LIMIT - 1)) position <= position + 6'd1;
   end
@@ -362,6 +365,25 @@ module threshold_loop
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // Check the reads that stall one sweep, and the load time
+  // Read strobes come at least twelve cycles apart, the eleven cycles of a register access and
+  // an idle cycle, so a sweep of 192 + n cycles takes at most READ_LIMIT reads, and the last
+  // pending value is written long before the load is due.
+  localparam int READ_LIMIT = 18;
+
+  logic [7:0] sweep_reads = '0;
+
+  always_ff @(posedge clk) begin
+    if (rst || capture_go) sweep_reads <= '0;
+    else if (sweep_busy && read_go) sweep_reads <= sweep_reads + 8'd1;
+    if (!rst && !capture_go && sweep_busy && read_go && sweep_reads == 8'(READ_LIMIT))
+      $error("threshold_loop: more than %0d register reads in one sweep", READ_LIMIT);
+    if (!rst && step_ok && load_pending && load_timer == 8'd1 && step_outstanding)
+      $error("threshold_loop: load due while pending values are still being written");
+  end
+`endif
 
   // Count RAM staleness
   // A core reset makes every count RAM word stale. The flag moves to the sweep of the next

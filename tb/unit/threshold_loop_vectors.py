@@ -22,7 +22,8 @@ READ_LATENCY = 5
 TIME_BITS = 28
 INITIAL_WRITES = NUM_PATCHES
 FRAME_BINS = 2048
-CORRUPTIONS = ("threshold", "hits", "count", "read_threshold", "gain")
+CORRUPTIONS = ("threshold", "hits", "count", "read_threshold", "gain", "sweep_reads")
+SWEEP_READS = 64
 
 
 class CaseError(Exception):
@@ -43,13 +44,16 @@ def pack_hex(values, width):
 
 
 class Run:
-    def __init__(self, index, spec, gate):
+    def __init__(self, index, spec, gate, reset_cycles):
         self.index = index
         self.start = int(spec["start"])
         self.cycles = int(spec["cycles"])
         self.gate = gate
+        self.reset_cycles = int(spec.get("reset_cycles", reset_cycles))
         if self.cycles < 64:
             raise CaseError(f"run {index} is too short")
+        if self.reset_cycles < 1:
+            raise CaseError(f"run {index} needs at least one reset cycle")
 
         # Model bins reach the last threshold output, masks and enables the last input
         count = self.cycles + THRESHOLD_AHEAD
@@ -99,8 +103,8 @@ def build(case, corrupt=None, verbose=True):
     if not 10 <= settings.gate <= 28:
         raise CaseError("gate k must be 10..28")
     gate = 1 << settings.gate
-    runs = [Run(i, spec, gate) for i, spec in enumerate(case["runs"])]
     reset_cycles = int(case.get("reset_cycles", 16))
+    runs = [Run(i, spec, gate, reset_cycles) for i, spec in enumerate(case["runs"])]
 
     # Link masks of every run
     for pull in case.get("pulls", []):
@@ -269,6 +273,19 @@ def build(case, corrupt=None, verbose=True):
     elif corrupt == "gain":
         gain_written = (settings.gain + 1) % 16
         corrupt_note = f"gain {gain_written} driven, model run with {settings.gain}"
+    elif corrupt == "sweep_reads":
+        # Read in every cycle of the sweep after a stepped gate end, far faster than the
+        # register access can, so that the sweep overruns the load
+        steps = [int(end) for end in first.gate_end_indices()
+                 if end >= check_from and first.enable[end:end + 300].all()]
+        if not steps:
+            raise CaseError("run 0 has no stepped gate end for the planted reads")
+        base = steps[0] + 8
+        for j in range(SWEEP_READS):
+            if (0, base + j) in reads:
+                raise CaseError(f"planted read meets a read in cycle {base + j}")
+            reads[(0, base + j)] = (j % NUM_PATCHES, 0, 0, 0)
+        corrupt_note = f"{SWEEP_READS} reads in the sweep of the gate ending in cycle {steps[0]}"
     elif corrupt is not None:
         raise CaseError(f"unknown corruption {corrupt}")
 
@@ -284,8 +301,8 @@ def build(case, corrupt=None, verbose=True):
     for run in runs:
         # Reset cycles, with hits_time jumping to the run start
         enabled = int(run.enable[0])
-        for i in range(reset_cycles):
-            time = (run.start - reset_cycles + i) & time_mask
+        for i in range(run.reset_cycles):
+            time = (run.start - run.reset_cycles + i) & time_mask
             lines.append(f"1 {enabled} 0 0 0 {time} {ALL_LINKS} 0 0 0 0 0 0 0 "
                          f"{zero_sums} {zero_thresholds} {zero_hits} {zero_hits}")
 
