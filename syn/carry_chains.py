@@ -5,7 +5,49 @@
 # cells, which on the many short adders of the patch slices is more than a tenth of the device.
 # This script runs as nextpnr's --pre-pack step. It leaves the function unchanged.
 
+import json
+import os
+
 MAX_CHAIN = 24
+
+
+def entries(mapping):
+    # nextpnr's map iterators lack __iter__, so a for loop cannot take them
+    iterator = iter(mapping)
+    while True:
+        try:
+            yield next(iterator)
+        except StopIteration:
+            return
+
+
+# Write the netlist as Yosys JSON
+# Only when CARRY_CHAINS_DUMP names a folder, for the equivalence check of the clean-up.
+def dump(stage):
+    folder = os.environ.get("CARRY_CHAINS_DUMP")
+    if not folder:
+        return
+    directions = {"PORT_IN": "input", "PORT_OUT": "output", "PORT_INOUT": "inout"}
+    bits = {}
+    cells = {}
+    for name, cell in ctx.cells:
+        parameters = {key: value for key, value in entries(cell.params)}
+        entry = {"type": cell.type, "parameters": parameters, "attributes": {}, "port_directions": {},
+                 "connections": {}}
+        for port, info in entries(cell.ports):
+            entry["port_directions"][port] = directions[str(info.type).split(".")[-1]]
+            if info.net is not None:
+                entry["connections"][port] = [bits.setdefault(info.net.name, len(bits) + 2)]
+        cells[name] = entry
+    for name, net in ctx.nets:
+        bits.setdefault(name, len(bits) + 2)
+    netnames = {name: {"hide_name": 0, "bits": [bit]} for name, bit in bits.items()}
+    module = {"attributes": {"top": "00000000000000000000000000000001"}, "ports": {}, "cells": cells,
+              "netnames": netnames}
+    path = os.path.join(folder, f"{stage}.json")
+    with open(path, "w") as stream:
+        json.dump({"creator": "syn/carry_chains.py", "modules": {"netlist": module}}, stream)
+    print(f"carry_chains: {len(cells)} cells and {len(bits)} nets written to {path}")
 
 
 def chain_group(name):
@@ -80,6 +122,8 @@ def spare_top(cell):
     sum_net = cell.ports["S1"].net
     return (sum_net is None or len(sum_net.users) == 0) and cell.ports["COUT"].net is None
 
+
+dump("before")
 
 carries = {}
 for name, cell in ctx.cells:
@@ -164,3 +208,5 @@ for group in sorted(groups):
             if not spare_top(carries[pick[-1]]):
                 break
 print(f"carry_chains: {joined} chains joined to the spare half of another")
+
+dump("after")
