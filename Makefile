@@ -15,7 +15,7 @@ SOURCES := $(shell grep -v '^\#' rtl/sources.f)
 SIM_MODELS := $(shell grep -v '^\#' sim/ecp5/models.f 2>/dev/null)
 
 .PHONY: test synth-checks lint model-test geometry-check flow-check pins synth pack sim faults pnr pnr-seeds \
-        release stats queue model coverage netlist reset-x resources fulllength clean
+        release stats queue model coverage netlist carry-proof reset-x resources fulllength clean
 
 # CI
 # The simulations do not need the netlist, so they run beside synthesis and its checks.
@@ -95,6 +95,11 @@ resources:
 netlist:
 	tb/run_netlist.sh
 
+# carry chain clean-up proved on the complete design, and a planted fault in it caught
+carry-proof: synth
+	$(PYTHON) scripts/prove_carry_chains.py
+	$(PYTHON) scripts/prove_carry_chains.py --mutant join_after_constant_one --expect-fail
+
 # four-state reset run under Icarus
 reset-x:
 	tb/run_reset_x.sh
@@ -103,7 +108,7 @@ reset-x:
 fulllength:
 	tb/unit/run_full_length.sh -j 2
 
-release: test pnr-seeds stats queue model coverage netlist reset-x resources fulllength
+release: test pnr-seeds stats queue model coverage netlist carry-proof reset-x resources fulllength
 	tb/run_cases.sh --full
 	@echo "make release: all stages finished"
 

@@ -5,6 +5,7 @@ import pathlib
 import re
 import shutil
 import subprocess
+import sys
 
 import numpy as np
 import pytest
@@ -16,22 +17,17 @@ BUILD = ROOT / "build" / "flow" / "carry_chains"
 DEVICE = ["--85k", "--package", "CABGA756", "--speed", "8"]
 TIMEOUT = 120
 
+sys.path.insert(0, str(ROOT / "scripts"))
+import prove_carry_chains  # noqa: E402
+
+MUTANTS = prove_carry_chains.MUTANTS
+PROVE = ROOT / "scripts" / "prove_carry_chains.py"
+
 # Operand widths of the twelve units, in the order of their operands and results
 WIDTHS = [5, 6, 7, 8, 9, 10, 11, 12, 5, 7, 9, 11]
 OPERAND_BASES = np.cumsum([0] + [6 * width for width in WIDTHS])[:-1]
 OPERAND_BITS = 6 * sum(WIDTHS)
 VECTORS = 4096
-
-# Faults planted in copies of the script, each a text replacement that must match once
-MUTANTS = {
-    "join_without_zeroing": ('    tail.setParam("INIT1", "0000000000000000")\n', ""),
-    "drop_loaded_cout": ('if net is not None and len(net.users) == 0:',
-                         ('if net is not None and all(net.users[i].port != "CIN"'
-                          ' for i in range(len(net.users))):')),
-    "join_after_constant_one": ('net.driver.cell.type == "GND"',
-                                'net.driver.cell.type in ("GND", "VCC")'),
-}
-
 
 def run(command, timeout=TIMEOUT):
     print("$ " + " ".join(map(str, command)), flush=True)
@@ -289,15 +285,6 @@ def pack(netlist, name, script=None):
     return Netlist(packed), counts
 
 
-def mutate(name):
-    old, new = MUTANTS[name]
-    text = SCRIPT.read_text()
-    assert text.count(old) == 1, f"mutant {name} no longer matches the script"
-    copy = BUILD / f"carry_chains_{name}.py"
-    copy.write_text(text.replace(old, new))
-    return copy
-
-
 def joins(netlist):
     # Find each joined chain by the net that the script created, and the group of its tail
     groups = []
@@ -364,6 +351,58 @@ def test_pack_with_script_matches_arithmetic(flow):
 
 @pytest.mark.parametrize("name", sorted(MUTANTS))
 def test_mutated_script_is_caught(flow, name):
-    packed, counts = pack(flow["netlist"], name, mutate(name))
+    packed, counts = pack(flow["netlist"], name, prove_carry_chains.mutate(name, BUILD))
     print(f"carry chains: mutant {name} printed {counts}", flush=True)
     assert report(f"mutant {name}", mismatches(packed, flow["inputs"], flow["expected"])) > 0
+
+
+# Equivalence proof of the script on the test design
+
+def prove(flow, *options):
+    return run([sys.executable, str(PROVE), "--netlist", str(flow["netlist"]), "--lpf", "",
+                "--out", str(BUILD / "proof"), *options], timeout=300)
+
+
+def test_proof_passes_with_script(flow):
+    result = prove(flow)
+    print(result.stdout, flush=True)
+    assert "prove_carry_chains: PASS: the clean-up leaves the function unchanged" in result.stdout
+
+
+@pytest.mark.parametrize("name", sorted(MUTANTS))
+def test_proof_catches_mutant(flow, name):
+    result = prove(flow, "--mutant", name, "--expect-fail")
+    print(result.stdout, flush=True)
+    assert f"prove_carry_chains: PASS: the planted fault {name} was caught" in result.stdout
+
+
+def proof_dumps():
+    folder = BUILD / "proof" / "script"
+    if not (folder / "after.json").is_file():
+        pytest.fail("the proof of the script wrote no dumps")
+    return prove_carry_chains.read_dump(folder / "before.json"), prove_carry_chains.read_dump(folder / "after.json")
+
+
+def test_proof_refuses_changed_flip_flop(flow):
+    (before, before_names), (after, after_names) = proof_dumps()
+    flop = next(cell for cell in after.values() if cell["type"] == "TRELLIS_FF")
+    flop["parameters"]["REGSET"] = "SET"
+    with pytest.raises(prove_carry_chains.ProofError, match="changed the parameters"):
+        prove_carry_chains.compare(before, before_names, after, after_names)
+
+
+def test_proof_refuses_loop(flow):
+    _, (after, after_names) = proof_dumps()
+    name, lut = next((name, cell) for name, cell in after.items() if cell["type"] == "LUT4")
+    lut["connections"]["A"] = lut["connections"]["Z"]
+    module, drivers = prove_carry_chains.cut(after, after_names)
+    with pytest.raises(prove_carry_chains.ProofError, match="combinational loops"):
+        prove_carry_chains.check_loops(module, drivers)
+
+
+def test_proof_without_verdict_fails(flow):
+    folder = BUILD / "proof" / "broken"
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "cut.json").write_text("{}")
+    with pytest.raises(prove_carry_chains.ProofError, match="did not decide"):
+        prove_carry_chains.prove(folder, 60)
