@@ -391,6 +391,13 @@ def test_proof_refuses_changed_flip_flop(flow):
         prove_carry_chains.compare(before, before_names, after, after_names)
 
 
+def test_proof_refuses_dumps_without_joins(flow):
+    (before, before_names), _ = proof_dumps()
+    counts = {"joined": 32, "disconnected": 61}
+    with pytest.raises(prove_carry_chains.ProofError, match="join nets"):
+        prove_carry_chains.check_dumps(counts, before_names, before_names, [])
+
+
 def test_proof_refuses_loop(flow):
     _, (after, after_names) = proof_dumps()
     name, lut = next((name, cell) for name, cell in after.items() if cell["type"] == "LUT4")
