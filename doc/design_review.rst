@@ -4,9 +4,9 @@ Design review
 The architecture was reviewed against the requirements by working concrete cases through it.
 Every fault that could be shown is listed below with its fix and the test or run that covers
 it. Rows R1 to R15 come from the review of the plan, rows C1 to C6 from a second reading of
-the plan, row A1 from the first full-device runs, and rows L1 to L9 from the review of the
-threshold loop's storage. The last column says whether that test exists and passes in the
-current tree.
+the plan, row A1 from the first full-device runs, rows L1 to L9 from the review of the
+threshold loop's storage, and row P1 from the review of the carry chain clean-up of the flow.
+The last column says whether that test exists and passes in the current tree.
 
 .. list-table::
    :header-rows: 1
@@ -253,3 +253,17 @@ current tree.
        of the interface lists both cases.
      - Loop unit case ``jump`` reads patches 0 to 5 in the cycles of their writes
      - passes, and fails without the pass-around
+   * - P1
+     - The pre-pack clean-up joins 774 carry chains and disconnects 1,790 carry outputs of the
+       complete design, and none of these changes was simulated or proved. The netlist test
+       runs the netlist before packing, and the packed test design has 32 joins in twelve
+       adders, so a join that is wrong only on the complete design would reach the bitstream.
+     - moderate
+     - The clean-up writes the netlist before and after its changes when asked, and a SAT miter
+       of the two, cut at every cell but LUT4 and CCU2C, proves them equal on the complete
+       design.
+     - ``make carry-proof``, which also requires the planted fault ``join_after_constant_one``
+       to fail; ``tests/flow/test_carry_chains.py`` runs the proof and its three planted faults
+       on the test design
+     - proved at accadde; the three planted faults fail the proof on the complete design and
+       on the test design

@@ -203,3 +203,111 @@ Option             Effect
 A netlist with a fault can be run beside the good one, for example::
 
     tb/run_netlist.sh --netlist build/netlist/bad/sector_trigger_top.v --out build/netlist/bad
+
+Carry chain clean-up
+--------------------
+
+The smoke test runs the netlist as Yosys writes it, so it does not see the changes that
+``syn/carry_chains.py`` makes as nextpnr's pre-pack step. Those changes are proved instead, on
+the complete design, with::
+
+    make carry-proof
+
+The target packs the netlist of ``make synth`` with the nextpnr command of ``make pack`` and
+the environment variable ``CARRY_CHAINS_DUMP`` set to a folder. The script then writes the
+netlist that nextpnr holds as Yosys JSON twice, before its first change (``before.json``) and
+after its last (``after.json``). Without the variable the script writes nothing, and its changes
+are the same either way.
+
+``scripts/prove_carry_chains.py`` cuts both netlists at the same cells. LUT4 and CCU2C cells stay
+as logic, and the GND and VCC drivers become constants. Every other cell is cut: flip-flops,
+block and distributed RAM, I/O and clock cells and the port buffers. Each output of a cut cell
+becomes an input of the proof, shared by both netlists, and each of its inputs becomes a
+compared output. A net that is used but has no driver becomes an input of its own. Yosys then
+builds a miter of the two netlists with the LUT4 and CCU2C models of its ECP5 cell library
+(``cells_sim.v``), flattens it, merges the logic that both sides share and proves with ``sat``
+that no input value makes a compared output differ. Because every cut cell then sees the same
+inputs in every cycle on both sides, and its parameters (initial values included) are the same,
+the two netlists have the same function from configuration on. The argument needs the logic to
+be free of combinational loops, also through the cut cells that pass a value on within the
+cycle (the read port of a distributed RAM, the I/O and clock buffers), and nextpnr's timing
+analysis would report such a loop. The proof also shows that the carry link of each join is a
+false path, which the crossing check in ``doc/clocks_resets.rst`` relies on, because no output
+of the netlist after the script depends on it.
+
+The script fails, and the target with it, when:
+
+* nextpnr or Yosys is missing or fails, nextpnr runs past 30 minutes or Yosys past 40,
+* the clean-up prints no counts, or its dumps lack the join nets that it reports,
+* a cell exists on one side only, or a cut cell changed its type or its parameters,
+* the logic of either side has a combinational loop,
+* a cut port exists on one side only, for example a net left without its driver,
+* Yosys ends without the line ``SAT proof finished - no model found: SUCCESS!`` or with a
+  nonzero exit code, which covers a time-out of the solver.
+
+On a failed proof the script lists the compared outputs that differ in the counterexample.
+Every output goes to ``build/carry_proof/script/``, with the nextpnr output in ``pack.out``, the
+dumps, the cut netlists in ``cut.json`` and the Yosys log in ``proof.log``. After the proof of
+the script itself, the target plants one fault of the script in a copy
+(``join_after_constant_one``, see below) and passes only when that proof fails. The faults are
+listed in ``scripts/prove_carry_chains.py``, and ``--mutant NAME --expect-fail`` runs any of
+them into ``build/carry_proof/NAME/``.
+
+A simulation of nextpnr's packed netlist was the other way to check the clean-up. It was not
+taken, for three reasons. The packed netlist holds cells that neither the Yosys library nor
+``sim/ecp5/`` models: 161 IOLOGIC and 116 SIOLOGIC cells, into which nextpnr packs the 527 DDR
+and delay primitives, the 170 ``TRELLIS_RAMW`` write ports of the distributed RAM and the edge
+clock buffers. Each netlist would need its own Verilator build and run, about 25 minutes from
+the smoke test's figures, and a planted fault doubles that. And a simulation checks only the
+values that the ``night`` case produces, whereas the proof covers every input value.
+
+What the proof does not cover: nextpnr's packing of the joined chains into logic cells, which
+``tests/flow/test_carry_chains.py`` simulates on a packed test design of twelve adders in
+``make test``, and the timing of the joined chains, which place and route reports. The same
+test runs this proof and its three planted faults on the test design, and checks that a changed
+flip-flop, a loop and a Yosys run without a verdict each fail.
+
+Results
+~~~~~~~
+
+``make carry-proof`` at commit accadde, on the netlist of ``make synth`` (38,038 LUT4, 7,854
+CCU2C, 56,358 flip-flops), gave these figures:
+
+================================== ===========================================
+Item                               Result
+================================== ===========================================
+Chains                             1,859
+Carry outputs disconnected         1,790
+Chains joined                      774
+Logic cells changed by the script  2,564
+Cut                                62,785 inputs, 203,244 compared outputs
+Miter cells                        853,127, of which 228,211 are left after
+                                   merging the shared logic
+Verdict                            proved, no input makes an output differ
+Time                               pack and dumps 193 s, Yosys 505 s
+Memory                             7.6 GB (Yosys)
+================================== ===========================================
+
+Every planted fault of the clean-up fails the proof on the complete design. The solver needs
+longer to find a counterexample than to prove the script, because it has to satisfy the whole
+miter:
+
+=========================== ======================= =============================================
+Planted fault               Run                     Result
+=========================== ======================= =============================================
+``join_after_constant_one`` ``make carry-proof`` at 743 joins, 65 compared outputs differ in the
+                            accadde, pack 316 s,    counterexample, the hit registers of seven
+                            Yosys 832 s             slices and the loop's time stage among them
+``join_without_zeroing``    commit 4016e0d, pack    774 joins, 196 compared outputs differ, in the
+                            330 s, Yosys 843 s      event builder, the loop and the patch slices
+``drop_loaded_cout``        commit 4016e0d, pack    1,859 carry outputs disconnected, 69 nets left
+                            327 s                   without a driver, so 69 cut ports exist after
+                                                    the script only and Yosys is not run
+=========================== ======================= =============================================
+
+The runs shared the machine, three at a time, so their times are longer than those of a proof
+alone. The whole target took 1,941 s.
+
+The packed netlist that nextpnr writes with ``CARRY_CHAINS_DUMP`` set is byte for byte the one
+that it writes without it (163 MB, 57,088 logic cells), so the dumps leave the clean-up
+unchanged.

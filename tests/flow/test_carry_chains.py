@@ -29,6 +29,7 @@ OPERAND_BASES = np.cumsum([0] + [6 * width for width in WIDTHS])[:-1]
 OPERAND_BITS = 6 * sum(WIDTHS)
 VECTORS = 4096
 
+
 def run(command, timeout=TIMEOUT):
     print("$ " + " ".join(map(str, command)), flush=True)
     if shutil.which(str(command[0])) is None:
