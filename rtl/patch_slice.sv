@@ -25,10 +25,12 @@ module patch_slice
   localparam int ROWS = 7;
   localparam int COLUMNS = 8;
 
-  // Compare by the sign of limit minus sum, which keeps the compare on one carry chain that
-  // ends at the hit register instead of a tree of LUTs.
-  function automatic logic exceeds(logic [9:0] total, logic [9:0] limit);
-    return 1'(({1'b0, limit} - {1'b0, total}) >> 10);
+  // Compare by the sign of the limit minus the sum, which keeps the compare on one carry chain
+  // that ends at the hit register instead of a tree of LUTs. The limit arrives as its integer
+  // part plus one and the sigma-delta carry. Both sides are doubled and the carry takes the
+  // spare low bit, so the difference is negative exactly when the sum exceeds the limit.
+  function automatic logic exceeds(logic [9:0] total, logic [9:0] base, logic carry);
+    return 1'(({1'b0, base, carry} - {1'b0, total, 1'b1}) >> 11);
   endfunction
 
   // grid stages
@@ -155,13 +157,19 @@ module patch_slice
       // thresholds with the sigma-delta carry
       // The loop's threshold registers feed this stage directly, so each threshold is held
       // once in the design, and the placer puts those registers beside their slice. The carry
-      // select and the add share one cycle, which saves ten registers per patch.
-      logic [9:0]  limit7;
-      logic [9:0]  limit19;
+      // is selected into a register of its own instead of into the limit adder, because the
+      // four LUT levels of its select sit by the carry bits of the row and left up to 2.8 ns
+      // of routing in front of the adder.
+      logic [9:0] base7;
+      logic [9:0] base19;
+      logic       carry7;
+      logic       carry19;
 
       always_ff @(posedge clk) begin
-        limit7  <= 10'(threshold7[J][12:4]) + 10'(carry_by_fraction[threshold7[J][3:0]]);
-        limit19 <= 10'(threshold19[J][12:4]) + 10'(carry_by_fraction[threshold19[J][3:0]]);
+        base7   <= 10'(threshold7[J][12:4]) + 10'd1;
+        base19  <= 10'(threshold19[J][12:4]) + 10'd1;
+        carry7  <= carry_by_fraction[threshold7[J][3:0]];
+        carry19 <= carry_by_fraction[threshold19[J][3:0]];
       end
 
       always_ff @(posedge clk) begin
@@ -169,8 +177,8 @@ module patch_slice
           hits7[J]  <= 1'b0;
           hits19[J] <= 1'b0;
         end else begin
-          hits7[J]  <= exceeds(10'(total7_late), limit7);
-          hits19[J] <= exceeds(10'(total19), limit19);
+          hits7[J]  <= exceeds(10'(total7_late), base7, carry7);
+          hits19[J] <= exceeds(10'(total19), base19, carry19);
         end
       end
 
