@@ -112,32 +112,9 @@ module link_receivers (
       .down_event(down_event[k]), .pin_errors(pin_errors)
     );
 
-    // Run a copy of the scan index next to the board's flags and decode the visit from it.
-    // The copy follows the scan one cycle behind, so it restarts one cycle after each clear,
-    // and its restart flag is set by reset. A shared index copy drew the decode away from the
-    // flags and left 5 ns of routing between the decode and the flag select.
-    logic       scan_restart;
-    logic [8:0] scan_copy;
-    logic       visit_here;
-    logic [4:0] visit_pin;
-
-    (* keep *) always_ff @(posedge core_clk or posedge core_rst) begin
-      if (core_rst) begin
-        scan_restart <= 1'b1;
-        scan_copy <= '0;
-        visit_here <= 1'b0;
-        visit_pin <= '0;
-      end else begin
-        scan_restart <= clear_errors;
-        scan_copy <= scan_restart ? 9'd0 : scan_copy + 9'd1;
-        visit_here <= !scan_copy[8] && scan_copy[7:5] == 3'(k);
-        visit_pin <= scan_copy[4:0];
-      end
-    end
-
-    error_flags #(.PINS(26), .INDEX_WIDTH(5)) pin_flags (
+    error_flags #(.PINS(26), .FIRST(32 * k)) pin_flags (
       .clk(core_clk), .rst(core_rst), .clear(clear_errors), .set(pin_errors),
-      .visit(visit_here), .visit_pin(visit_pin), .visit_flag(visit_flag[k])
+      .visit_flag(visit_flag[k])
     );
 
     // Copy the core bin and D next to the buffer and subtract there. The copies take what
@@ -347,30 +324,9 @@ module link_receivers (
     assign arrival_valid[8 + c] = status_seen[11] && state_seen[2];
     assign arrival[8 + c] = status_seen[10:0];
 
-    // scan index copy and visit decode next to the cable's flags, as for the boards
-    logic       scan_restart;
-    logic [8:0] scan_copy;
-    logic       visit_here;
-    logic [3:0] visit_pin;
-
-    (* keep *) always_ff @(posedge core_clk or posedge core_rst) begin
-      if (core_rst) begin
-        scan_restart <= 1'b1;
-        scan_copy <= '0;
-        visit_here <= 1'b0;
-        visit_pin <= '0;
-      end else begin
-        scan_restart <= clear_errors;
-        scan_copy <= scan_restart ? 9'd0 : scan_copy + 9'd1;
-        visit_here <= scan_copy[8:6] == 3'b100 && scan_copy[5:4] == 2'(c);
-        visit_pin <= scan_copy[3:0];
-      end
-    end
-
-    error_flags #(.PINS(9), .INDEX_WIDTH(4)) pin_flags (
+    error_flags #(.PINS(9), .FIRST(256 + 16 * c)) pin_flags (
       .clk(core_clk), .rst(core_rst), .clear(clear_errors),
-      .set(status_seen[12] == clear_generation ? events_seen : '0),
-      .visit(visit_here), .visit_pin(visit_pin), .visit_flag(visit_flag[8 + c])
+      .set(status_seen[12] == clear_generation ? events_seen : '0), .visit_flag(visit_flag[8 + c])
     );
 
     // a cable link has gone down when its synchronized up level falls
