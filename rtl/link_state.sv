@@ -172,23 +172,31 @@ module link_state #(
   // Measure the arrival at the write of every frame mark, where the link bin is zero, with the
   // core bin corrected for its crossing. A link is late when its words are written less than
   // two bins ahead of their read.
-  logic late_now;
+  // The core bin is captured from a copy of its own a cycle late, and the arrival is the copy
+  // itself in the cycle after a capture. A register that took the core bin at once would be
+  // placed by the counter across the die, with its enable from this state machine.
+  logic [10:0] bin_copy;
+  logic        capture;
+  logic [10:0] arrival_held;
+  logic        late_now;
 
+  (* keep *) always_ff @(posedge clk) bin_copy <= core_bin + 11'(CORE_BIN_LAG);
+
+  assign arrival = capture ? bin_copy : arrival_held;
   assign late_now = 12'(arrival) + 12'd2 > 12'(playout_delay);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      arrival <= '0;
+      capture <= 1'b0;
+      arrival_held <= '0;
       arrival_valid <= 1'b0;
       late <= 1'b0;
       in_time <= 1'b0;
     end else begin
-      if (!up) begin
-        arrival_valid <= 1'b0;
-      end else if (write_mark) begin
-        arrival <= core_bin + 11'(CORE_BIN_LAG);
-        arrival_valid <= 1'b1;
-      end
+      capture <= up && write_mark;
+      arrival_held <= arrival;
+      if (!up)             arrival_valid <= 1'b0;
+      else if (write_mark) arrival_valid <= 1'b1;
       late <= up && arrival_valid && late_now;
       in_time <= up && arrival_valid && !late_now;
     end
