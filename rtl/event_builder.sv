@@ -140,18 +140,19 @@ module event_builder (
   // Run a copy of the core bin counter, one count ahead
   // The counter in timebase sits by the accept pins, across the die, and its clear comes
   // straight from the pins. The clear is therefore registered here on arrival, and the copy
-  // works from it one cycle later: bin_late is the core bin plus one of the cycle before and
+  // works from it one cycle later: bin_step is the core bin plus two of the cycle before and
   // clear_late the clear of the cycle before, so bin_ahead, the core bin plus one of this
-  // cycle, follows from registers that sit here.
+  // cycle, follows from registers that sit here. The increment is made into bin_step, so that
+  // only the clear's select lies between the copy and the offset adders.
   logic        clear_late = 1'b1;
-  logic [10:0] bin_late   = 11'd0;
+  logic [10:0] bin_step   = 11'd1;
   logic [10:0] bin_ahead;
 
-  assign bin_ahead = clear_late ? 11'd1 : bin_late + 11'd1;
+  assign bin_ahead = clear_late ? 11'd1 : bin_step;
 
   (* keep *) always_ff @(posedge clk) begin
     clear_late <= core_bin_clear;
-    bin_late   <= bin_ahead;
+    bin_step   <= bin_ahead + 11'd1;
   end
 
   // Accept FIFO entry
