@@ -5,8 +5,9 @@ The architecture was reviewed against the requirements by working concrete cases
 Every fault that could be shown is listed below with its fix and the test or run that covers
 it. Rows R1 to R15 come from the review of the plan, rows C1 to C6 from a second reading of
 the plan, row A1 from the first full-device runs, rows L1 to L9 from the review of the
-threshold loop's storage, and rows B1 to B5 from the review of the interface timing budgets and
-the pin plan. The last column says whether that test exists and passes in the
+threshold loop's storage, rows B1 to B5 from the review of the interface timing budgets and
+the pin plan, and rows T1 to T4 from the worst core paths of the full-device runs of 15bd831.
+The last column says whether that test exists and passes in the
 current tree.
 
 .. list-table::
@@ -303,3 +304,43 @@ current tree.
        Whether the unset bits change the input thresholds is not known from the Trellis database.
      - ``test_pin_list_matches_bitstream`` in ``tests/pins``
      - passes, effect on the inputs unchecked
+   * - T1
+     - The carry select of a limit (four LUT levels) is placed by the carry register of its row
+       and leaves up to 2.8 ns of routing to the limit adder, the worst core path of seed 4
+       (7.70 ns).
+     - minor
+     - The selected carry goes into a register of its own, the adder only adds one to the
+       integer part, and the compare takes the carry in the low bit of the doubled limit.
+     - Trigger path unit testbench, all CI top-level cases, trigger path out of context
+     - passes, 361,649 unit checks and 14 CI cases; the trigger path alone reaches 251.89 MHz
+       on seed 1, 172.18 MHz before (``runs/ooc-core-paths``); not yet placed and routed on
+       the full device
+   * - T2
+     - The arrival register of board 4 takes the core bin and is placed by the counter, 6.4 ns
+       of routing from the link state that enables it, the worst core path of seed 2 (7.77 ns).
+     - minor
+     - Each link captures its arrival from its own copy of the core bin a cycle late and passes
+       the copy through in the cycle after the capture.
+     - All CI top-level cases (``link_test_errors``, ``drift_retrain``, ``pull_board``),
+       ``link_state`` out of context
+     - passes, 14 CI cases; ``link_state`` alone drops from 219 to 174 MHz, still above
+       167 MHz (``runs/ooc-core-paths``); not yet placed and routed on the full device
+   * - T3
+     - The visit flag of a link's error flags decodes a binary pin index in seven LUT levels,
+       the worst core path of seed 3 (7.60 ns).
+     - minor
+     - The scan index copy moves into ``error_flags``, and the visit is a one-hot token that
+       moves one pin per cycle.
+     - All CI top-level cases (``link_test_errors``), ``error_flags`` out of context
+     - passes, 14 CI cases and a one-off random comparison with the previous flags, which is
+       not kept in the tree; ``error_flags`` alone reaches 285 MHz,
+       228 MHz before (``runs/ooc-core-paths``); not yet placed and routed on the full device
+   * - T4
+     - The builder's core bin copy passes its increment, the clear's select and two adders
+       before the precomputed offsets, the worst core path of seed 1 (7.67 ns).
+     - minor
+     - The copy holds the core bin plus two, so the increment leaves that path.
+     - All CI top-level cases, event builder out of context
+     - passes, 14 CI cases; the builder alone reaches 174.28 and 176.96 MHz, where it failed
+       at 154.39 and 162.15 MHz (``runs/ooc-core-paths``); not yet placed and routed on the
+       full device
