@@ -152,6 +152,10 @@ are cleared by writing one.
      - ``ETH_TX_EVENTS``
      - RO
      - event frames sent
+   * - 0x0054
+     - ``QUEUE_LOST``
+     - RO
+     - bits 15:0 records lost from the HyperRAM queue at hram resets, wrapping
    * - 0x1000
      - ``CONTROL``
      - RW
@@ -192,7 +196,8 @@ are cleared by writing one.
    * - 0x1024
      - ``EVENTS_DROPPED``
      - RO
-     - events dropped by the readout, as in the frame header
+     - events dropped by the readout (stale, accept FIFO full or discarded by a core reset), as in
+       the frame header
    * - 0x1028
      - ``READOUT_STATUS``
      - RO
@@ -276,7 +281,7 @@ Register                Power-on value
 ======================= ===================================================
 
 The queue registers are copies that cross between the sys and hram domains without end.
-``QUEUE_LEVEL``, ``QUEUE_DROPPED`` and ``QUEUE_STATUS`` are copied together, and a read returns
+``QUEUE_LEVEL``, ``QUEUE_DROPPED``, ``QUEUE_LOST`` and ``QUEUE_STATUS`` are copied together, and a read returns
 values that the queue held at most 120 ns before the acknowledge. A value written to
 ``QUEUE_HIGH_WATER`` reaches the queue within 120 ns after the acknowledge, or after the end of a
 sys or hram reset if that comes later. While either domain is in reset, the copies in both
@@ -338,6 +343,14 @@ sys reset during an event frame                           The frame on the wire 
                                                           record is sent again whole after the
                                                           reset, so you see a bad frame and then the
                                                           complete one.
+Accept in the first core cycle with a new                 The accept takes the old value, and
+``ACCEPT_LATENCY``                                        accepts from the next cycle the new one.
+Core reset after a copy's last read and before its        The record is discarded and counted as a
+publish                                                   dropped event.
+hram reset with records stored in the HyperRAM            They are lost, added to ``QUEUE_LOST``
+                                                          and flagged in the next stored frame. A
+                                                          record whose store was cut is stored
+                                                          again.
 ========================================================= ==========================================
 
 Ethernet

@@ -354,6 +354,38 @@ e + 7 is in the ring and bin e - 8 will not be overwritten for at least 36 more 
 because the copy reads one bin every 3 clocks while the ring writes one bin every clock.
 Otherwise the event is dropped, counted and flagged in the next frame.
 
+Core cycles in this section are numbered by the core clock edge that ends them. An accept in
+cycle a uses the value that ``ACCEPT_LATENCY`` held in cycle a - 1, for its event bin, its copy
+rule and its timestamp alike. A write of the register therefore applies to accepts from the cycle
+after the first cycle in which the register holds the new value, and an accept in that first
+cycle still takes the old value.
+
+The copy of an event that starts in cycle S publishes the event's record in the frame FIFO in
+cycle S + 53, and the event counts as sent from then on. The builder can start the next copy
+from cycle S + 48, so the record of one copy can still wait for its publish while the next copy
+runs.
+
+Dropped events
+~~~~~~~~~~~~~~
+
+An event is dropped in any of these cases:
+
+* its copy rule fails when it is the oldest waiting accept (stale),
+* it arrives while 16 accepts wait (accept FIFO full),
+* a core reset comes while it waits, or after its copy has started and before its record is
+  published.
+
+A core reset in cycle c is one whose first core clock edge in reset is edge c. It discards every
+waiting accept and every record whose publish cycle is c or later, so a copy that starts in cycle S
+is lost to a core reset in any cycle up to S + 53 and sent when the reset comes in S + 54 or later.
+
+Every dropped event adds one to the dropped event count, which lives in the core domain and is
+read as ``EVENTS_DROPPED`` through the core register handshake and in the next frame's header.
+The events that a core reset discards are added together by the end of the second cycle in
+reset, and the count is kept through the reset. Every drop also sets flag bit 0 of the next frame
+that starts after it. Event numbers count every accept, so the server sees every dropped event
+as a gap as well.
+
 Frame
 ~~~~~
 
@@ -373,7 +405,8 @@ Offset        Bytes  Content
 28            2      link mask at bin e (bit l = 1: link l masked)
 30            4      dropped event count
 34            2      queue level in frames, written by the queue
-36            2      flags (bit 0: events dropped since the last frame, bit 1: timestamp restarted)
+36            2      flags (bit 0: events dropped since the last frame, bit 1: timestamp restarted,
+                     bit 2: records lost from the HyperRAM queue since the last stored frame)
 38            1,408  bins e - 8 .. e + 7, 88 bytes each
 1446          4      FCS (CRC-32 of bytes 0..1445, least significant byte first)
 ============= ====== ============================================================
@@ -382,8 +415,8 @@ The timestamp counts sync marks since the last ``CONTROL.clear_timestamp`` or co
 after a relock it starts again from the first sync mark. A core reset sets flag bit 1, and
 ``CONTROL.clear_timestamp`` clears it, so every frame whose timestamp may have restarted since
 the host last aligned it carries the flag. Event numbers and the dropped count are kept through a
-core reset and start from zero only at power-on. The queue level is the number of records in
-the HyperRAM queue, this one included, when the queue starts to store the record.
+core reset and start from zero only at power-on. The queue writes the queue level and flag bit 2
+as it stores the record (see Queue).
 
 In each 88-byte bin record, byte i (0..63) holds channel 2 i in bits 7:4 and channel 2 i + 1 in
 bits 3:0, and byte 64 + m (0..23) holds the hits of patches 8 m .. 8 m + 7, patch 8 m in bit 7.
@@ -396,6 +429,29 @@ Frames are stored in the HyperRAM as a ring of 5,785 slots of 725 16-bit words. 
 coded and stepped by one per frame, across their clock crossing. Each side keeps its own slot
 address. The write side keeps its published count through a reset of the writing domain and
 restarts its slot address from it, so a frame cut by a reset is never seen by the reader.
+
+The queue moves one whole record at a time. A record is stored as two write bursts and read back
+into the transmit FIFO as two read bursts, and the queue starts a store only after the previous
+store or read-back has finished. The queue level of a record is therefore exact, and it is::
+
+    1 + (records whose store started after the last hram reset and before this record's)
+      - (records whose read-back finished after the last hram reset and before this record's store)
+
+where a store starts when ``hr_cs_n`` falls for its first write burst and a read-back finishes
+when ``hr_cs_n`` rises after its second read burst. A record that finds all 5,785 slots used is
+dropped and counted in ``QUEUE_DROPPED``, and it neither has a level nor counts in one.
+
+An hram reset clears the queue. The records that the queue has released from the frame FIFO and
+not yet read back into the transmit FIFO are lost, and their number is added to the lost record
+count (``QUEUE_LOST``). The queue releases a record a few hram cycles after its second write burst
+ends. A record that the reset catches before its release is not lost, because the frame FIFO gives
+it again after the queue has trained, and records that are already in the transmit FIFO are sent.
+The lost record count lives in the hram domain, is cleared only at power-on, wraps at 16 bits and
+reaches the host through the same sys copy as ``QUEUE_LEVEL``. A reset that loses records also
+marks the loss as pending. Flag bit 2 is set in every record whose store starts while a loss is
+pending, and the loss stops being pending when such a record is released. The
+first frame stored after a lossy hram reset therefore carries the flag, and you read the number
+of lost records from ``QUEUE_LOST``.
 
 MAC
 ~~~
@@ -430,14 +486,17 @@ Domain  Asserted by                                      Effect
 core    PLL A unlock, loss of the core clock seen on     trigger bits cleared and ``busy_out`` set at once
         the oscillator, power-on                         (also with the clock stopped), links down,
                                                          pipelines and scalers cleared, not armed until
-                                                         the next sync mark. Host settings, per-pin
-                                                         offsets and thresholds are kept.
+                                                         the next sync mark, waiting accepts and
+                                                         unpublished records dropped and counted
+                                                         (Readout). Host settings, per-pin offsets and
+                                                         thresholds are kept.
 cable   core reset, cable clock restart                  cable links of that bank down, retrain after
                                                          release
 sys     PLL B unlock, power-on                           register port idle, both ends of the core
                                                          handshake reset
 rx      loss of the PHY receive clock, sys reset         request and PAUSE decoding idle
-hram    PLL B unlock, power-on                           queue controller idle, published counts kept
+hram    PLL B unlock, power-on                           queue controller idle, published counts kept,
+                                                         stored records lost and counted (Queue)
 ======= ================================================ ================================================
 
 Host settings are cleared only at power-on (configuration), never by a domain reset. After
