@@ -381,8 +381,8 @@ is lost to a core reset in any cycle up to S + 53 and sent when the reset comes 
 
 Every dropped event adds one to the dropped event count, which lives in the core domain and is
 read as ``EVENTS_DROPPED`` through the core register handshake and in the next frame's header.
-The events that a core reset discards are added together by the end of the second cycle in
-reset, and the count is kept through the reset. Every drop also sets flag bit 0 of the next frame
+The events that a core reset in cycle c discards are added together in cycle c + 3, while the
+core is still in reset, and the count is kept through the reset. Every drop also sets flag bit 0 of the next frame
 that starts after it. Event numbers count every accept, so the server sees every dropped event
 as a gap as well.
 
