@@ -6,7 +6,7 @@ import numpy as np
 
 from . import frame as fr
 from . import ring
-from .readout_case import CaseReadout, taken_from_released
+from .readout_case import CaseReadout, hram_burst_lines, queue_levels, taken_from_released
 
 MARK = ring.RING_BINS
 BIN_PS = 8000
@@ -72,6 +72,7 @@ class ReadoutLog:
     hram_releases: list = field(default_factory=list)
     sys_resets: list = field(default_factory=list)
     sys_releases: list = field(default_factory=list)
+    hram_bursts: list = field(default_factory=list)
     registers: dict = field(default_factory=dict)
     counts: dict = field(default_factory=dict)
 
@@ -112,6 +113,10 @@ def read_readout_log(path):
                 log.core_resets.append(int(values[0]))
             elif kind in ("hram_reset", "hram_release", "sys_reset", "sys_release"):
                 getattr(log, kind + "s").append(int(values[0]))
+            elif kind == "hram_burst":
+                if values[0] not in ("R", "W") or any(int(value) < 0 for value in values[1:5]):
+                    raise ValueError(kind)
+                log.hram_bursts.append(values)
             elif kind in ("event_frames", "cut_frames", "unaligned_accepts"):
                 log.counts[kind] = int(values[0])
             else:
@@ -286,9 +291,13 @@ def write_predicted_run(sim_dir, case, model, change=None):
     lines += [f"accept {n}" for n in case.accepts()]
     lines += [f"register EVENTS {model.next_event}", f"register EVENTS_DROPPED {model.dropped}",
               "register QUEUE_DROPPED 0", f"register ETH_TX_EVENTS {len(model.frames)}"]
+
+    # Frames far apart, each alone in the queue, stored and read back before it is sent
+    stored = [(number, fr.set_queue_level(model.frames[number], 1)) for number in sorted(model.frames)]
+    lines += ["hram_burst " + " ".join(fields)
+              for fields in hram_burst_lines(stored, 10_000_000_000 - 50_000_000, 100_000_000)]
     (sim_dir / "readout.txt").write_text("\n".join(lines) + "\n")
 
-    # Frames far apart, each alone in the queue
     frames = []
     for index, number in enumerate(sorted(model.frames)):
         data = fr.set_queue_level(model.frames[number], 1)
@@ -390,7 +399,8 @@ def check_frames(report, name, case_bins, accept_bins, tap_bins, tap_masks, code
             fate = next((event.fate for event in model.events if event.number == number), "never accepted")
             report.fail("frame_bytes", f"event {number} sent, but the model has it {fate}")
             continue
-        want = fr.set_queue_level(model.frames[number], level)
+        flags = int.from_bytes(data[fr.OFFSET_FLAGS:fr.OFFSET_FLAGS + 2], "big")
+        want = fr.set_queue_level(model.frames[number], level, bool(flags & fr.FLAG_LOST))
         if data != want:
             index = first_difference(data, want)
             report.fail("frame_bytes", f"event {number} differs from byte {index} on (design "
@@ -421,7 +431,7 @@ def check_frames(report, name, case_bins, accept_bins, tap_bins, tap_masks, code
     for number in sorted(model.frames):
         if number in seen or number in model.unknown_bins:
             continue
-        publish_ps = log.bin_ps(model.finish[number] + 3)
+        publish_ps = log.bin_ps(model.finish[number] - 2)
         taken_ps = release_ps.get(number)
         if taken_ps is not None and any(publish_ps < start and taken_ps <= end + RELEASE_SEEN_BINS * BIN_PS
                                         for start, end in hram_windows):
@@ -429,25 +439,24 @@ def check_frames(report, name, case_bins, accept_bins, tap_bins, tap_masks, code
         else:
             missing.append(number)
 
-    # Queue level within what the queue's timing allows
-    # A record is stored after it is published, and records leave the queue in order before
-    # they are sent, so at most the published records that have neither been sent before
-    # this one was published nor been lost at an hram reset can be in the queue with it.
+    # Queue level and flag bit 2 by the rules of the specification, from the HyperRAM bursts
+    traffic = queue_levels(log.hram_bursts, log.hram_resets)
+    stored = {record.event: record for record in traffic.records}
     levels_checked = 0
-    previous_level = None
-    publish = {number: log.bin_ps(model.finish[number] + 3) for number in model.finish}
     for item, number, level in level_records:
-        publish_ps = publish.get(number, 0)
-        upper = sum(1 for other in publish if publish[other] <= publish_ps and other not in excused
-                    and not (other in seen and seen[other] < publish_ps))
-        if previous_level is not None:
-            upper = min(upper, previous_level + 1)
-        if "frame_level" in bad:
-            upper = 0
-        if not 1 <= level <= upper:
-            report.fail("frame_level", f"event {number}: queue level {level}, allowed 1..{upper}")
+        record = stored.get(number)
+        if record is None:
+            report.fail("frame_level", f"event {number} sent, but no HyperRAM store of it was logged")
+            continue
+        want = record.expected + (1 if "frame_level" in bad else 0)
+        if level != want or record.level != level:
+            report.fail("frame_level", f"event {number}: queue level {level}, stored {record.level}, "
+                                       f"the rule gives {want}")
+        flags = int.from_bytes(item.data[fr.OFFSET_FLAGS:fr.OFFSET_FLAGS + 2], "big")
+        if bool(flags & fr.FLAG_LOST) != (record.flagged != ("frame_lost_flag" in bad)):
+            report.fail("frame_lost_flag", f"event {number}: flag bit 2 is {int(bool(flags & fr.FLAG_LOST))}, "
+                                           f"the rule gives {int(record.flagged)}")
         levels_checked += 1
-        previous_level = level
 
     if missing:
         report.fail("frame_missing", f"{len(missing)} frames of the model never arrived, first "
@@ -471,6 +480,6 @@ def check_frames(report, name, case_bins, accept_bins, tap_bins, tap_masks, code
           f"byte for byte, {cut} cut, {len(excused)} lost at an hram reset, {len(missing)} missing; "
           f"model {model.next_event} accepts, {len(model.frames)} sent, {model.dropped} dropped "
           f"({model.counts.get(ring.STALE, 0)} stale, {model.counts.get(ring.OVERFLOW, 0)} overflow); "
-          f"{levels_checked} queue levels in bounds checked, {restarted} frames flagged restarted, "
+          f"{levels_checked} queue levels checked exactly, {len(traffic.lost)} records lost at an hram reset, {restarted} frames flagged restarted, "
           f"{flagged} flagged dropped; registers {log.registers}", flush=True)
     return model

@@ -50,6 +50,7 @@ OFFSET_BINS = 38
 OFFSET_FCS = OFFSET_BINS + EVENT_BINS * BIN_BYTES
 
 FLAG_DROPPED = 0x0001
+FLAG_LOST = 0x0004
 
 
 class FrameError(ValueError):
@@ -160,9 +161,13 @@ def build_event_frame(header, codes, hits, dest, source):
     return append_fcs(event_body(header, codes, hits, dest, source))
 
 
-def set_queue_level(frame, level):
+def set_queue_level(frame, level, lost=None):
+    """The frame with the fields that the queue writes: the level and, when given, flag bit 2."""
     body = bytearray(frame[:OFFSET_FCS])
     body[OFFSET_QUEUE_LEVEL:OFFSET_QUEUE_LEVEL + 2] = min(level, 0xFFFF).to_bytes(2, "big")
+    if lost is not None:
+        flags = int.from_bytes(body[OFFSET_FLAGS:OFFSET_FLAGS + 2], "big") & ~FLAG_LOST
+        body[OFFSET_FLAGS:OFFSET_FLAGS + 2] = (flags | (FLAG_LOST if lost else 0)).to_bytes(2, "big")
     return append_fcs(body)
 
 

@@ -24,7 +24,7 @@ MAC_SOURCE = bytes.fromhex("025354524700")
 MAC_DEST = bytes.fromhex("0253545247ff")
 
 # Schedule actions that the testbench carries out
-ACTIONS = ("latency", "pause", "reset_core", "reset_hram", "reset_sys", "clear_restarted")
+ACTIONS = ("latency", "pause", "reset_core", "reset_core_publish", "reset_hram", "reset_sys", "clear_restarted")
 
 
 class ReadoutCaseError(ValueError):
@@ -191,7 +191,9 @@ class ReadoutCase:
 class CaseReadout(ring.Readout):
     def __init__(self, case):
         super().__init__(case.settings(), case.codes, case.hits, case.mask)
+        # An accept takes the latency of the clock before its own
         self.latency = case.accept_latency
+        self.latency_before = case.accept_latency
         self.epoch = 0
         self.restarted = False
         self.in_reset = False
@@ -210,15 +212,7 @@ class CaseReadout(ring.Readout):
         return super()._mask_at(self._repeat(data_bin))
 
     def reset(self):
-        if self.copy is not None:
-            self.copy.event.fate = "reset"
-            self.lost.append(self.copy.event.number)
-            self.copy = None
-            self.reserved -= 1
-        for event, _ in self.accept_fifo:
-            event.fate = "reset"
-            self.lost.append(event.number)
-        self.accept_fifo.clear()
+        self.lost += sorted(event.number for event in super().reset())
 
     def _start(self, event, clock, margin):
         super()._start(event, clock, margin)
@@ -241,13 +235,15 @@ class CaseReadout(ring.Readout):
             if taken > self.published:
                 raise ReadoutCaseError(f"clock {clock}: {taken} frames taken with {self.published} published")
             self.published -= taken
+            self.latency_before = self.latency
             self.clock += 1
             return
         count = len(self.events)
         settings = self.settings
-        if settings.accept_latency != self.latency:
-            self.settings = replace(settings, accept_latency=self.latency)
+        if settings.accept_latency != self.latency_before:
+            self.settings = replace(settings, accept_latency=self.latency_before)
         super().step(accept, taken)
+        self.latency_before = self.latency
         if len(self.events) > count:
             self.events[-1].epoch = self.epoch
 
@@ -327,47 +323,90 @@ def taken_from_released(records, modulus=256):
     return taken
 
 
+def hram_burst_lines(frames, start_ps=1000, spacing_ps=20000):
+    """Bus log of a queue that stores each frame in its own slot and reads it back at once."""
+    lines = []
+    for index, (_, data) in enumerate(frames):
+        record = data[14:fr.OFFSET_FCS] + bytes(8)
+        words = [int.from_bytes(record[2 * j:2 * j + 2], "big") for j in range(11)]
+        address = SLOT_WORDS * index
+        time = start_ps + index * spacing_ps
+        lines.append(["W", str(address), "360", str(time), str(time + 4000)] + [f"{w:04x}" for w in words])
+        lines.append(["W", str(address + 360), "360", str(time + 4100), str(time + 8000)])
+        lines.append(["R", str(address), "720", str(time + 9000), str(time + 16000)])
+    return lines
+
+
 @dataclass
 class HramRecord:
     slot: int
     event: int
     level: int
     start_ps: int
-    low: int = 0
-    high: int = 0
+    expected: int = 0
+    flagged: bool = False
+    stored_ps: int = None
 
 
-def queue_levels(log_lines):
-    """Queue level bounds of every record written into the HyperRAM, from the model's log.
+@dataclass
+class QueueTraffic:
+    records: list
+    lost: list
 
-    A record counts as stored from the start of its first write burst. A record being read
-    counts in the upper bound only, so the bounds cover a queue that frees a slot at the
-    start or at the end of its read.
+
+def queue_levels(log_lines, hram_resets_ps=()):
+    """Queue level and lost-record flag of every record stored in the HyperRAM, and the records
+    lost at hram resets, by the rules of the specification (Queue) applied to the bus log.
+
+    A store starts when CS# falls for the first write burst of a slot and a read-back finishes
+    when CS# rises after the burst that reads the last word of a slot. A record whose second
+    write burst ended before a reset is lost at that reset unless it is stored again after it,
+    which is what happens when the reset came before its release from the frame FIFO.
     """
-    stored = {}
-    reading = set()
-    records = []
+    items = []
+    stores = {}
     for fields in log_lines:
         kind, address, words, start, end = fields[0], int(fields[1]), int(fields[2]), int(fields[3]), int(fields[4])
         slot, offset = divmod(address, SLOT_WORDS)
-        if kind == "W":
-            if offset == 0:
-                if len(fields) < 16:
-                    raise ReadoutCaseError(f"write of slot {slot} logged without its first words")
-                first = [int(value, 16) for value in fields[5:16]]
-                event = first[1] << 16 | first[2]
-                low = len([s for s in stored if s not in reading]) + 1
-                high = len(stored) + 1
-                records.append(HramRecord(slot, event, first[10], start, low, high))
-                stored[slot] = event
-                reading.discard(slot)
+        if kind == "W" and offset == 0:
+            if len(fields) < 16:
+                raise ReadoutCaseError(f"write of slot {slot} logged without its first words")
+            first = [int(value, 16) for value in fields[5:16]]
+            event = first[1] << 16 | first[2]
+            stores.setdefault(event, []).append(start)
+            items.append((start, 1, "store", slot, (event, first[10])))
+        elif kind == "W" and offset + words == RECORD_WORDS:
+            items.append((end, 1, "stored", slot, None))
+        elif kind == "R" and offset + words >= RECORD_WORDS:
+            items.append((end, 1, "read", slot, None))
+    items += [(int(start), 0, "reset", None, None) for start in hram_resets_ps]
+    items.sort(key=lambda item: (item[0], item[1]))
+
+    queue = {}
+    records = []
+    lost = []
+    pending = False
+    for time, _, kind, slot, data in items:
+        if kind == "reset":
+            gone = [record.event for record in queue.values() if record.stored_ps is not None
+                    and not any(start > time for start in stores[record.event])]
+            lost += gone
+            pending = pending or bool(gone)
+            queue.clear()
+        elif kind == "store":
+            event, level = data
+            record = HramRecord(slot, event, level, time, len(queue) + 1, pending)
+            queue[slot] = record
+            records.append(record)
+        elif kind == "stored":
+            record = queue.get(slot)
+            if record is not None:
+                record.stored_ps = time
+                if record.flagged:
+                    pending = False
         else:
-            if slot in stored:
-                reading.add(slot)
-                if offset + words >= RECORD_WORDS:
-                    stored.pop(slot, None)
-                    reading.discard(slot)
-    return records
+            queue.pop(slot, None)
+    return QueueTraffic(records, lost)
 
 
 @dataclass
@@ -395,16 +434,21 @@ def check_run(case, sim_dir, bad=()):
     taken = taken_from_released(released)
     resets = {"core": [], "hram": [], "sys": []}
     restarted = []
+    publish_resets = []
     for fields in read_lines(sim_dir / "resets.txt"):
         domain = fields[0]
         if domain == "restarted":
             restarted.append((int(fields[1]), int(fields[2])))
             continue
+        if domain == "publish_reset":
+            publish_resets.append((int(fields[1]), int(fields[2])))
+            continue
         resets[domain].append((int(fields[1]), int(fields[2]), int(fields[3]), int(fields[4])))
     counters = {fields[0]: int(fields[1]) for fields in read_lines(sim_dir / "counters.txt")}
     packets = [(int(fields[0]), fields[1], fields[2] if len(fields) > 2 else "") for fields in
                read_lines(sim_dir / "frames.txt")]
-    hram_records = queue_levels(read_lines(sim_dir / "hram.log"))
+    traffic = queue_levels(read_lines(sim_dir / "hram.log"), [r[2] for r in resets["hram"]])
+    hram_records = traffic.records
 
     model = run_model(case, accepted, taken, [(r[0], r[1]) for r in resets["core"]], restarted)
     expected = {number: data for number, data in model.frames}
@@ -412,8 +456,33 @@ def check_run(case, sim_dir, bad=()):
     result.check("model_rows", not overwritten,
                  f"the model sends events {overwritten[:6]} with rows overwritten during the copy")
     print(f"readout check {case.name}: model sent {len(expected)} frames, dropped {model.dropped} "
-          f"({model.counts[ring.STALE]} stale, {model.counts[ring.OVERFLOW]} overflow), "
-          f"{len(model.lost)} lost at a core reset", flush=True)
+          f"({model.counts[ring.STALE]} stale, {model.counts[ring.OVERFLOW]} overflow, "
+          f"{model.counts[ring.RESET]} at a core reset)", flush=True)
+
+    # Core resets placed after a copy's start: the model must have started a copy in the same
+    # clock, and must lose it exactly when the reset comes up to its publish
+    fates = {event.decision_clock: event.fate for event in model.events
+             if event.fate in (ring.SENT, ring.RESET)}
+    for start, asserted in publish_resets:
+        offset = asserted - start
+        wanted = ring.RESET if offset <= ring.PUBLISH_CLOCKS else ring.SENT
+        if "publish_reset" in bad:
+            wanted = ring.SENT if wanted == ring.RESET else ring.RESET
+        result.check("publish_reset", fates.get(start) == wanted,
+                     f"core reset {offset} clocks after the copy start at clock {start}: the model has "
+                     f"{fates.get(start, 'no copy started there')}, the rule {wanted}")
+    offsets = sorted(asserted - start for start, asserted in publish_resets)
+    planned = sorted(int(args[0]) for _, action, args in case.schedule if action == "reset_core_publish")
+    result.check("publish_reset", offsets == planned,
+                 f"core resets at {offsets} clocks after a copy start, the case plans {planned}")
+
+    # Every latency change of the case must meet an accept in its own clock and in the next
+    changes = [clock for clock, action, _ in case.schedule if action == "latency"]
+    if case.spec.get("accept_at_latency_change", False):
+        taken_clocks = set(accepted)
+        missed = [clock for clock in changes if clock not in taken_clocks or clock + 1 not in taken_clocks]
+        result.check("latency_edge", not missed,
+                     f"no accept taken in the clock of the latency change or the next, at {missed}")
 
     # Split received packets into whole frames and frames cut by a sys reset
     sys_windows = [(r[2], r[3]) for r in resets["sys"]]
@@ -458,7 +527,15 @@ def check_run(case, sim_dir, bad=()):
             fate = model.decisions.get(number, ("never accepted",))[0]
             result.check("frame_bytes", False, f"event {number} sent, but the model has it {fate}")
             continue
-        wanted = fr.set_queue_level(expected[number], level)
+        # The queue's fields by the rules of the specification, from the HyperRAM traffic
+        written = levels.get(number, [])
+        record = written[-1] if written else None
+        if record is None:
+            wanted = fr.set_queue_level(expected[number], level)
+        else:
+            wanted = fr.set_queue_level(expected[number], record.expected, record.flagged)
+        if "queue_level" in bad:
+            wanted = fr.set_queue_level(wanted, level + 1)
         if data == wanted:
             result.check("frame_bytes", True)
         else:
@@ -467,19 +544,18 @@ def check_run(case, sim_dir, bad=()):
             result.check("frame_bytes", False,
                          f"event {number}: {len(data)} bytes, first difference at byte {first} "
                          f"(got {data[first:first + 8].hex()}, model {wanted[first:first + 8].hex()})")
-
-        # Queue level as seen in the HyperRAM traffic
-        written = levels.get(number, [])
-        if not written:
+        if record is None:
             result.check("queue_level", False, f"event {number} sent but never written to the HyperRAM")
-        else:
-            record = written[-1]
-            ok = record.low <= level <= record.high and record.level == level
-            if "queue_level" in bad:
-                ok = not ok
-            result.check("queue_level", ok,
-                         f"event {number}: header level {level}, stored {record.level}, "
-                         f"queue held {record.low - 1}..{record.high - 1} other records")
+            continue
+        flags = int.from_bytes(data[fr.OFFSET_FLAGS:fr.OFFSET_FLAGS + 2], "big")
+        want_level = record.expected + (1 if "queue_level" in bad else 0)
+        result.check("queue_level", level == want_level and record.level == level,
+                     f"event {number}: header level {level}, stored {record.level}, the rule gives "
+                     f"{want_level}")
+        want_flag = record.flagged != ("lost_flag" in bad)
+        result.check("lost_flag", bool(flags & fr.FLAG_LOST) == want_flag,
+                     f"event {number}: flag bit 2 is {int(bool(flags & fr.FLAG_LOST))}, the rule gives "
+                     f"{int(want_flag)}")
 
     # Records that the queue never wrote are the ones it dropped, which only a shortened queue
     # may do
@@ -488,30 +564,31 @@ def check_run(case, sim_dir, bad=()):
     result.check("queue_drops", small_queue or not never_written,
                  f"{len(never_written)} records never reached the HyperRAM, first events {never_written[:6]}")
     if small_queue:
-        fullest = max((record.high for record in hram_records), default=0)
+        fullest = max((record.expected for record in hram_records), default=0)
         result.check("queue_full", fullest == case.queue_slots,
                      f"the queue held at most {fullest} of its {case.queue_slots} slots")
 
-    # Every frame that the model sends must arrive, except any lost in the HyperRAM at a reset
-    # and any that the shortened queue dropped
-    hram_windows = [(r[2], r[3]) for r in resets["hram"]]
+    # Every frame that the model sends must arrive, except the records lost at an hram reset
+    # and any that the shortened queue dropped, and no lost record may arrive
     missing = [number for number in expected if number not in seen]
-    excused = []
-    for number in missing:
-        written = levels.get(number, [])
-        if written and any(written[-1].start_ps <= end for _, end in hram_windows):
-            excused.append(number)
-    hard = [number for number in missing if number not in excused
+    lost = set(traffic.lost)
+    excused = [number for number in missing if number in lost]
+    hard = [number for number in missing if number not in lost
             and not (small_queue and number in never_written)]
     result.check("frames_complete", not hard,
                  f"{len(hard)} frames of the model never arrived, first events {hard[:6]}")
+    arrived = sorted(number for number in lost if number in seen)
+    result.check("queue_lost", not arrived, f"records {arrived[:6]} counted lost at an hram reset arrived")
     if excused:
         print(f"readout check {case.name}: {len(excused)} records stored before an hram reset were "
-              f"not sent: {excused[:10]}", flush=True)
+              f"lost: {excused[:10]}", flush=True)
 
     # Counters
     wanted_counters = {"events": model.next_event, "dropped": model.dropped,
                        "queue_dropped": len(never_written)}
+    want_lost = (len(traffic.lost) + ("queue_lost" in bad)) % 65536
+    result.check("queue_lost", counters.get("queue_lost") == want_lost,
+                 f"lost record count {counters.get('queue_lost')}, the HyperRAM traffic gives {want_lost}")
     if "counters" in bad:
         wanted_counters["events"] += 1
     for name, value in wanted_counters.items():

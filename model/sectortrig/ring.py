@@ -17,6 +17,10 @@ CLOCKS_PER_BIN = 3
 COPY_CLOCKS = fr.EVENT_BINS * CLOCKS_PER_BIN
 COPY_MARGIN = 36
 
+# The record of a copy that starts in clock S is published in clock S + 53, while the next copy
+# may start from S + 48
+PUBLISH_CLOCKS = COPY_CLOCKS + 5
+
 # Bin k of a copy is read 3 k clocks after the start and overwritten k clocks after bin 0,
 # so the last bin is the first to be lost and a start margin of 31 is the least that reads
 # every bin intact.
@@ -27,6 +31,7 @@ TIMESTAMP_MASK = (1 << 48) - 1
 SENT = "sent"
 STALE = "stale"
 OVERFLOW = "overflow"
+RESET = "reset"
 WAITING = "waiting"
 
 
@@ -142,11 +147,12 @@ class Readout:
         self.next_event = settings.first_event
         self.accept_fifo = deque()
         self.copy = None
+        self.publishing = None
         self.reserved = 0
         self.published = 0
         self.dropped = 0
         self.dropped_at_last_frame = 0
-        self.counts = {STALE: 0, OVERFLOW: 0, SENT: 0}
+        self.counts = {STALE: 0, OVERFLOW: 0, RESET: 0, SENT: 0}
         self.events = []
         self.frames = []
         self.max_frame_fifo = 0
@@ -205,7 +211,11 @@ class Readout:
         self._read_bin(self.copy, 0)
 
     def _finish(self):
-        copy = self.copy
+        self.publishing = self.copy
+        self.copy = None
+
+    def _publish(self):
+        copy = self.publishing
         settings = self.settings
         copy.event.fate = SENT
         copy.event.corrupt = not all(copy.bins_ok)
@@ -214,7 +224,26 @@ class Readout:
         self.published += 1
         data = fr.build_event_frame(copy.header, copy.codes, copy.hits, settings.dest, settings.source)
         self.frames.append((copy.event.number, data))
-        self.copy = None
+        self.publishing = None
+
+    def reset(self):
+        """Core reset: drop the waiting accepts and every record not yet published, and count them."""
+        lost = []
+        for copy in (self.publishing, self.copy):
+            if copy is not None:
+                lost.append(copy.event)
+                self.reserved -= 1
+        self.copy = self.publishing = None
+        lost += [event for event, _ in self.accept_fifo]
+        self.accept_fifo.clear()
+        # A started event keeps its decision clock, so that its start can be found
+        for event in lost:
+            event.fate = RESET
+            if event.decision_clock is None:
+                event.decision_clock = self.clock
+            self.dropped += 1
+            self.counts[RESET] += 1
+        return lost
 
     def step(self, accept=False, taken=0):
         clock = self.clock
@@ -229,6 +258,10 @@ class Readout:
             self.ring.write_codes(data_bin, codes)
             data_bin = clock - settings.hits_lag
             self.ring.write_hits(data_bin, self._data_row(data_bin)[1])
+
+        # Publish the record of the copy before
+        if self.publishing is not None and clock - self.publishing.start == PUBLISH_CLOCKS:
+            self._publish()
 
         # Advance the copy in progress
         if self.copy is not None:

@@ -64,7 +64,7 @@ def test_check_fails_a_changed_code(margin_case, tmp_path):
     assert run_check(case, result, tmp_path).failures.get("frame_bytes") == 1
 
 
-@pytest.mark.parametrize("bad", ["frame_bytes", "frame_counters", "frame_level"])
+@pytest.mark.parametrize("bad", ["frame_bytes", "frame_counters", "frame_level", "frame_lost_flag"])
 def test_check_fails_each_bad_expectation(margin_case, tmp_path, bad):
     case, result = margin_case
     write_run(tmp_path, case, model_of(case, result))

@@ -70,17 +70,33 @@ def test_core_reset_loses_the_waiting_events_and_keeps_the_numbers():
     assert model.lost == [1, 2, 3, 4]
     assert [number for number, _ in model.frames] == [0, 5]
     header = fr.parse_event_frame(model.frames[1][1]).header
-    assert header.event == 5 and header.dropped == 0
-    assert header.flags == 2
+    assert header.event == 5 and header.dropped == 4
+    assert header.flags == 2 | fr.FLAG_DROPPED
+    assert model.counts[ring.RESET] == 4 and model.dropped == 4
     epoch = 21080 // 2048 * 2048
     assert header.timestamp == 24000 - 120 - epoch
 
 
-def test_latency_change_applies_from_its_clock():
-    case = small_case(schedule=[{"clock": 21500, "action": "latency", "args": [300]}])
+def test_latency_change_applies_from_the_clock_after_its_own():
+    case = small_case(accepts=[{"at": [21000, 21499, 21500, 21501, 24000]}],
+                      schedule=[{"clock": 21500, "action": "latency", "args": [300]}])
     model = rc.run_model(case, case.accepts, {}, [], drain=True)
     bins = [event.event_bin for event in model.events]
-    assert bins == [21000 - 120, 21500 - 300, 22000 - 300, 24000 - 300]
+    assert bins == [21000 - 120, 21499 - 120, 21500 - 120, 21501 - 300, 24000 - 300]
+
+
+@pytest.mark.parametrize("offset", range(47, 56))
+def test_core_reset_drops_a_record_up_to_its_publish(offset):
+    case = small_case(accepts=[{"at": [21000, 24000]}])
+    first = rc.run_model(case, case.accepts, {}, [], drain=True)
+    start = first.decisions[0][1]
+    reset = (start + offset, start + offset + 20)
+    model = rc.run_model(case, case.accepts, {}, [reset], drain=True)
+    lost = offset <= ring.PUBLISH_CLOCKS
+    assert model.lost == ([0] if lost else [])
+    assert [number for number, _ in model.frames] == ([1] if lost else [0, 1])
+    header = fr.parse_event_frame(model.frames[-1][1]).header
+    assert header.dropped == int(lost) and bool(header.flags & fr.FLAG_DROPPED) == lost
 
 
 def test_released_count_wraps_and_moves_back_one_clock():
@@ -95,47 +111,56 @@ def test_taken_beyond_published_is_an_error():
         rc.run_model(case, case.accepts, {21001: 1}, [])
 
 
-def hram_log_lines(frames, start_ps=1000, spacing_ps=20000):
-    """Write and read log lines of a queue that stores and sends frames one after another."""
-    lines = []
-    for index, (number, data) in enumerate(frames):
-        record = data[14:fr.OFFSET_FCS] + bytes(8)
-        words = [int.from_bytes(record[2 * j:2 * j + 2], "big") for j in range(11)]
-        address = rc.SLOT_WORDS * index
-        time = start_ps + index * spacing_ps
-        lines.append(["W", str(address), "360", str(time), str(time + 4000)] + [f"{w:04x}" for w in words])
-        lines.append(["W", str(address + 360), "360", str(time + 4100), str(time + 8000)])
-        lines.append(["R", str(address), "720", str(time + 9000), str(time + 16000)])
-    return lines
-
-
 def test_queue_levels_from_the_log():
     case = small_case()
     model = rc.run_model(case, case.accepts, {}, [], drain=True)
     frames = [(number, fr.set_queue_level(data, 1)) for number, data in model.frames]
-    records = rc.queue_levels(hram_log_lines(frames))
-    assert [record.event for record in records] == [number for number, _ in frames]
-    assert all(record.level == 1 and record.low == 1 and record.high == 1 for record in records)
+    traffic = rc.queue_levels(rc.hram_burst_lines(frames))
+    assert [record.event for record in traffic.records] == [number for number, _ in frames]
+    assert all(record.level == 1 and record.expected == 1 for record in traffic.records)
+    assert not traffic.lost and not any(record.flagged for record in traffic.records)
 
     # Two writes before the first read leave two records in the queue
-    lines = hram_log_lines(frames)
-    lines = [lines[0], lines[1], lines[3], lines[4], lines[2], lines[5]]
-    records = rc.queue_levels(lines)
-    assert (records[1].low, records[1].high) == (2, 2)
+    lines = rc.hram_burst_lines(frames)
+    late_read = lines[2][:3] + [str(int(lines[2][3]) + 30000), str(int(lines[2][4]) + 30000)]
+    lines = [lines[0], lines[1], lines[3], lines[4], late_read, lines[5]]
+    records = rc.queue_levels(lines).records
+    assert [record.expected for record in records] == [1, 2]
+
+
+def test_hram_reset_loses_the_stored_records_and_flags_the_next():
+    case = small_case()
+    model = rc.run_model(case, case.accepts, {}, [], drain=True)
+    frames = [(number, fr.set_queue_level(data, 1)) for number, data in model.frames]
+    lines = rc.hram_burst_lines(frames)
+
+    # Records 0 and 1 stored, record 2 cut in its second burst by the reset and stored again
+    cut = lines[7][:3] + [str(int(lines[7][3]) + 20000), str(int(lines[7][4]) + 20000)]
+    stored = [lines[0], lines[1], lines[3], lines[4], lines[6], cut]
+    reset_ps = int(cut[3]) + 100
+    again = [[field for field in line] for line in lines[6:9]]
+    for line in again:
+        line[3] = str(int(line[3]) + 200000)
+        line[4] = str(int(line[4]) + 200000)
+    traffic = rc.queue_levels(stored + again, [reset_ps])
+    assert traffic.lost == [frames[0][0], frames[1][0]]
+    assert [record.expected for record in traffic.records] == [1, 2, 3, 1]
+    assert [record.flagged for record in traffic.records] == [False, False, False, True]
 
 
 def fake_run(case, out, level=1, flip=None):
     """Testbench output files as a correct design would write them."""
     model = rc.run_model(case, case.accepts, {}, [], drain=True)
     frames = [(number, fr.set_queue_level(data, level)) for number, data in model.frames]
-    lines = hram_log_lines(frames)
+    lines = rc.hram_burst_lines(frames)
     (out / "hram.log").write_text("\n".join(" ".join(line) for line in lines) + "\n")
     (out / "accepted.txt").write_text("\n".join(str(c) for c in case.accepts) + "\n")
     released = [(clock + 1, index + 1) for index, (clock, _) in enumerate(
-        (event.decision_clock + ring.COPY_CLOCKS, event) for event in model.events if event.fate == ring.SENT)]
+        (event.decision_clock + ring.PUBLISH_CLOCKS, event) for event in model.events if event.fate == ring.SENT)]
     (out / "released.txt").write_text("\n".join(f"{c} {n % 256}" for c, n in released) + "\n")
     (out / "resets.txt").write_text("")
-    (out / "counters.txt").write_text(f"events {model.next_event}\ndropped {model.dropped}\nqueue_dropped 0\n")
+    (out / "counters.txt").write_text(f"events {model.next_event}\ndropped {model.dropped}\nqueue_dropped 0\n"
+                                      "queue_lost 0\n")
     packets = []
     for index, (number, data) in enumerate(frames):
         if flip is not None and index == flip[0]:
@@ -161,7 +186,7 @@ def test_check_fails_a_changed_byte(tmp_path, position):
     assert result.failed > 0
 
 
-@pytest.mark.parametrize("bad", ["frame_bytes", "queue_level", "counters"])
+@pytest.mark.parametrize("bad", ["frame_bytes", "queue_level", "counters", "queue_lost", "lost_flag"])
 def test_check_fails_each_planted_fault(tmp_path, bad):
     case = small_case()
     fake_run(case, tmp_path)
