@@ -134,7 +134,8 @@ reads low while either end is in reset, so accesses fail at once during that tim
 Queue crossing
 ~~~~~~~~~~~~~~
 
-The queue level, dropped count and status pass from hram to sys, and ``QUEUE_HIGH_WATER`` from sys
+The queue level, dropped count, lost record count and status pass from hram to sys, and
+``QUEUE_HIGH_WATER`` from sys
 to hram, in two loops of toggle and capture inside ``register_file``. Each loop runs without end. A
 turn takes at most three hram and three sys cycles (54 ns), and the held word is at most three sys
 cycles old when sys captures it, so with the read's own cycle a register read returns a value at
@@ -397,7 +398,7 @@ and the oscillator.
      - toggle and capture
      - ``register_file`` ``sync_queue_toggle``
      - 8 ns
-   * - ``queue_hold`` (level, dropped count and status, 61 bits)
+   * - ``queue_hold`` (level, dropped count, lost record count and status, 77 bits)
      - hram, sys
      - toggle and capture, held from the toggle until the acknowledge returns
      - captured by ``register_file`` on the synchronized toggle
@@ -487,8 +488,13 @@ have no routed path to bound.
 
 The queue's ``high`` flag is a register of the hram domain and reaches the core through
 ``sync_queue_high`` for BUSY and the readout status. The queue level in the frame header is
-written on the hram side, and the level and dropped count reach the host through the queue
-crossing above, so no count of the queue crosses into the core.
+written on the hram side, and the level, dropped count and lost record count reach the host
+through the queue crossing above, so no count of the queue crosses into the core. The lost record
+count and its pending flag live in the hram domain without a reset, and they take ``hram_rst``,
+which asserts asynchronously, through the two-flop synchronizer ``sync_reset_seen`` of the same
+domain. This is not a clock crossing, so it is not in the list below. The event builder's count of
+the events that a core reset discards stays in the core domain and is read through the core
+register handshake.
 
 The PHY of the HyperRAM has two timed paths between clocks of PLL B, the read words and the
 clock enable, which are described under special cases below.

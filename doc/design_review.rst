@@ -4,8 +4,8 @@ Design review
 The architecture was reviewed against the requirements by working concrete cases through it.
 Every fault that could be shown is listed below with its fix and the test or run that covers
 it. Rows R1 to R15 come from the review of the plan, rows C1 to C6 from a second reading of
-the plan, row A1 from the first full-device runs, and rows L1 to L9 from the review of the
-threshold loop's storage. The last column says whether that test exists and passes in the
+the plan, row A1 from the first full-device runs, rows L1 to L9 from the review of the
+threshold loop's storage, and rows Q1 to Q4 from the review of the readout's losses. The last column says whether that test exists and passes in the
 current tree.
 
 .. list-table::
@@ -253,3 +253,45 @@ current tree.
        of the interface lists both cases.
      - Loop unit case ``jump`` reads patches 0 to 5 in the cycles of their writes
      - passes, and fails without the pass-around
+   * - Q1
+     - An hram reset with records in the HyperRAM loses them without a count, so the server
+       cannot tell them from events that were never accepted.
+     - moderate
+     - The queue follows the records released from the frame FIFO and not yet read back, adds
+       them at the reset to ``QUEUE_LOST`` (hram domain, to sys through the queue copy), and
+       sets flag bit 2 in the next frame that it stores.
+     - Readout unit case ``reset_hram_stored`` (records held by PAUSE), checks ``queue_lost``
+       and ``lost_flag``
+     - passes in the readout chain bench, 14 records lost and counted and the next frame
+       flagged; both checks fail on their planted faults
+   * - Q2
+     - A core reset discards the waiting accepts and the copy in progress without counting
+       them.
+     - moderate
+     - The builder keeps both numbers in registers without a reset and adds them to the
+       dropped event count (``EVENTS_DROPPED``, header and flag bit 0) three cycles after the
+       reset.
+     - Readout unit cases ``reset_core`` and ``reset_publish``, check ``counters``
+     - passes in the readout chain bench, 27 events dropped by seven resets in
+       ``reset_publish``
+   * - Q3
+     - The model sent a record that a core reset in the five cycles between the end of its
+       copy and its publish drops in the RTL, and applied an ``ACCEPT_LATENCY`` write one
+       cycle before the builder does.
+     - moderate
+     - The specification fixes the publish in cycle S + 53 and the latency of the cycle before
+       the accept, which is the RTL's behaviour, and the model follows both.
+     - Readout unit cases ``reset_publish`` (core resets 48 to 54 cycles after a copy start,
+       check ``publish_reset``) and ``latency_write`` (accepts in the cycle before, of and
+       after each change, check ``latency_edge``), ``test_readout_case.py``
+     - passes in the readout chain bench, and each check fails on its planted fault
+   * - Q4
+     - The queue level in the frame header was checked only against bounds.
+     - minor
+     - The queue moves whole records one at a time, so the specification gives the exact
+       level in terms of the HyperRAM bursts, and both checks apply that rule to the bursts
+       seen at the device model.
+     - Check ``queue_level`` of every readout unit case, ``frame_level`` of the top-level
+       cases
+     - passes in the readout chain bench and the top-level CI cases, and fails on its planted
+       fault

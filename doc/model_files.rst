@@ -116,7 +116,9 @@ File                Record
                     bin b), ``latency b value`` (``ACCEPT_LATENCY`` from core bin b), ``lags codes hits``
                     (core bin minus the bins of the tapped codes and hits), ``core_sync m`` (master bin of the
                     first sync mark after a core reset), ``core_reset m``, ``hram_reset t``, ``hram_release t``,
-                    ``sys_reset t``, ``sys_release t`` (ps), ``first_bin``, ``start_ps``, ``core_phase_ps``,
+                    ``sys_reset t``, ``sys_release t`` (ps), ``hram_burst kind address words start end
+                    [first words]`` (every HyperRAM memory burst as the device model ends it, times in ps,
+                    a write with its first 11 words in hex), ``first_bin``, ``start_ps``, ``core_phase_ps``,
                     ``core_offset``, and at the end ``register NAME value`` and the frame counts
 =================== =====================================================================================
 
@@ -135,13 +137,16 @@ must be exactly those of ``accept.txt``. A case may name the copy margins that i
 the model must then send one event at exactly the first margin and drop one at the second.
 
 Every whole event frame is compared with the model's frame of its event number byte for byte,
-FCS included, except the queue level, which the checker copies from the captured frame. The
+FCS included, except the queue level and flag bit 2, which the checker copies from the captured
+frame and checks on their own. The
 timestamp of event bin e is e - E, where E is the case bin of the first sync mark after the
 last core reset less 2,048, or after a ``CONTROL.clear_timestamp`` in core bin k from the next
 core bin on, ``2048 floor(k / 2048)``. Flag bit 1 is set from every core reset until the core
-bin after a clear. The queue level must be at least 1, at most one more than the level of the
-frame before, and at most the number of frames published by the builder up to this one that
-had not started on the wire when this one was published and were not lost at an hram reset.
+bin after a clear. The queue level and flag bit 2 of every frame must equal those that the rules
+of the specification (Queue) give when they are applied to the ``hram_burst`` records and the hram
+resets, and the level must also equal the one that the queue wrote into the HyperRAM. The model
+publishes a record 53 core cycles after its copy starts and applies an ``ACCEPT_LATENCY`` change
+one core cycle after ``latency b value``, as the specification (Readout) states.
 
 Event frames come in order of event number, each once, except that a frame cut by a sys reset
 is sent again. Every frame of the model must arrive, unless it was published before an hram

@@ -202,7 +202,7 @@ module event_builder (
   assign new_ready_offset = clear_late ? ready_cleared : ready_counting;
 
   // Take the accept latency for the header a cycle late as well, like the fields
-  // A write of the latency therefore reaches the builder one cycle after the register.
+  // An accept therefore uses the latency of the cycle before its own.
   always_ff @(posedge clk) latency <= accept_latency;
 
   assign new_entry      = {new_first_bin, tick + new_stale_offset, tick + new_ready_offset};
@@ -497,17 +497,47 @@ module event_builder (
   assign waiting = count;
   assign busy    = room < $signed({3'b000, count}) || queue_high;
 
+  // Keep the events that a core reset would discard
+  // The accept FIFO and the copy stages are cleared at once by the reset, so the accepts
+  // waiting and the records started and not yet published are counted again here, in
+  // registers without a reset. The reset reaches them through a two-flop synchronizer, since
+  // it asserts asynchronously, and its first synchronized cycle takes their sum and restarts
+  // them. Nothing moves in the two cycles before, because every input of the counts is held
+  // by the reset.
+  logic       reset_seen_late = 1'b0;
+  logic [4:0] waiting_kept    = '0;
+  logic [1:0] copies_kept     = '0;
+  logic [4:0] reset_loss      = '0;
+  logic       reset_seen;
+  logic       reset_first;
+
+  cdc_sync sync_reset_seen (.clk(clk), .rst(1'b0), .d(rst), .q(reset_seen));
+
+  assign reset_first = reset_seen && !reset_seen_late;
+
+  always_ff @(posedge clk) begin
+    reset_seen_late <= reset_seen;
+    waiting_kept    <= (reset_first ? 5'd0 : waiting_kept) + 5'(push) - 5'(pop);
+    copies_kept     <= (reset_first ? 2'd0 : copies_kept) + 2'(start) - 2'(frame_publish);
+    reset_loss      <= reset_first ? waiting_kept + 5'(copies_kept) : 5'd0;
+  end
+
   // Count accepts and drops
+  // The reset loss is added three cycles after the reset asserts, and the core reset lasts at
+  // least three cycles, so a late drop or an overflow, which need an accept after the reset,
+  // never comes in the same cycle and the increments are merged with an OR.
   logic [31:0] event_count   = '0;
   logic [31:0] dropped_count = '0;
   logic        dropped_flag  = 1'b0;
+  logic [4:0]  drop_step;
+
+  assign drop_step = reset_loss | {3'b000, drop_late && overflow, drop_late != overflow};
 
   always_ff @(posedge clk) begin
     if (accept && !rst) event_count <= event_count + 32'd1;
-    if (drop_late && overflow)      dropped_count <= dropped_count + 32'd2;
-    else if (drop_late || overflow) dropped_count <= dropped_count + 32'd1;
-    if (drop_late || overflow) dropped_flag <= 1'b1;
-    else if (start)            dropped_flag <= 1'b0;
+    dropped_count <= dropped_count + 32'(drop_step);
+    if (drop_step != '0) dropped_flag <= 1'b1;
+    else if (start)      dropped_flag <= 1'b0;
   end
 
   assign events  = event_count;

@@ -31,6 +31,7 @@ module hyperram_queue #(
   output logic [12:0]  level,
   output logic         high,
   output logic [31:0]  dropped,
+  output logic [15:0]  lost,
   output logic [15:0]  status,
 
   output logic         hr_ck,
@@ -171,6 +172,7 @@ module hyperram_queue #(
   logic         mismatch;
   logic         word_valid;
   logic [12:0]  header_level;
+  logic         header_lost;
   logic [8:0]   start_data;
 
   assign start_data = burst_register ? 9'd4 : 9'(4 + LATENCY_CLOCKS);
@@ -181,8 +183,11 @@ module hyperram_queue #(
     case (source)
       FROM_PATTERN: write_word = pattern(word_index[3:0]);
       FROM_CONFIG:  write_word = CONFIG_VALUE;
-      default:      write_word = (first_burst && word_index == 9'd10) ? {3'b000, header_level}
-                                                                       : current[287:272];
+      default: begin
+        write_word = (first_burst && word_index == 9'd10) ? {3'b000, header_level}
+                                                          : current[287:272];
+        if (first_burst && word_index == 9'd11) write_word[2] = header_lost;
+      end
     endcase
   end
 
@@ -352,6 +357,12 @@ module hyperram_queue #(
   logic [21:0] read_base;
   logic        can_read;
   logic        want_write;
+  logic        record_stored;
+
+  // A loss stays pending through later resets until a record has carried its flag
+  /* verilator lint_off PROCASSINIT */
+  logic        loss_pending = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic        scan_bit;
   logic [5:0]  scan_index;
 
@@ -384,12 +395,14 @@ module hyperram_queue #(
       chunk             <= 1'b0;
       stored            <= '0;
       header_level      <= '0;
+      header_lost       <= 1'b0;
       write_slot        <= '0;
       write_base        <= '0;
       read_slot         <= '0;
       read_base         <= '0;
       dropped           <= '0;
       frame_release     <= 1'b0;
+      record_stored     <= 1'b0;
       transmit_publish  <= 1'b0;
       burst_start       <= 1'b0;
       burst_read        <= 1'b0;
@@ -404,6 +417,7 @@ module hyperram_queue #(
     end else begin
       burst_start      <= 1'b0;
       frame_release    <= 1'b0;
+      record_stored    <= 1'b0;
       transmit_publish <= 1'b0;
 
       case (state)
@@ -538,6 +552,7 @@ module hyperram_queue #(
           end else if (want_write) begin
             stored       <= stored + 13'd1;
             header_level <= stored + 13'd1;
+            header_lost  <= loss_pending;
             state        <= WRITE_RECORD;
           end else if (can_read) begin
             state <= READ_RECORD;
@@ -562,6 +577,7 @@ module hyperram_queue #(
 
         WRITE_DONE: begin
           frame_release <= 1'b1;
+          record_stored <= 1'b1;
           if (write_slot == 13'(SLOTS - 1)) begin
             write_slot <= '0;
             write_base <= '0;
@@ -626,6 +642,33 @@ module hyperram_queue #(
       endcase
     end
   end
+
+  // Count the records that an hram reset loses
+  // The records released from the frame FIFO and not yet published to the transmit FIFO are
+  // mirrored here without a reset, since the reset clears the queue state at once. The reset
+  // reaches the mirror and the count through a two-flop synchronizer, because it asserts
+  // asynchronously and these registers keep their values through it. A record caught by the
+  // reset before its release is stored again and is not counted.
+  /* verilator lint_off PROCASSINIT */
+  logic [12:0] unsent     = '0;
+  logic [15:0] lost_count = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic        rst_seen;
+
+  cdc_sync sync_reset_seen (.clk(clk), .rst(1'b0), .d(rst), .q(rst_seen));
+
+  always_ff @(posedge clk) begin
+    if (rst_seen) begin
+      unsent     <= '0;
+      lost_count <= lost_count + 16'(unsent);
+      if (unsent != '0) loss_pending <= 1'b1;
+    end else begin
+      unsent <= unsent + 13'(record_stored) - 13'(transmit_publish);
+      if (record_stored && header_lost) loss_pending <= 1'b0;
+    end
+  end
+
+  assign lost = lost_count;
 
   // Level and high water
   always_ff @(posedge clk or posedge rst) begin

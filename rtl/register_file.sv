@@ -34,6 +34,7 @@ module register_file #(
   input  logic        hram_rst,
   input  logic [12:0] queue_level,
   input  logic [31:0] queue_dropped,
+  input  logic [15:0] queue_lost,
   input  logic [15:0] queue_status,
   output logic [12:0] queue_high_water,
 
@@ -114,7 +115,7 @@ module register_file #(
     request_wdata   <= host_wdata;
     request_core    <= host_address[15:12] == 4'h1 || host_address[15:12] == 4'h2;
     request_mapped  <= host_address[1:0] == 2'b00 && host_address[15:7] == '0
-                       && (host_address[6] ? host_address[5:2] <= 4'd4
+                       && (host_address[6] ? host_address[5:2] <= 4'd5
                                            : host_address[5:2] <= 4'd5 || host_address[5:2] >= 4'd8);
   end
 
@@ -239,7 +240,7 @@ module register_file #(
   logic        queue_toggle;
   logic        queue_return;
   logic        queue_load;
-  logic [60:0] queue_hold;
+  logic [76:0] queue_hold;
 
   assign queue_load = !crossing_hram_rst && queue_return == queue_toggle;
 
@@ -249,7 +250,7 @@ module register_file #(
   end
 
   always_ff @(posedge hram_clk) begin
-    if (queue_load) queue_hold <= {queue_level, queue_dropped, queue_status};
+    if (queue_load) queue_hold <= {queue_level, queue_dropped, queue_lost, queue_status};
   end
 
   // Capture the queue state in sys
@@ -262,6 +263,7 @@ module register_file #(
   /* verilator lint_off PROCASSINIT */
   logic [12:0] level_copy   = '0;
   logic [31:0] dropped_copy = '0;
+  logic [15:0] lost_copy    = '0;
   logic [15:0] status_copy  = '0;
   /* verilator lint_on PROCASSINIT */
 
@@ -275,7 +277,7 @@ module register_file #(
   end
 
   always_ff @(posedge clk) begin
-    if (queue_capture) {level_copy, dropped_copy, status_copy} <= queue_hold;
+    if (queue_capture) {level_copy, dropped_copy, lost_copy, status_copy} <= queue_hold;
   end
 
   cdc_sync sync_queue_ack (.clk(hram_clk), .rst(crossing_hram_rst), .d(queue_ack), .q(queue_return));
@@ -360,6 +362,7 @@ module register_file #(
       5'd18:   sys_read <= {16'd0, status_copy};
       5'd19:   sys_read <= {19'd0, high_water};
       5'd20:   sys_read <= eth_tx_events;
+      5'd21:   sys_read <= {16'd0, lost_copy};
       default: sys_read <= '0;
     endcase
   end

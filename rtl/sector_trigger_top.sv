@@ -165,6 +165,7 @@ module sector_trigger_top (
   logic [31:0] eth_tx_events;
   logic [12:0] queue_level;
   logic [31:0] queue_dropped;
+  logic [15:0] queue_lost;
   logic [15:0] queue_status;
   logic [12:0] queue_high_water;
   logic        core_up;
@@ -204,6 +205,7 @@ module sector_trigger_top (
     .hram_rst           (hram_rst),
     .queue_level        (queue_level),
     .queue_dropped      (queue_dropped),
+    .queue_lost         (queue_lost),
     .queue_status       (queue_status),
     .queue_high_water   (queue_high_water),
     .core_up            (core_up),
@@ -645,6 +647,7 @@ module sector_trigger_top (
     .level            (queue_level),
     .high             (queue_high),
     .dropped          (queue_dropped),
+    .lost             (queue_lost),
     .status           (queue_status),
     .hr_ck            (hr_ck),
     .hr_ck_n          (hr_ck_n),

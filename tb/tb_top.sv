@@ -1209,6 +1209,18 @@ module tb_top;
   always @(negedge probe_hram_rst) if (readout_file != 0) $fwrite(readout_file, "hram_release %0d\n", now());
 `endif
 
+  // Log every memory burst as the device model ends it, for the queue level and lost-record flag
+  always @(u_hyperram.transactions) begin
+    if (readout_file != 0 && !u_hyperram.is_register && u_hyperram.data_bytes > 0) begin
+      $fwrite(readout_file, "hram_burst %s %0d %0d %0d %0d", u_hyperram.is_read ? "R" : "W",
+              u_hyperram.start_address, u_hyperram.data_bytes / 2, u_hyperram.cs_fall_ps, now());
+      if (!u_hyperram.is_read)
+        for (int i = 0; i < 11; i++)
+          $fwrite(readout_file, " %04h", i < u_hyperram.first_count ? u_hyperram.first_words[i] : 16'h0);
+      $fwrite(readout_file, "\n");
+    end
+  end
+
   always @(posedge sys_rst) if (readout_file != 0) $fwrite(readout_file, "sys_reset %0d\n", now());
   always @(negedge sys_rst) if (readout_file != 0) $fwrite(readout_file, "sys_release %0d\n", now());
   always @(posedge core_rst) if (readout_file != 0) $fwrite(readout_file, "core_reset %0d\n", bin_at(now()));

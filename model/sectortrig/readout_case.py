@@ -479,7 +479,7 @@ def check_run(case, sim_dir, bad=()):
     # Every latency change of the case must meet an accept in its own clock and in the next
     changes = [clock for clock, action, _ in case.schedule if action == "latency"]
     if case.spec.get("accept_at_latency_change", False):
-        taken_clocks = set(accepted)
+        taken_clocks = set(accepted) - (set(changes) if "latency_edge" in bad else set())
         missed = [clock for clock in changes if clock not in taken_clocks or clock + 1 not in taken_clocks]
         result.check("latency_edge", not missed,
                      f"no accept taken in the clock of the latency change or the next, at {missed}")

@@ -199,7 +199,10 @@ for entry in "${faults[@]}"; do
   index=$((index + 1))
 done
 selftest_runs+=("word_pointer|word_pointer|margin|")
-selftest_runs+=("reference|design|margin|")
+selftest_runs+=("reference_margin|design|margin|")
+selftest_runs+=("reference_reset_publish|design|reset_publish|")
+selftest_runs+=("reference_reset_hram_stored|design|reset_hram_stored|")
+selftest_runs+=("reference_latency_write|design|latency_write|")
 
 echo "run_readout: self-test, each planted fault must fail its check (${#selftest_runs[@]} runs on $jobs jobs)"
 run_list "$out/selftest.txt" "${selftest_runs[@]}"
@@ -234,20 +237,26 @@ else
   missed=$((missed + 1))
 fi
 
-# Planted faults in the model check, on the reference run
-line=$(grep "^reference|" "$out/selftest.txt")
-IFS='|' read -r _ status summary check_status check_summary _ <<<"$line"
-if [ "${status:-1}" -ne 0 ] || [ "${check_status:-1}" -ne 0 ]; then
-  echo "run_readout:   reference run of margin failed ($summary, model check $check_summary), the model-check faults are judged on it anyway"
-fi
-for bad in frame_bytes queue_level counters; do
-  PYTHONPATH=model python3 -m sectortrig.readout_case check margin --sim "$out/runs/reference" --bad "$bad" \
-    >"$out/runs/reference/check_$bad.log" 2>&1
+# Planted faults in the model check, each on the reference run of its own case
+for name in margin reset_publish reset_hram_stored latency_write; do
+  line=$(grep "^reference_$name|" "$out/selftest.txt")
+  IFS='|' read -r _ status summary check_status check_summary _ <<<"$line"
+  if [ "${status:-1}" -ne 0 ] || [ "${check_status:-1}" -ne 0 ]; then
+    echo "run_readout:   reference run of $name failed ($summary, model check $check_summary), its model-check faults are judged on it anyway"
+  fi
+done
+for entry in margin:frame_bytes margin:queue_level margin:counters reset_publish:publish_reset \
+             reset_hram_stored:queue_level reset_hram_stored:lost_flag reset_hram_stored:queue_lost \
+             latency_write:latency_edge; do
+  name=${entry%%:*}
+  bad=${entry#*:}
+  dir=$out/runs/reference_$name
+  PYTHONPATH=model python3 -m sectortrig.readout_case check "$name" --sim "$dir" --bad "$bad" >"$dir/check_$bad.log" 2>&1
   status=$?
-  if [ "$status" -ne 0 ] && grep -q "FAIL $bad" "$out/runs/reference/check_$bad.log"; then
-    echo "run_readout:   caught  model check --bad $bad"
+  if [ "$status" -ne 0 ] && grep -q "FAIL $bad" "$dir/check_$bad.log"; then
+    echo "run_readout:   caught  model check of $name --bad $bad"
   else
-    echo "run_readout:   MISSED  model check --bad $bad, exit $status"
+    echo "run_readout:   MISSED  model check of $name --bad $bad, exit $status"
     missed=$((missed + 1))
   fi
 done

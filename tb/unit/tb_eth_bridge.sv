@@ -241,6 +241,7 @@ module tb_eth_bridge;
   logic [31:0] tx_events = 32'h5EED_0001;
   logic [12:0] queue_level;
   logic [31:0] queue_dropped;
+  logic [15:0] queue_lost;
   logic [15:0] queue_status;
   logic [12:0] queue_high_water;
 
@@ -272,6 +273,7 @@ module tb_eth_bridge;
     .hram_rst           (hram_rst),
     .queue_level        (queue_level),
     .queue_dropped      (queue_dropped),
+    .queue_lost         (queue_lost),
     .queue_status       (queue_status),
     .queue_high_water   (queue_high_water),
     .core_up            (1'b0),
@@ -303,6 +305,10 @@ module tb_eth_bridge;
     return 32'(step) * 32'h9E37_79B1;
   endfunction
 
+  function automatic logic [15:0] lost_of(int unsigned step);
+    return 16'(step * 16'h3B2D) ^ 16'h5A0F;
+  endfunction
+
   function automatic logic [15:0] status_of(int unsigned step);
     return 16'(step * 16'h6F35) ^ 16'hA5C3;
   endfunction
@@ -316,6 +322,7 @@ module tb_eth_bridge;
 
   assign queue_level   = level_of(queue_step);
   assign queue_dropped = dropped_of(queue_step);
+  assign queue_lost    = lost_of(queue_step);
   assign queue_status  = status_of(queue_step);
 
   // Release hram on its clock edge
@@ -369,6 +376,7 @@ module tb_eth_bridge;
       case (address)
         16'h0040: wanted = {19'd0, level_of(step)};
         16'h0044: wanted = dropped_of(step);
+        16'h0054: wanted = {16'd0, lost_of(step)};
         default:  wanted = {16'd0, status_of(step)};
       endcase
       if (is_bad("queue_state")) wanted ^= 32'd1;
@@ -441,9 +449,9 @@ module tb_eth_bridge;
           $sformatf("QUEUE_HIGH_WATER reads %0d (error %b), hram sees %0d", value, error, queue_high_water));
 
     // Map: the five registers answer, the next address does not, and RO ignores writes
-    for (int address = 16'h0040; address <= 16'h0054; address += 4) begin
+    for (int address = 16'h0040; address <= 16'h0058; address += 4) begin
       file_access(1'b0, 16'(address), 32'd0, 1'b0, error, value, ack_ps);
-      check("queue_map", error == (address == 16'h0054) != is_bad("queue_map"),
+      check("queue_map", error == (address == 16'h0058) != is_bad("queue_map"),
             $sformatf("address %h answers with error %b", address, error));
     end
     foreach (tx_events_values[i]) begin
@@ -458,7 +466,7 @@ module tb_eth_bridge;
     // Read while the queue state moves in every hram cycle
     for (int i = 0; i < 60; i++) begin
       repeat (int'(lfsr % 16'd7)) @(negedge sys_clk);
-      read_state(16'h0040 + 16'(4 * (i % 3)), 1'b0, -1, 1'b0, "running");
+      read_state(i % 4 == 3 ? 16'h0054 : 16'h0040 + 16'(4 * (i % 4)), 1'b0, -1, 1'b0, "running");
     end
 
     // Write high-water levels and read them back

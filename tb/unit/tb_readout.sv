@@ -230,7 +230,7 @@ module tb_readout #(
           expect_high = 1'b1;
           needed["busy_high"] = 1'b1;
         end
-        "reset_core": begin
+        "reset_core", "reset_core_publish": begin
           needed["core_idle_in_reset"] = 1'b1;
           needed["reset_mid_transfer"] = 1'b1;
         end
@@ -340,6 +340,7 @@ module tb_readout #(
   logic [12:0]                     queue_level;
   logic                            queue_high;
   logic [31:0]                     queue_dropped;
+  logic [15:0]                     queue_lost;
   logic [15:0]                     queue_status;
   wire                             hr_ck;
   wire                             hr_ck_n;
@@ -369,6 +370,7 @@ module tb_readout #(
     .level            (queue_level),
     .high             (queue_high),
     .dropped          (queue_dropped),
+    .lost             (queue_lost),
     .status           (queue_status),
     .hr_ck            (hr_ck),
     .hr_ck_n          (hr_ck_n),
@@ -579,18 +581,37 @@ module tb_readout #(
     end
   end
 
-  // Core reset in the middle of a copy
-  task automatic reset_core(int hold_clocks);
+  // Core reset in the middle of a copy, or publish_offset clocks after the start of a copy
+  // The reset is forced just after an edge, so the next edge is the first in reset. A copy
+  // that starts at the next edge shows its start now.
+  task automatic reset_core(int hold_clocks, int publish_offset = -1);
     longint asserted;
     longint asserted_ps;
     longint waited;
+    longint copy_start;
     int     offset;
     waited = 0;
-    while (!(frame_write && frame_write_offset > FRAME_OFFSET_BITS'(8) && frame_write_offset < FRAME_OFFSET_BITS'(30))
-           && waited < 200_000) begin
+    if (publish_offset >= 0) begin
       @(posedge core_clk);
       #1;
-      waited++;
+      while (u_builder.start !== 1'b1 && waited < 200_000) begin
+        @(posedge core_clk);
+        #1;
+        waited++;
+      end
+      copy_start = clock + 1;
+      while (clock + 1 < copy_start + publish_offset) begin
+        @(posedge core_clk);
+        #1;
+      end
+      $fwrite(resets_file, "publish_reset %0d %0d\n", copy_start, clock + 1);
+    end else begin
+      while (!(frame_write && frame_write_offset > FRAME_OFFSET_BITS'(8) && frame_write_offset < FRAME_OFFSET_BITS'(30))
+             && waited < 200_000) begin
+        @(posedge core_clk);
+        #1;
+        waited++;
+      end
     end
     check("reset_mid_transfer", waited < 200_000, "no copy in progress for the core reset");
     offset = frame_write_offset;
@@ -1023,6 +1044,7 @@ module tb_readout #(
                    clock);
         end
         "reset_core": reset_core(entry.argument.atoi());
+        "reset_core_publish": reset_core(20, entry.argument.atoi());
         "reset_hram": reset_hram(longint'(entry.argument.atoi()) * 1000);
         "reset_sys": reset_sys(longint'(entry.argument.atoi()) * 1000);
         "clear_restarted": begin
@@ -1125,6 +1147,7 @@ module tb_readout #(
       file = $fopen({out_dir, "/counters.txt"}, "w");
       $fwrite(file, "events %0d\ndropped %0d\nqueue_dropped %0d\nwaiting %0d\nlevel %0d\nevents_sent %0d\n",
               events, dropped, queue_dropped, waiting, queue_level, events_sent);
+      $fwrite(file, "queue_lost %0d\n", queue_lost);
       $fwrite(file, "accepts_refused %0d\n", accepts_refused);
       $fwrite(file, "accepts_delivered %0d\naccepts_held %0d\nlevel_peak %0d\nbacklog_peak %0d\nbusy_clocks %0d\n",
               accepts_delivered, accepts_held, level_peak, backlog_peak, busy_clocks);
