@@ -396,3 +396,45 @@ exists and passes in the current tree.
      - passes, 14 CI cases; the builder alone reaches 174.28 and 176.96 MHz, where it failed
        at 154.39 and 162.15 MHz (``runs/ooc-core-paths``); not yet placed and routed on the
        full device
+   * - Q1
+     - An hram reset with records in the HyperRAM loses them without a count, so the server
+       cannot tell them from events that were never accepted.
+     - moderate
+     - The queue follows the records released from the frame FIFO and not yet read back, adds
+       them at the reset to ``QUEUE_LOST`` (hram domain, to sys through the queue copy), and
+       sets flag bit 2 in the next frame that it stores.
+     - Readout unit case ``reset_hram_stored`` (records held by PAUSE), checks ``queue_lost``
+       and ``lost_flag``
+     - passes in the readout chain bench, 14 records lost and counted and the next frame
+       flagged; both checks fail on their planted faults
+   * - Q2
+     - A core reset discards the waiting accepts and the copy in progress without counting
+       them.
+     - moderate
+     - The builder keeps both numbers in registers without a reset and adds them to the
+       dropped event count (``EVENTS_DROPPED``, header and flag bit 0) three cycles after the
+       reset.
+     - Readout unit cases ``reset_core`` and ``reset_publish``, check ``counters``
+     - passes in the readout chain bench, 27 events dropped by seven resets in
+       ``reset_publish``
+   * - Q3
+     - The model sent a record that a core reset in the five cycles between the end of its
+       copy and its publish drops in the RTL, and applied an ``ACCEPT_LATENCY`` write one
+       cycle before the builder does.
+     - moderate
+     - The specification fixes the publish in cycle S + 53 and the latency of the cycle before
+       the accept, which is the RTL's behaviour, and the model follows both.
+     - Readout unit cases ``reset_publish`` (core resets 48 to 54 cycles after a copy start,
+       check ``publish_reset``) and ``latency_write`` (accepts in the cycle before, of and
+       after each change, check ``latency_edge``), ``test_readout_case.py``
+     - passes in the readout chain bench, and each check fails on its planted fault
+   * - Q4
+     - The queue level in the frame header was checked only against bounds.
+     - minor
+     - The queue moves whole records one at a time, so the specification gives the exact
+       level in terms of the HyperRAM bursts, and both checks apply that rule to the bursts
+       seen at the device model.
+     - Check ``queue_level`` of every readout unit case, ``frame_level`` of the top-level
+       cases
+     - passes in the readout chain bench and the top-level CI cases, and fails on its planted
+       fault
