@@ -4,8 +4,8 @@ Design review
 The architecture was reviewed against the requirements by working concrete cases through it.
 Every fault that could be shown is listed below with its fix and the test or run that covers
 it. Rows R1 to R15 come from the review of the plan, rows C1 to C6 from a second reading of
-the plan, row A1 from the first full-device runs, and rows L1 to L9 from the review of the
-threshold loop's storage. The last column says whether that test exists and passes in the
+the plan, row A1 from the first full-device runs, rows L1 to L9 from the review of the
+threshold loop's storage, and row T1 from a review of the top-level testbench's checks. The last column says whether that test exists and passes in the
 current tree.
 
 .. list-table::
@@ -253,3 +253,15 @@ current tree.
        of the interface lists both cases.
      - Loop unit case ``jump`` reads patches 0 to 5 in the cycles of their writes
      - passes, and fails without the pass-around
+   * - T1
+     - The top-level testbench logged every link's arrival but compared it with nothing, so a
+       capture stage gained or lost, or an ``ARRIVAL`` register that reads another link, passed
+       every case.
+     - moderate
+     - Every arrival measured at a frame mark, and every ``ARRIVAL`` read at the end, is
+       checked against the core cycle that the capture range of :doc:`latency` gives for the
+       link's latency, skew and drift.
+     - Checks ``arrival_expected`` and ``arrival_register`` in every top-level case, and
+       ``+bad=arrival_expected`` in ``tb/run_bad_checks.sh``
+     - passes in cases ``night``, ``relock``, ``drift_retrain`` and ``reset_copy``, and fails
+       with the expectation one bin late (96 failures on ``night``)

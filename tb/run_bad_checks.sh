@@ -10,6 +10,7 @@ jobs=${1:-2}
 plan=(
   "night|+bad=core_offset,tap_duplicate,tap_continuity,pin_tap,latency_constant,latency_limit,latency_limit_delay15,trig_eye,register_setup,links_up_at_start,core_access_ok,no_host_hang,core_fails_count,case_files,output_files,frame_preamble,frame_fcs,frame_type,frame_tx_error,tx_events_count,hram_model_errors,readout_drained,readout_registers|core_offset tap_duplicate tap_continuity pin_tap latency_constant latency_limit latency_limit_delay15 trig_eye register_setup links_up_at_start core_access_ok no_host_hang core_fails_count case_files output_files frame_preamble frame_fcs frame_type frame_tx_error tx_events_count hram_model_errors readout_drained readout_registers"
   "night|+expect_latency_bins=0|latency_expected"
+  "night|+bad=arrival_expected,arrival_register|arrival_expected arrival_register"
   "night|+expect_pin_stages=9|pin_tap"
   "night|+max_bins=3000|run_time"
   "night|+probes +bad=timeout_edge,timeout_next_access,first_cycle_core,first_cycle_sys,first_cycle_sys_core,sys_reset_asserted,sys_reset_no_ack,stop_core_reset,down_access_error,sys_port_answers,settings_survive|timeout_edge timeout_next_access first_cycle_core first_cycle_sys first_cycle_sys_core sys_reset_asserted sys_reset_no_ack stop_core_reset down_access_error sys_port_answers settings_survive"

@@ -177,7 +177,8 @@ module tb_top;
   // Checks whose bad expectation is a changed limit or value rather than a forced failure
   function automatic bit limit_hooked(string name);
     return name inside {"pull_masked_1us", "return_realign", "mark_down", "latency_limit", "stop_trig_zero",
-                        "stop_busy_one", "down_access_error", "settings_survive", "timeout_edge", "offset_tap"};
+                        "stop_busy_one", "down_access_error", "settings_survive", "timeout_edge", "offset_tap",
+                        "arrival_expected"};
   endfunction
 
   function automatic void check(string name, bit ok, string message);
@@ -611,6 +612,11 @@ module tb_top;
   logic [11:0] previous_arrival_valid = '0;
   int     arrival_min [LINKS];
   int     arrival_max [LINKS];
+  longint arrival_mark [LINKS];
+  int     arrival_checks [LINKS];
+  longint arrival_logged [LINKS];
+  longint up_since [LINKS];
+  longint aligned_bin = NO_BIN;
   bit     stop_active = 0;
 
   // Drift state, expecting the link to stay up (0) or to retrain once (1)
@@ -635,11 +641,45 @@ module tb_top;
       move_deviation[l] = -1;
       arrival_min[l] = 1 << 20;
       arrival_max[l] = -1;
+      arrival_mark[l] = NO_BIN;
+      arrival_checks[l] = 0;
+      up_since[l] = NO_BIN;
     end
   end
 
   function automatic bit host_masked(int l);
     return shadow.exists('h100C) && shadow['h100C][l];
+  endfunction
+
+  // Capture from the end of the last code of a bin at the pins to the end of the core cycle that
+  // writes it, the middle of the range that the latency budget gives (backplane 3.75 to 4.75 bins,
+  // cable 4.25 to 5). The arrival is the core cycle whose end lies within half a bin of it. The
+  // guard is how far training may leave the sampling point off the centre of the eye.
+  localparam longint CAPTURE_MID_PS [2] = '{34000, 37000};
+  localparam longint CAPTURE_GUARD_PS [2] = '{500, 25};
+
+  // Check an arrival measured at the write of the link's frame mark j against its pin timing
+  function automatic void check_arrival(int l, longint value, longint j, string source);
+    string name = l < BOARDS ? $sformatf("board_%0d", l) : $sformatf("cable_%0d", l - BOARDS);
+    int kind = l < BOARDS ? 0 : 1;
+    longint middle = CAPTURE_MID_PS[kind] + (bad("arrival_expected") ? BIN_PS : 0);
+    longint code_end = link_bin_start(l, j) + BIN_PS;
+    longint write_end = bin_start(j + value + core_offset + 1) + core_phase_ps;
+    longint capture = write_end - code_end;
+    longint distance = capture > middle ? capture - middle : middle - capture;
+    longint expected = value + floor_div(middle - capture + BIN_PS / 2, BIN_PS);
+    arrival_checks[l]++;
+    check("arrival_expected", distance <= BIN_PS / 2 + CAPTURE_GUARD_PS[kind],
+          $sformatf("%s %s: arrival %0d at link bin %0d, expected %0d from latency %0d and %0d ps at the pins (capture %0d ps)",
+                    name, source, value, j, expected, link_latency[l], code_end - bin_start(j + link_latency[l] + 1), capture));
+    if (arrival_checks[l] == 1 || value != arrival_logged[l])
+      log_event({"arrival_capture_ps_", name}, $sformatf("%0d for arrival %0d at link bin %0d", capture, value, j));
+    arrival_logged[l] = value;
+  endfunction
+
+  // Latest frame mark of a link that lies at least 64 bins before time t
+  function automatic longint settled_mark(int l, longint t);
+    return floor_div(link_bin_at(l, t) - 64, FRAME_BINS) * FRAME_BINS;
   endfunction
 
   function automatic void sample_links(longint t);
@@ -757,6 +797,17 @@ module tb_top;
         if (value < arrival_min[l]) arrival_min[l] = value;
         if (value > arrival_max[l]) arrival_max[l] = value;
       end
+
+      // Check the arrival of every frame mark that the link was up for, once the core bin is aligned
+      if (link_up[l] && !previous_up[l]) up_since[l] = t;
+      if (aligned && core_offset >= 0 && arrival_valid[l] && link_up[l]) begin
+        longint j = settled_mark(l, t);
+        if (j != arrival_mark[l] && link_bin_start(l, j) >= bin_start(aligned_bin)
+            && up_since[l] <= link_bin_start(l, j) + 16 * BIN_PS) begin
+          arrival_mark[l] = j;
+          check_arrival(l, longint'(arrival[l]), j, "at its mark");
+        end
+      end
     end
     previous_up = link_up;
     previous_arrival_valid = arrival_valid;
@@ -782,6 +833,7 @@ module tb_top;
           aligned_from = sync_bin_after_release + align_margin_bins;
         end else begin
           aligned = 1;
+          aligned_bin = m_now;
           close_gap(m_now);
           log_event("core_aligned_bin", $sformatf("%0d", m_now));
           if (readout_file != 0) $fwrite(readout_file, "core_sync %0d\n", sync_bin_after_release);
@@ -2103,6 +2155,26 @@ module tb_top;
     log_event("hram_longest_cs_low_ps", $sformatf("%0d", u_hyperram.longest_cs_low_ps));
   endtask
 
+  // Read every link's ARRIVAL register and check it against the pin timing
+  task automatic read_arrivals();
+    require("arrival_register");
+    require("arrival_expected");
+    for (int l = 0; l < LINKS; l++) begin
+      host_result_t r;
+      host_access(1'b0, 16'('h1040 + 4 * l), 32'h0, r);
+      check("arrival_register", r.done && !r.error && r.rdata[31] == arrival_valid[l]
+                                && (!r.rdata[31] || r.rdata[10:0] == arrival[l]),
+            $sformatf("ARRIVAL of link %0d reads %h error %b, measured %b %0d", l, r.rdata, r.error,
+                      arrival_valid[l], arrival[l]));
+      if (r.done && !r.error && r.rdata[31] && link_up[l])
+        check_arrival(l, longint'(r.rdata[10:0]), settled_mark(l, now()), "in its register");
+      else if (plugged[l])
+        check("arrival_register", 1'b0, $sformatf("link %0d is plugged but not up with an arrival at the end", l));
+      check("arrival_expected", arrival_checks[l] > 0 || !plugged[l],
+            $sformatf("link %0d: no arrival was checked", l));
+    end
+  endtask
+
   // Results
 
   function automatic bit in_gap(longint read_m, longint trigger_m);
@@ -2469,6 +2541,7 @@ module tb_top;
     host_claim();
     host_release();
     drain_readout();
+    read_arrivals();
     compare_core_fails();
     finish_run();
     report_and_exit();
