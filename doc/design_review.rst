@@ -5,7 +5,7 @@ The architecture was reviewed against the requirements by working concrete cases
 Every fault that could be shown is listed below with its fix and the test or run that covers
 it. Rows R1 to R15 come from the review of the plan, rows C1 to C6 from a second reading of
 the plan, row A1 from the first full-device runs, rows L1 to L9 from the review of the
-threshold loop's storage, and row T1 from a review of the top-level testbench's checks. The last column says whether that test exists and passes in the
+threshold loop's storage, and rows T1 and T2 from a review of the top-level testbench's checks. The last column says whether that test exists and passes in the
 current tree.
 
 .. list-table::
@@ -265,3 +265,15 @@ current tree.
        ``+bad=arrival_expected`` in ``tb/run_bad_checks.sh``
      - passes in cases ``night``, ``relock``, ``drift_retrain`` and ``reset_copy``, and fails
        with the expectation one bin late (96 failures on ``night``)
+   * - T2
+     - No top-level case put a core reset into a copy. The case writer left out accepts near a
+       master clock stop, and the testbench recorded the core reset where it asserted, about
+       125 bins after the core clock had stopped, so the model would have finished a copy that
+       the stopped design never finished.
+     - moderate
+     - Accepts placed before a stop on purpose are kept, and the core reset is recorded at the
+       first core cycle that the stopped clock never ran.
+     - Top-level cases ``reset_copy`` (CI) and ``reset_copy_long`` (after an accept FIFO
+       overflow)
+     - ``reset_copy`` passes: the stop meets the copy after 12 frame FIFO words, the reset takes
+       that event and the waiting one, and the other 4 frames equal the model byte for byte

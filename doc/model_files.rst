@@ -79,7 +79,11 @@ list of bins and rules: ``{"at": [bins]}``, ``{"random": {"from", "count", "mean
 "min_gap"}}`` with exponential gaps drawn from the case seed, and ``{"burst": {"at", "count",
 "gap"}}``. Accepts from 256 bins before a ``stop_master`` until 160 bins after the first frame
 mark that follows its end plus 1,300 bins are left out, because the core bin is not aligned to
-the master then and the ring lacks their bins. ``sys_registers`` adds writes of sys registers
+the master then and the ring lacks their bins. The bins of ``accepts_before_stop`` are kept, each
+between 256 and 8 bins before a stop, so that the core reset of the stop can meet a copy into
+the frame FIFO. Such a case names the events that the reset must take (``expect_reset_lost``,
+written as ``reset_lost`` into ``case.txt``), and the model must take exactly that many, one of
+them in its copy. ``sys_registers`` adds writes of sys registers
 (``SECTOR_ID``, ``MAC_DEST``) to ``registers.txt``.
 
 A case in link test mode (``link_test`` in its JSON file) carries the PRBS-7 sequence of every
@@ -115,7 +119,9 @@ File                Record
                     ``released b count`` (the frame FIFO's released count as its writer sees it from core
                     bin b), ``latency b value`` (``ACCEPT_LATENCY`` from core bin b), ``lags codes hits``
                     (core bin minus the bins of the tapped codes and hits), ``core_sync m`` (master bin of the
-                    first sync mark after a core reset), ``core_reset m``, ``hram_reset t``, ``hram_release t``,
+                    first sync mark after a core reset), ``core_reset m`` (``first_bin`` plus the case bin
+                    of the first core cycle that the reset stopped, numbered as the accepts),
+                    ``hram_reset t``, ``hram_release t``,
                     ``sys_reset t``, ``sys_release t`` (ps), ``first_bin``, ``start_ps``, ``core_phase_ps``,
                     ``core_offset``, and at the end ``register NAME value`` and the frame counts
 =================== =====================================================================================

@@ -281,7 +281,7 @@ module tb_top;
         if (key == "bins") begin case_bins = int'(value); seen_bins = 1; end
         else if (key == "seed") case_seed = int'(value);
         else if (key == "drift_ps") drift_ps = int'(value);
-        else if (key == "margin_sent" || key == "margin_dropped") ;
+        else if (key == "margin_sent" || key == "margin_dropped" || key == "reset_lost") ;
         else begin
           bit matched = 0;
           for (int l = 0; l < LINKS; l++) begin
@@ -1223,6 +1223,8 @@ module tb_top;
   logic [7:0] released_last = '0;
   int         latency_last = -1;
   longint     unaligned_accepts = 0;
+  longint     last_case_bin = NO_BIN;
+  longint     last_case_bin_rise = 0;
 
 `ifdef TB_READOUT
   wire        probe_accept          = `TB_READOUT.accept;
@@ -1230,6 +1232,17 @@ module tb_top;
   wire        probe_clear_timestamp = `TB_READOUT.clear_timestamp;
   wire [7:0]  probe_released        = `TB_READOUT.u_frame_fifo.released_seen;
   wire        probe_hram_rst        = `TB_READOUT.hram_rst;
+  wire        probe_frame_write     = `TB_READOUT.u_frame_fifo.write_enable;
+  wire        probe_frame_publish   = `TB_READOUT.u_frame_fifo.write_publish;
+  int         frame_words = 0;
+
+  // Count the frame FIFO words of the copy in progress, for the record of a core reset
+  always @(negedge core_clk) begin
+    if (core_rst || probe_frame_publish) frame_words = 0;
+    else if (probe_frame_write) frame_words++;
+  end
+
+  always @(posedge core_rst) log_event("core_reset_frame_words", $sformatf("%0d", frame_words));
 
   always @(negedge core_clk) begin
     longint m_now;
@@ -1238,6 +1251,8 @@ module tb_top;
       m_now = floor_div(now() - core_phase_ps - start_ps, BIN_PS);
       if (aligned) begin
         b = m_now - floor_mod(m_now - longint'(core_bin), FRAME_BINS) - first_bin;
+        last_case_bin = b;
+        last_case_bin_rise = last_core_rise;
         if (latency_last < 0) $fwrite(readout_file, "lags %0d %0d\n", floor_mod(longint'(core_bin) - longint'(tap_codes_bin), FRAME_BINS),
                                        floor_mod(longint'(core_bin) - longint'(tap_hits_bin), FRAME_BINS));
         if (int'(probe_accept_latency) != latency_last) begin
@@ -1263,7 +1278,18 @@ module tb_top;
 
   always @(posedge sys_rst) if (readout_file != 0) $fwrite(readout_file, "sys_reset %0d\n", now());
   always @(negedge sys_rst) if (readout_file != 0) $fwrite(readout_file, "sys_release %0d\n", now());
-  always @(posedge core_rst) if (readout_file != 0) $fwrite(readout_file, "core_reset %0d\n", bin_at(now()));
+  // Record a core reset at the first core cycle that it stops, in the numbering of the accepts.
+  // The master clock stop that causes it stops the core clock long before the reset asserts, and
+  // the cycles in between never run.
+  always @(posedge core_rst) begin
+    longint stopped;
+    stopped = last_case_bin + (last_core_rise > last_case_bin_rise ? 1 : 0);
+    if (readout_file != 0 && last_case_bin != NO_BIN)
+      $fwrite(readout_file, "core_reset %0d\n", first_bin + stopped);
+    else if (readout_file != 0)
+      $fwrite(readout_file, "core_reset %0d\n", bin_at(now()));
+    last_case_bin = NO_BIN;
+  end
 
   // Host bus
 

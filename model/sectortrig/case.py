@@ -462,9 +462,19 @@ class Case:
 
         # Leave out accepts from a master clock stop until the core bin is aligned again,
         # whose core bin and event rows the design does not have
+        stops = [start for start, action, _ in self.events if action == "stop_master"]
         windows = [(start - 256, next_mark(start + int(args[0]) + RELOCK_BINS) + 160)
                    for start, action, args in self.events if action == "stop_master"]
-        return [n for n in bins if not any(low <= n < high for low, high in windows)]
+        bins = [n for n in bins if not any(low <= n < high for low, high in windows)]
+
+        # Keep the accepts that a case places just before a stop on purpose, so that the core
+        # reset meets a copy in progress and accepts still waiting
+        kept = [int(n) for n in self.spec.get("accepts_before_stop", [])]
+        for n in kept:
+            if not any(start - 256 <= n < start - 8 for start in stops):
+                raise ValueError(f"{self.name}: accept {n} is not in the 256 bins before a master "
+                                 f"clock stop, or too close to it")
+        return sorted(set(bins) | set(kept))
 
     # Predict the design's mask timeline for the expected tap
     def predicted_timeline(self):
@@ -521,6 +531,8 @@ class Case:
         lines.append(f"drift_ps {int(self.spec.get('drift_ps', 0))}")
         for key, value in zip(("margin_sent", "margin_dropped"), self.spec.get("expect_margins", [])):
             lines.append(f"{key} {int(value)}")
+        if "expect_reset_lost" in self.spec:
+            lines.append(f"reset_lost {int(self.spec['expect_reset_lost'])}")
         return lines
 
 

@@ -71,6 +71,7 @@ def read_case(case_dir):
     try:
         case["bins"] = values["bins"]
         case["margins"] = [values[key] for key in ("margin_sent", "margin_dropped") if key in values]
+        case["reset_lost"] = values.get("reset_lost")
         case["latency"] = ([values[f"bp_latency_{k}"] for k in range(8)]
                            + [values[f"cable_latency_{c}"] for c in range(4)])
     except KeyError as missing:
@@ -353,8 +354,24 @@ def check_case(name, case_dir=None, sim_dir=None, relock_bins=RELOCK_BINS, bad_f
         report.fail("pins", f"{len(bad)} bins differ from the tap, first {common[bad[0]]}", len(bad))
 
     # Compare the event frames captured at the RGMII pins
-    check_frames(report, name, case["bins"], case["accepts"], bins, masks, result.codes, result.hits,
-                 D, case["registers"], sim_dir, bad_frames, case["margins"])
+    model = check_frames(report, name, case["bins"], case["accepts"], bins, masks, result.codes,
+                         result.hits, D, case["registers"], sim_dir, bad_frames, case["margins"])
+
+    # A case that stops the core during a copy must see the reset take that copy and the
+    # accepts behind it, exactly as many as it names
+    if case["reset_lost"] is not None:
+        lost = [event for event in model.events if event.fate == "reset"]
+        copying = [event.number for event in lost if event.margin is not None]
+        print(f"check {name}: core resets took events {[event.number for event in lost]}, "
+              f"{len(copying)} of them in their copy", flush=True)
+        if len(lost) != case["reset_lost"] or len(copying) != 1:
+            report.fail("frame_reset", f"core resets took {len(lost)} events ({len(copying)} in their "
+                                       f"copy), the case expects {case['reset_lost']} with one copy")
+
+        # The design must have been writing that copy into the frame FIFO as well
+        words = [int(parts[1]) for _, parts in latency_records if parts[0] == "core_reset_frame_words"]
+        if not any(words):
+            report.fail("frame_reset", f"no core reset met a copy in the frame FIFO (words written {words})")
 
     changes = len(result.loop.events)
     status = "FAIL" if report.failures else "PASS"
