@@ -160,4 +160,6 @@ reset began and the queue had taken it from the frame FIFO before that reset end
 ``released`` count shows it, up to 4 bins late). A frame still waiting in the frame FIFO must
 survive the reset. Every frame that arrives must be one that the model sends. ``EVENTS`` and
 ``EVENTS_DROPPED`` must equal the model's accept and drop counts and ``QUEUE_DROPPED`` must be
-zero. An event whose bins the tap never showed fails the check.
+zero. ``EVENTS_DROPPED`` must also equal the number of the model's events that were not sent,
+whatever their cause, and ``QUEUE_LOST`` the number of the model's frames that never arrived.
+An event whose bins the tap never showed fails the check.

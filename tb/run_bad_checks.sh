@@ -56,7 +56,7 @@ tr '\n' '\0' < build/sim/bad/list | xargs -0 -P "$jobs" -I{} bash -c 'run_one "$
 
 # Event frame comparison of the model check, on the night run whose only bad expectation is its latency
 export PYTHONPATH="$root/model${PYTHONPATH:+:$PYTHONPATH}"
-for fault in frame_bytes frame_counters frame_level; do
+for fault in frame_bytes frame_counters frame_level readout_dropped queue_lost; do
   python3 -m sectortrig.check night --case-dir build/sim/bad_bad2/case --sim-dir build/sim/bad_bad2 \
     --bad "$fault" > "build/sim/bad/check_$fault.log" 2>&1
   status=$?

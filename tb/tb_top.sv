@@ -2155,9 +2155,10 @@ module tb_top;
     host_result_t r;
     longint quiet = 0;
     longint waited = 0;
-    int addresses [6] = '{'h1020, 'h1024, 'h0044, 'h0050, 'h0040, 'h1028};
-    string names [6] = '{"EVENTS", "EVENTS_DROPPED", "QUEUE_DROPPED", "ETH_TX_EVENTS", "QUEUE_LEVEL", "READOUT_STATUS"};
-    logic [31:0] values [6];
+    int addresses [7] = '{'h1020, 'h1024, 'h0044, 'h0050, 'h0040, 'h1028, 'h0054};
+    string names [7] = '{"EVENTS", "EVENTS_DROPPED", "QUEUE_DROPPED", "ETH_TX_EVENTS", "QUEUE_LEVEL", "READOUT_STATUS",
+                         "QUEUE_LOST"};
+    logic [31:0] values [7];
     require("readout_drained");
 `ifdef TB_READOUT
     while (quiet < READOUT_QUIET_BINS && waited < READOUT_DRAIN_LIMIT_BINS) begin

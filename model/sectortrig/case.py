@@ -607,6 +607,10 @@ def write_model_outputs(case, result, out_dir):
                               case.playout_delay, case.registers(), case.accepts(), case.events)
     write_predicted_run(out, case, frames)
 
+    # Add the lost record count, which a queue that takes every frame at once never raises
+    with open(out / "readout.txt", "a") as handle:
+        handle.write("register QUEUE_LOST 0\n")
+
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the stimulus files of a case.")

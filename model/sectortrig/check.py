@@ -10,7 +10,9 @@ from .case import (CASE_BUILD, CHANNEL, CONTROL, LIMITS_7, LIMITS_19, LINK_MASK,
                    LOOP_GATE, MARK, PLAYOUT_DELAY, ROOT, SETPOINT_7, SETPOINT_19, THRESHOLD,
                    second_mark, next_mark)
 from .geometry import NUM_CHANNELS, NUM_LINKS, NUM_LOCAL, NUM_PATCHES
-from .event_frames import FrameCheckError, check_frames
+from . import frame as fr
+from . import ring
+from .event_frames import FrameCheckError, check_frames, read_frames, read_readout_log
 from .loop import LoopSettings
 from .replay import CoreSettings, replay, segments
 from .taps import TapError, parse_pins, parse_tap
@@ -364,7 +366,7 @@ def check_case(name, case_dir=None, sim_dir=None, relock_bins=RELOCK_BINS, bad_f
         copying = [event.number for event in lost if event.margin is not None]
         print(f"check {name}: core resets took events {[event.number for event in lost]}, "
               f"{len(copying)} of them in their copy", flush=True)
-        if len(lost) != case["reset_lost"] or len(copying) != 1:
+        if len(lost) != case["reset_lost"] + ("frame_reset" in bad_frames) or len(copying) != 1:
             report.fail("frame_reset", f"core resets took {len(lost)} events ({len(copying)} in their "
                                        f"copy), the case expects {case['reset_lost']} with one copy")
 
@@ -372,6 +374,8 @@ def check_case(name, case_dir=None, sim_dir=None, relock_bins=RELOCK_BINS, bad_f
         words = [int(parts[1]) for _, parts in latency_records if parts[0] == "core_reset_frame_words"]
         if not any(words):
             report.fail("frame_reset", f"no core reset met a copy in the frame FIFO (words written {words})")
+
+    check_losses(report, name, sim_dir, model, bad_frames)
 
     changes = len(result.loop.events)
     status = "FAIL" if report.failures else "PASS"
@@ -384,6 +388,33 @@ def check_case(name, case_dir=None, sim_dir=None, relock_bins=RELOCK_BINS, bad_f
     return 0 if not report.failures else 1
 
 
+def check_losses(report, name, sim_dir, model, bad=()):
+    """Dropped and lost event counts as the registers show them at the end of a case.
+
+    bad names checks whose expectation is moved by one, to show that they fail."""
+    log = read_readout_log(sim_dir / "readout.txt")
+    frames = [item for item in read_frames(sim_dir / "frames.txt")
+              if not item.note and len(item.data) == fr.FRAME_BYTES and fr.fcs_ok(item.data)]
+
+    # Every event that is not sent counts as dropped, those of a core reset included
+    unsent = sum(1 for event in model.events if event.fate != ring.SENT) + ("readout_dropped" in bad)
+    dropped = log.registers.get("EVENTS_DROPPED")
+    if dropped != unsent:
+        report.fail("readout_dropped", f"EVENTS_DROPPED reads {dropped}, {unsent} of "
+                                       f"{len(model.events)} events were not sent")
+
+    # Records lost from the HyperRAM queue are the sent events whose frame never arrived
+    arrived = {int.from_bytes(item.data[fr.OFFSET_EVENT:fr.OFFSET_EVENT + 4], "big") for item in frames}
+    lost = sorted(number for number in model.frames
+                  if number not in arrived and number not in model.unknown_bins)
+    counted = log.registers.get("QUEUE_LOST")
+    if counted != (len(lost) + ("queue_lost" in bad)) % 65536:
+        report.fail("queue_lost", f"QUEUE_LOST reads {counted}, {len(lost)} records never arrived "
+                                  f"(events {lost[:6]})")
+    print(f"check {name}: losses: EVENTS_DROPPED {dropped} for {unsent} events not sent, "
+          f"QUEUE_LOST {counted} for {len(lost)} records that never arrived", flush=True)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Check the design's tap against the model.")
     parser.add_argument("name")
@@ -392,7 +423,8 @@ def main(argv=None):
     parser.add_argument("--relock-bins", type=int, default=RELOCK_BINS,
                         help="bins after a master clock stop before the core may sync again")
     parser.add_argument("--bad", default="",
-                        help="deliberately bad frame expectations: frame_bytes, frame_counters, frame_level, frame_hram_loss")
+                        help="deliberately bad frame expectations: frame_bytes, frame_counters, frame_level, "
+                             "frame_lost_flag, frame_hram_loss, frame_reset, readout_dropped, queue_lost")
     args = parser.parse_args(argv)
     bad = {item for item in args.bad.split(",") if item}
     try:
