@@ -5,8 +5,8 @@ The architecture was reviewed against the requirements by working concrete cases
 Every fault that could be shown is listed below with its fix and the test or run that covers
 it. Rows R1 to R15 come from the review of the plan, rows C1 to C6 from a second reading of
 the plan, row A1 from the first full-device runs, rows L1 to L9 from the review of the
-threshold loop's storage, rows Q1 to Q4 from the review of the readout's losses, and rows T1 and
-T2 from a review of the top-level testbench's checks. The last column says whether that test
+threshold loop's storage, rows Q1 to Q4 from the review of the readout's losses, and rows T1 to
+T3 from a review of the top-level testbench's checks. The last column says whether that test
 exists and passes in the current tree.
 
 .. list-table::
@@ -306,8 +306,8 @@ exists and passes in the current tree.
        link's latency, skew and drift.
      - Checks ``arrival_expected`` and ``arrival_register`` in every top-level case, and
        ``+bad=arrival_expected`` in ``tb/run_bad_checks.sh``
-     - passes in cases ``night``, ``relock``, ``drift_retrain`` and ``reset_copy``, and fails
-       with the expectation one bin late (96 failures on ``night``)
+     - passes in the 16 CI cases at c0ff272 (1,914 arrivals at frame marks, 192 registers), and
+       fails with the expectation one bin late (96 failures on ``night``)
    * - T2
      - No top-level case put a core reset into a copy. The case writer left out accepts near a
        master clock stop, and the testbench recorded the core reset where it asserted, about
@@ -318,5 +318,19 @@ exists and passes in the current tree.
        first core cycle that the stopped clock never ran.
      - Top-level cases ``reset_copy`` (CI) and ``reset_copy_long`` (after an accept FIFO
        overflow)
-     - ``reset_copy`` passes: the stop meets the copy after 12 frame FIFO words, the reset takes
-       that event and the waiting one, and the other 4 frames equal the model byte for byte
+     - ``reset_copy`` passes at c0ff272: the stop meets the copy after 12 frame FIFO words, the
+       reset drops that event and the waiting one and counts both (``EVENTS_DROPPED`` 2, and the
+       next frame's header), and the other 4 frames equal the model byte for byte
+   * - T3
+     - The top-level testbench never read ``QUEUE_LOST``, and compared ``EVENTS_DROPPED`` only
+       with the model's own drop count, so a design and a model that both left a core reset's
+       discards out of the count passed.
+     - minor
+     - The testbench reads ``QUEUE_LOST`` at the end of every case, and the checker requires
+       ``EVENTS_DROPPED`` to equal the events that were not sent and ``QUEUE_LOST`` the frames
+       that never arrived.
+     - Checks ``readout_dropped`` and ``queue_lost`` of every top-level case, case
+       ``readout_losses`` (CI) and ``readout_losses_long`` (records stored in the HyperRAM)
+     - ``readout_losses_long`` passes: 2 events dropped by the core reset and counted, 5 records
+       lost at the hram reset and read back from ``QUEUE_LOST``, the next frame flagged; the run
+       of ``reset_copy`` on the RTL before the count fails ``readout_dropped``
