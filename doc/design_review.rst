@@ -6,7 +6,7 @@ Every fault that could be shown is listed below with its fix and the test or run
 it. The letter of a row says where the fault was found: R in the review of the plan, C in a
 second reading of the plan, A in the first full-device runs, L in the threshold loop, B in the
 interface timing budgets and the pin plan, P in the flow, T in the worst paths of the
-full-device runs, and other letters as their rows say. The last column says whether that test
+full-device runs, Q in the readout's losses and E in the checks of the top-level testbench. The last column says whether that test
 exists and passes in the current tree.
 
 .. list-table::
@@ -438,3 +438,41 @@ exists and passes in the current tree.
        cases
      - passes in the readout chain bench and the top-level CI cases, and fails on its planted
        fault
+   * - E1
+     - The top-level testbench logged every link's arrival but compared it with nothing, so a
+       capture stage gained or lost, or an ``ARRIVAL`` register that reads another link, passed
+       every case.
+     - moderate
+     - Every arrival measured at a frame mark, and every ``ARRIVAL`` read at the end, is
+       checked against the core cycle that the capture range of :doc:`latency` gives for the
+       link's latency, skew and drift.
+     - Checks ``arrival_expected`` and ``arrival_register`` in every top-level case, and
+       ``+bad=arrival_expected`` in ``tb/run_bad_checks.sh``
+     - passes in the 16 CI cases at c0ff272 (1,914 arrivals at frame marks, 192 registers), and
+       fails with the expectation one bin late (96 failures on ``night``)
+   * - E2
+     - No top-level case put a core reset into a copy. The case writer left out accepts near a
+       master clock stop, and the testbench recorded the core reset where it asserted, about
+       125 bins after the core clock had stopped, so the model would have finished a copy that
+       the stopped design never finished.
+     - moderate
+     - Accepts placed before a stop on purpose are kept, and the core reset is recorded at the
+       first core cycle that the stopped clock never ran.
+     - Top-level cases ``reset_copy`` (CI) and ``reset_copy_long`` (after an accept FIFO
+       overflow)
+     - ``reset_copy`` passes at c0ff272: the stop meets the copy after 12 frame FIFO words, the
+       reset drops that event and the waiting one and counts both (``EVENTS_DROPPED`` 2, and the
+       next frame's header), and the other 4 frames equal the model byte for byte
+   * - E3
+     - The top-level testbench never read ``QUEUE_LOST``, and compared ``EVENTS_DROPPED`` only
+       with the model's own drop count, so a design and a model that both left a core reset's
+       discards out of the count passed.
+     - minor
+     - The testbench reads ``QUEUE_LOST`` at the end of every case, and the checker requires
+       ``EVENTS_DROPPED`` to equal the events that were not sent and ``QUEUE_LOST`` the frames
+       that never arrived.
+     - Checks ``readout_dropped`` and ``queue_lost`` of every top-level case, case
+       ``readout_losses`` (CI) and ``readout_losses_long`` (records stored in the HyperRAM)
+     - ``readout_losses_long`` passes: 2 events dropped by the core reset and counted, 5 records
+       lost at the hram reset and read back from ``QUEUE_LOST``, the next frame flagged; the run
+       of ``reset_copy`` on the RTL before the count fails ``readout_dropped``

@@ -79,7 +79,11 @@ list of bins and rules: ``{"at": [bins]}``, ``{"random": {"from", "count", "mean
 "min_gap"}}`` with exponential gaps drawn from the case seed, and ``{"burst": {"at", "count",
 "gap"}}``. Accepts from 256 bins before a ``stop_master`` until 160 bins after the first frame
 mark that follows its end plus 1,300 bins are left out, because the core bin is not aligned to
-the master then and the ring lacks their bins. ``sys_registers`` adds writes of sys registers
+the master then and the ring lacks their bins. The bins of ``accepts_before_stop`` are kept, each
+between 256 and 8 bins before a stop, so that the core reset of the stop can meet a copy into
+the frame FIFO. Such a case names the events that the reset must take (``expect_reset_lost``,
+written as ``reset_lost`` into ``case.txt``), and the model must take exactly that many, one of
+them in its copy. ``sys_registers`` adds writes of sys registers
 (``SECTOR_ID``, ``MAC_DEST``) to ``registers.txt``.
 
 A case in link test mode (``link_test`` in its JSON file) carries the PRBS-7 sequence of every
@@ -115,7 +119,9 @@ File                Record
                     ``released b count`` (the frame FIFO's released count as its writer sees it from core
                     bin b), ``latency b value`` (``ACCEPT_LATENCY`` from core bin b), ``lags codes hits``
                     (core bin minus the bins of the tapped codes and hits), ``core_sync m`` (master bin of the
-                    first sync mark after a core reset), ``core_reset m``, ``hram_reset t``, ``hram_release t``,
+                    first sync mark after a core reset), ``core_reset m`` (``first_bin`` plus the case bin
+                    of the first core cycle that the reset stopped, numbered as the accepts),
+                    ``hram_reset t``, ``hram_release t``,
                     ``sys_reset t``, ``sys_release t`` (ps), ``hram_burst kind address words start end
                     [first words]`` (every HyperRAM memory burst as the device model ends it, times in ps,
                     a write with its first 11 words in hex), ``first_bin``, ``start_ps``, ``core_phase_ps``,
@@ -154,4 +160,6 @@ reset began and the queue had taken it from the frame FIFO before that reset end
 ``released`` count shows it, up to 4 bins late). A frame still waiting in the frame FIFO must
 survive the reset. Every frame that arrives must be one that the model sends. ``EVENTS`` and
 ``EVENTS_DROPPED`` must equal the model's accept and drop counts and ``QUEUE_DROPPED`` must be
-zero. An event whose bins the tap never showed fails the check.
+zero. ``EVENTS_DROPPED`` must also equal the number of the model's events that were not sent,
+whatever their cause, and ``QUEUE_LOST`` the number of the model's frames that never arrived.
+An event whose bins the tap never showed fails the check.
