@@ -67,6 +67,15 @@ for fault in frame_bytes frame_counters frame_level readout_dropped queue_lost; 
   fi
 done
 
+# Assertion error outside the testbench's checks
+SECTOR_TB_TAG=bad_assertion tb/run_case.sh night +bad=rtl_assertion > build/sim/bad/assertion.log 2>&1
+status=$?
+if [ "$status" -ne 0 ] && grep -q "FAIL: .*assertion errors in" build/sim/bad/assertion.log; then
+  echo "run_bad_checks: assertion error fails the run as it should on night" | tee -a build/sim/bad/result.txt
+else
+  echo "run_bad_checks: FAIL: assertion error did not fail the run on night (exit $status)" | tee -a build/sim/bad/result.txt
+fi
+
 # Four-state run with the outputs expected unknown, and with BUSY expected low while the clock is stopped
 for arg in +bad_unknown +bad_stop; do
   tb/run_reset_x.sh "$arg" > "build/sim/bad/reset_x$arg.log" 2>&1

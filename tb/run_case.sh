@@ -58,6 +58,9 @@ problems=()
 [ -n "$summary" ] && [ "$status" -ne 0 ] && problems+=("testbench: $summary (exit $status)")
 [ -z "$summary" ] || [ "$status" -ne 0 ] || grep -q " 0 failed$" <<< "$summary" \
   || problems+=("testbench reported failures but exited 0: $summary")
+# Fail on an assertion error of the RTL, which leaves the summary and the exit status alone
+assertions=$(grep -c '%Error' "$out/sim.log")
+[ "$assertions" -eq 0 ] || problems+=("$assertions assertion errors in $out/sim.log")
 for file in tap.txt pins.txt latency.txt readout.txt; do
   [ -s "$out/$file" ] || problems+=("$out/$file missing or empty")
 done

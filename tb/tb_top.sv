@@ -2469,6 +2469,9 @@ module tb_top;
       $fatal(1, "cannot write into %s", out_dir);
     if (bad_check != "") log_event("bad_expectation", bad_check);
 
+    // stand in for an RTL assertion
+    if (bad("rtl_assertion")) $error("planted assertion error outside the checks");
+
     load_case();
     init_drift();
     for (int k = 0; k < BOARDS; k++) plugged[k] = bp_present[0][k];
