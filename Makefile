@@ -14,59 +14,87 @@ export TMPDIR := /tmp
 SOURCES := $(shell grep -v '^\#' rtl/sources.f)
 SIM_MODELS := $(shell grep -v '^\#' sim/ecp5/models.f 2>/dev/null)
 
-.PHONY: test synth-checks lint model-test geometry-check flow-check pins synth pack sim faults pnr pnr-seeds \
-        release stats queue model coverage netlist reset-x resources fulllength clean
+.PHONY: test ci-stages lint model-test geometry-check flow-check pins synth pack sim cases \
+        unit-trigger-path unit-eth-bridge unit-loop unit-readout faults faults-units faults-netlist pnr \
+        pnr-seeds release stats queue model coverage netlist reset-x resources fulllength clean
 
 # CI
-# The simulations do not need the netlist, so they run beside synthesis and its checks.
-test: geometry-check model-test flow-check lint
-	$(MAKE) -j2 -Oline synth-checks sim
+# Synthesis and the pack behind it are the longest chain, so every other stage runs beside
+# them. Each stage prints its own start, end and seconds, and build/stages.txt collects them.
+STAGE := scripts/stage.sh
+CI_JOBS ?= 4
+
+test:
+	@mkdir -p $(BUILD)
+	@rm -f $(BUILD)/stages.txt
+	@STAGE_LOG=$(CURDIR)/$(BUILD)/stages.txt $(MAKE) --no-print-directory -j$(CI_JOBS) --keep-going ci-stages; \
+	  status=$$?; \
+	  echo "make test: stage, start, end, seconds, exit status"; \
+	  sort -k2 $(BUILD)/stages.txt | sed 's/^/make test:   /'; \
+	  [ $$status -eq 0 ] || { echo "make test: FAIL, a stage failed or could not run"; exit 1; }
 	@echo "make test: all stages finished"
 
-synth-checks: synth
-	$(MAKE) pins pack faults
+# Start the long stages first
+ci-stages: synth cases faults-units model-test lint geometry-check flow-check unit-readout unit-loop \
+           unit-trigger-path unit-eth-bridge pins pack faults-netlist
 
 # generated geometry must match its generator
 geometry-check:
-	$(PYTHON) model/gen_geometry.py --check
-	$(PYTHON) scripts/gen_pins.py --check
+	$(STAGE) geometry $(PYTHON) model/gen_geometry.py --check
+	$(STAGE) pin-table $(PYTHON) scripts/gen_pins.py --check
 
 model-test:
-	$(PYTHON) -m pytest -p no:cacheprovider -q tests
+	$(STAGE) $@ $(PYTHON) -m pytest -p no:cacheprovider -q tests
 
 # flow settings against the documented ones
 flow-check:
-	$(PYTHON) scripts/plant_faults.py check-flow
+	$(STAGE) $@ $(PYTHON) scripts/plant_faults.py check-flow
 
 lint:
 	@mkdir -p $(BUILD)
-	verilator --lint-only -Wall --timing --timescale 1ps/1ps --top-module $(TOP) \
+	$(STAGE) $@ verilator --lint-only -Wall --timing --timescale 1ps/1ps --top-module $(TOP) \
 	  rtl/lint.vlt $(SIM_MODELS) $(SOURCES)
 
 # synthesis of the whole design, keyed to the content of its inputs
 NETLIST := $(BUILD)/syn/$(TOP).json
 
 synth:
-	scripts/run_synth.sh
+	$(STAGE) $@ scripts/run_synth.sh
 
 pins: synth
-	$(PYTHON) scripts/check_pins.py $(NETLIST) $(LPF) --interface doc/interface.rst
+	$(STAGE) $@ $(PYTHON) scripts/check_pins.py $(NETLIST) $(LPF) --interface doc/interface.rst
 
 pack: synth
-	nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --pre-pack syn/carry_chains.py --pack-only \
+	$(STAGE) $@ nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --pre-pack syn/carry_chains.py --pack-only \
 	  --log $(BUILD)/syn/pack.log
-	$(PYTHON) scripts/check_utilisation.py $(BUILD)/syn/pack.log --misses syn/known_misses.txt
+	$(STAGE) utilisation $(PYTHON) scripts/check_utilisation.py $(BUILD)/syn/pack.log --misses syn/known_misses.txt
 
-sim:
-	tb/run_cases.sh -j 8
-	tb/unit/run_trigger_path.sh
-	tb/unit/run_eth_bridge.sh
-	tb/unit/run_threshold_loop.sh
-	tb/unit/run_readout.sh -j 4
+sim: cases unit-trigger-path unit-eth-bridge unit-loop unit-readout
+
+cases:
+	$(STAGE) $@ tb/run_cases.sh -j 5
+
+unit-trigger-path:
+	$(STAGE) $@ tb/unit/run_trigger_path.sh
+
+unit-eth-bridge:
+	$(STAGE) $@ tb/unit/run_eth_bridge.sh
+
+unit-loop:
+	$(STAGE) $@ tb/unit/run_threshold_loop.sh
+
+unit-readout:
+	$(STAGE) $@ tb/unit/run_readout.sh -j 3
 
 # planted faults, each of which a check must catch
-faults: synth
-	tb/run_faults.sh
+# Only the pins detector reads the netlist, so the other rows run beside synthesis.
+faults: faults-units faults-netlist
+
+faults-units:
+	$(STAGE) $@ tb/run_faults.sh --without-netlist
+
+faults-netlist: synth
+	$(STAGE) $@ tb/run_faults.sh --netlist-only
 
 # full-size runs, outside CI
 pnr: synth
