@@ -16,12 +16,20 @@ You run the check with::
     tb/run_faults.sh -j 2
 
 A row whose detector is ``pins`` needs the synthesized netlist of ``make synth`` in
-``build/syn``, so the check runs after synthesis. For each row the script copies the files that
-``git ls-files`` lists (as they are on disk) into ``build/faults/<id>/``, replaces the row's
-line with its replacement and runs the detector inside the copy, with the log in
-``build/faults/<id>.log``. Each detector that a row uses is also run once on an unplanted copy
-in ``build/faults/baseline_<detector>/``, and it must pass there. A detector that fails without
-a fault cannot show that it caught one, so its rows then count as failed.
+``build/syn``. The other detectors build and run their own testbench or read the flow files,
+so ``make test`` runs their rows beside synthesis with ``--without-netlist`` (stage
+``faults-units``) and the ``pins`` rows after it with ``--netlist-only`` (stage
+``faults-netlist``). Each part holds the whole table to the rules on the rows to be run (at
+least three, one of them in the constraints or the flow settings), then runs and judges only
+its own rows and keeps its lists in ``build/faults/units`` or ``build/faults/netlist``.
+``make faults`` runs both parts.
+
+For each row the script copies the files that ``git ls-files`` lists (as they are on disk) into
+``build/faults/<id>/``, replaces the row's line with its replacement and runs the detector inside
+the copy, with the log in ``build/faults/<id>.log``. Each detector that a row uses is also run
+once on an unplanted copy in ``build/faults/baseline_<detector>/``, and it must pass there. A
+detector that fails without a fault cannot show that it caught one, so its rows then count as
+failed.
 
 The script prints one line per row as it finishes, then one verdict per row and the closing
 line ``N passed, M failed``. It exits non-zero when any row to be run is not caught, when a

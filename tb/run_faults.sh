@@ -7,16 +7,20 @@ cd "$root"
 
 table=tests/cases/faults/table.csv
 jobs=2
+part=all
 while [ $# -gt 0 ]; do
   case "$1" in
     --table) table=$2; shift ;;
     -j) jobs=$2; shift ;;
-    *) echo "usage: tb/run_faults.sh [--table FILE] [-j JOBS]" >&2; exit 2 ;;
+    --netlist-only) part=netlist ;;
+    --without-netlist) part=units ;;
+    *) echo "usage: tb/run_faults.sh [--table FILE] [-j JOBS] [--netlist-only | --without-netlist]" >&2; exit 2 ;;
   esac
   shift
 done
 
 out=build/faults
+[ "$part" = all ] || out=build/faults/$part
 mkdir -p "$out"
 plant=(python3 scripts/plant_faults.py --table "$table")
 
@@ -34,9 +38,22 @@ count=$(wc -l <<<"$active")
 [ "$count" -ge 3 ] || fail "$count rows to run, at least three are needed"
 awk -F'\t' '$2 == "pins" || $2 == "flow"' <<<"$active" | grep -q . \
   || fail "no row to run plants a fault in the constraints or the flow settings"
+
+# Keep the rows of one part after the rules above have seen the whole table
+# Only the pins detector reads the synthesized netlist.
+case "$part" in
+  netlist) active=$(awk -F'\t' '$2 == "pins"' <<<"$active") ;;
+  units) active=$(awk -F'\t' '$2 != "pins"' <<<"$active") ;;
+esac
+if [ -z "$active" ]; then
+  echo "run_faults: no row of $table is in this part, the other part runs all $count"
+  echo "0 passed, 0 failed"
+  exit 0
+fi
+count=$(wc -l <<<"$active")
 detectors=$(cut -f2 <<<"$active" | sort -u)
 echo "run_faults: $count rows from $table, detectors $(echo $detectors), $jobs at a time"
-awk -F'\t' '!($3 == "drawn" || $3 == "caught" || $3 == "missed") { print "run_faults: " $1 " not run, " $3 }' \
+[ "$part" = netlist ] || awk -F'\t' '!($3 == "drawn" || $3 == "caught" || $3 == "missed") { print "run_faults: " $1 " not run, " $3 }' \
   "$out/rows.txt"
 
 # Run every detector on an unplanted copy and every row on its planted copy
@@ -88,5 +105,5 @@ while IFS=$'\t' read -r id detector state; do
 done <<<"$active"
 
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] || fail "$failed of $count planted faults were not caught, see $out/<id>.log"
+[ "$failed" -eq 0 ] || fail "$failed of $count planted faults were not caught, see build/faults/<id>.log"
 echo "run_faults: PASS, every planted fault was caught"
