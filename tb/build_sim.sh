@@ -55,9 +55,12 @@ if [ -x "$obj/Vtb_top" ] && [ "$(cat "$obj/.stamp" 2>/dev/null)" = "$stamp" ]; t
   exit 0
 fi
 rm -f "$obj/.stamp"
-echo "build_sim: verilating"
+echo "build_sim: verilating $obj"
+start=$(date +%s)
+# Compile the C++ at -O1, because -Os, the default, takes five times longer on the bench's
+# largest files
 verilator --binary --timing --timescale 1ps/1ps "${host[@]}" --top-module tb_top \
-  -Itb -Mdir "$obj" -o Vtb_top --build-jobs 4 -O2 \
+  -Itb -Mdir "$obj" -o Vtb_top --build-jobs 3 -O2 -CFLAGS -O1 \
   "${sources[@]}" "${tb_files[@]}" 2>&1 | tee "$obj/build.log"
 echo "$stamp" > "$obj/.stamp"
-echo "build_sim: done"
+echo "build_sim: built $obj in $(( $(date +%s) - start )) s"

@@ -18,22 +18,35 @@ while [ $# -gt 0 ]; do
 done
 [ -f "$list" ] || { echo "run_cases: $list missing"; exit 1; }
 
-# Build once before the parallel runs, the Ethernet-host bench only when the list uses it
-tb/build_sim.sh > /dev/null || { echo "run_cases: FAIL: build failed"; exit 1; }
-if grep -q '^[^#].*+eth_host' "$list"; then
-  tb/build_sim.sh --eth > /dev/null || { echo "run_cases: FAIL: Ethernet-host build failed"; exit 1; }
-fi
-
-# Give every line its own output directory, named after the case and its plusargs
+# Build both benches side by side before the runs, the Ethernet-host bench only when the list
+# uses it. Its runs wait for it in tb/build_sim.sh, so the other runs can start first.
 runs=build/sim/runs
 mkdir -p "$runs"
+eth_build=
+if grep -q '^[^#].*+eth_host' "$list"; then
+  echo "run_cases: building the Ethernet-host bench, log in $runs/build_eth.log"
+  tb/build_sim.sh --eth > "$runs/build_eth.log" 2>&1 &
+  eth_build=$!
+fi
+echo "run_cases: building the bench, log in $runs/build.log"
+if ! tb/build_sim.sh > "$runs/build.log" 2>&1; then
+  [ -z "$eth_build" ] || wait "$eth_build"
+  echo "run_cases: FAIL: build failed, see $runs/build.log"
+  exit 1
+fi
+tail -n 1 "$runs/build.log" | sed 's/^/run_cases: /'
+
+# Give every line its own output directory, named after the case and its plusargs
+# The Ethernet-host runs go first, because a register access through request frames makes
+# each of them about twice as long as the other runs.
 : > "$runs/list"
 while read -r name args; do
   case "$name" in ''|'#'*) continue ;; esac
   tag=$name
   [ -n "$args" ] && tag="${name}$(echo "$args" | tr -cs 'a-z0-9' '_' | sed 's/_$//')"
-  echo "$tag $name${args:+ $args}" >> "$runs/list"
-done < "$list"
+  echo "$tag $name${args:+ $args}"
+done < "$list" | awk '/ [+]eth_host( |$)/ { print; next } { rest[++n] = $0 } END { for (i = 1; i <= n; i++) print rest[i] }' \
+  > "$runs/list"
 
 echo "run_cases: $(wc -l < "$runs/list") runs from $list, $jobs at a time"
 run_one() {
@@ -46,6 +59,10 @@ run_one() {
 }
 export -f run_one
 xargs -P "$jobs" -L 1 bash -c 'run_one "$@"' _ < "$runs/list"
+if [ -n "$eth_build" ] && ! wait "$eth_build"; then
+  echo "run_cases: FAIL: Ethernet-host build failed, see $runs/build_eth.log"
+  exit 1
+fi
 # Judge every run, holding the listed misses to their list
 # A run in tb/known_misses.txt must still fail, so the list never hides a change.
 misses=tb/known_misses.txt
