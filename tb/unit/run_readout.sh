@@ -69,27 +69,56 @@ build() {
   echo "run_readout: built the $name bench in $(( $(date +%s) - start )) s"
 }
 
-# Write the vectors of every case
-for name in "${cases[@]}"; do
+# Write the vectors of one case
+write_vectors() {
+  local name=$1
   PYTHONPATH=model python3 -m sectortrig.readout_case write "$name" --out "$out/cases/$name" \
     >"$out/write_$name.log" 2>&1 || { cat "$out/write_$name.log"; fail "vectors of $name failed"; }
   tail -n 1 "$out/write_$name.log" | sed 's/^/run_readout: /'
-done
+}
 
-build design
+# Run a step in the background, leaving its exit status in a file
+# A step that fails leaves no file, and wait -n below would lose the status otherwise.
+background() {
+  local status=$1
+  shift
+  rm -f "$status"
+  ( "$@" && echo 0 > "$status" ) &
+}
+succeeded() {
+  [ "$(cat "$1" 2>/dev/null)" = 0 ]
+}
 
 # A case that shortens the queue runs on its own build
 slots_of() {
   python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("queue_slots", ""))' \
     "tests/cases/readout/$1.json"
 }
+
+# Start the builds, then write the vectors beside them, jobs at a time
+background "$out/build_design.status" build design
+variants=(design)
 built=" "
 for name in "${cases[@]}"; do
   slots=$(slots_of "$name")
   if [ -n "$slots" ] && [[ "$built" != *" $slots "* ]]; then
-    build "slots$slots" -GQUEUE_SLOTS="$slots"
+    background "$out/build_slots$slots.status" build "slots$slots" -GQUEUE_SLOTS="$slots"
+    variants+=("slots$slots")
     built="$built$slots "
   fi
+done
+for name in "${cases[@]}"; do
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+  background "$out/write_$name.status" write_vectors "$name"
+done
+wait
+for variant in "${variants[@]}"; do
+  succeeded "$out/build_$variant.status" || fail "build of the $variant bench failed, see $out/build_$variant.log"
+done
+for name in "${cases[@]}"; do
+  succeeded "$out/write_$name.status" || fail "vectors of $name failed, see $out/write_$name.log"
 done
 
 # Run one bench, then the model check, and print one result line
