@@ -29,8 +29,9 @@ test:
 	@rm -f $(BUILD)/stages.txt
 	@STAGE_LOG=$(CURDIR)/$(BUILD)/stages.txt $(MAKE) --no-print-directory -j$(CI_JOBS) --keep-going ci-stages; \
 	  status=$$?; \
-	  echo "make test: stage, start, end, seconds, exit status"; \
+	  echo "make test: stage, start, end, seconds, CPU seconds, exit status"; \
 	  sort -k2 $(BUILD)/stages.txt | sed 's/^/make test:   /'; \
+	  awk '{ cpu += $$5 } END { print "make test: " NR " stages, CPU " cpu " s" }' $(BUILD)/stages.txt; \
 	  [ $$status -eq 0 ] || { echo "make test: FAIL, a stage failed or could not run"; exit 1; }
 	@echo "make test: all stages finished"
 
@@ -72,7 +73,7 @@ pack: synth
 sim: cases unit-trigger-path unit-eth-bridge unit-loop unit-readout
 
 cases:
-	$(STAGE) $@ tb/run_cases.sh -j 5
+	$(STAGE) $@ tb/run_cases.sh -j 4
 
 unit-trigger-path:
 	$(STAGE) $@ tb/unit/run_trigger_path.sh
