@@ -57,7 +57,7 @@ fi
 rm -f "$obj/.stamp"
 echo "build_sim: verilating $obj"
 start=$(date +%s)
-# Compile the C++ at -O1, because -Os, the default, takes five times longer on the bench's
+# Compile the C++ at -O1, because -Os, the default, takes about four times longer on the bench's
 # largest files
 verilator --binary --timing --timescale 1ps/1ps "${host[@]}" --top-module tb_top \
   -Itb -Mdir "$obj" -o Vtb_top --build-jobs 3 -O2 -CFLAGS -O1 \
