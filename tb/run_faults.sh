@@ -52,7 +52,9 @@ if [ -z "$active" ]; then
 fi
 count=$(wc -l <<<"$active")
 detectors=$(cut -f2 <<<"$active" | sort -u)
-echo "run_faults: $count rows from $table, detectors $(echo $detectors), $jobs at a time"
+rows=rows
+[ "$count" -eq 1 ] && rows=row
+echo "run_faults: $count $rows from $table, detectors $(echo $detectors), $jobs at a time"
 [ "$part" = netlist ] || awk -F'\t' '!($3 == "drawn" || $3 == "caught" || $3 == "missed") { print "run_faults: " $1 " not run, " $3 }' \
   "$out/rows.txt"
 
