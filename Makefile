@@ -73,7 +73,7 @@ pack: synth
 sim: cases unit-trigger-path unit-eth-bridge unit-loop unit-readout
 
 cases:
-	$(STAGE) $@ tb/run_cases.sh -j 4
+	$(STAGE) $@ tb/run_cases.sh -j 6
 
 unit-trigger-path:
 	$(STAGE) $@ tb/unit/run_trigger_path.sh
