@@ -263,8 +263,8 @@ current tree.
        benches build side by side at ``-O1``, the faults that need no netlist run beside
        synthesis, and the cases run six at a time.
      - Clean-clone ``.ci/run`` with the stage table of ``make test`` (``runs/ci-time``)
-     - passes; 44 min 23 s at 2af58e8 under a load average of 30 on the shared machine, see
-       ``runs/ci-time`` for the later runs
+     - passes; 25 min 46 s at d115402 under a load average of 27 on the shared 15-core
+       machine, not yet measured on an idle one
    * - V2
      - Under ``make -j4`` Verilator's build joins make's job pool, so the two bench builds ran
        with about one compile each and held back the start of lint and the unit stages for

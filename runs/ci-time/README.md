@@ -76,3 +76,66 @@ Under this load every single-threaded stage took four to five times its CPU time
 1,746 s for 632 s, the Python tests 1,192 s for 297 s). The cases were the long chain, and for
 their last 14 minutes they ran alone with four of the eight cores in use, so the cases now run
 six at a time.
+
+## After: efffdee
+
+The same stage order as 2af58e8 (efffdee only changes a message of `tb/run_faults.sh`). For its
+first 12 minutes the last cases of 2af58e8 shared the machine, and for its last 20 minutes the
+run of d115402 did. The load average was 18 to 34 (mean 27.0). The run passed in 35 min 54 s,
+with 106 min of user CPU.
+
+| Stage | Start | End | Wall (s) | CPU (s) |
+|---|---|---|---|---|
+| faults-units | 18:09:30 | 18:14:25 | 295 | 714 |
+| model-test | 18:09:30 | 18:20:06 | 636 | 296 |
+| synth | 18:09:30 | 18:26:59 | 1,049 | 644 |
+| cases (bench builds 565 s, then 14 runs) | 18:09:30 | 18:45:09 | 2,139 | 3,947 |
+| lint | 18:14:25 | 18:15:55 | 90 | 37 |
+| geometry, pin-table, flow-check | 18:15:55 | 18:15:59 | 4 | 1 |
+| unit-readout | 18:15:59 | 18:20:12 | 253 | 485 |
+| unit-loop | 18:20:06 | 18:23:22 | 196 | 179 |
+| unit-trigger-path | 18:20:12 | 18:21:18 | 66 | 113 |
+| unit-eth-bridge | 18:21:18 | 18:22:03 | 45 | 60 |
+| faults-netlist | 18:26:59 | 18:27:07 | 8 | 11 |
+| pins | 18:26:59 | 18:27:10 | 11 | 4 |
+| pack, utilisation | 18:26:59 | 18:28:03 | 64 | 34 |
+
+Again the cases ran alone for their last 17 minutes, four at a time.
+
+## After: d115402
+
+The cases run six at a time. For its first 20 minutes the last cases of efffdee shared the
+machine. The load average was 16 to 35 (mean 27.0). The run passed in 25 min 46 s, with 96 min
+of user and 3 min of system CPU.
+
+| Stage | Start | End | Wall (s) | CPU (s) |
+|---|---|---|---|---|
+| faults-units | 18:25:48 | 18:29:52 | 244 | 657 |
+| model-test | 18:25:48 | 18:38:14 | 746 | 283 |
+| synth | 18:25:48 | 18:47:22 | 1,294 | 588 |
+| cases (bench 505 s, Ethernet-host bench 598 s, then 14 runs) | 18:25:48 | 18:51:23 | 1,535 | 3,623 |
+| lint | 18:29:52 | 18:31:10 | 78 | 29 |
+| geometry, pin-table, flow-check | 18:31:10 | 18:31:13 | 3 | 1 |
+| unit-readout | 18:31:13 | 18:37:35 | 382 | 411 |
+| unit-loop | 18:37:35 | 18:42:42 | 307 | 153 |
+| unit-trigger-path | 18:38:14 | 18:40:01 | 107 | 94 |
+| unit-eth-bridge | 18:40:01 | 18:41:06 | 65 | 49 |
+| faults-netlist | 18:47:22 | 18:47:28 | 6 | 9 |
+| pins | 18:47:22 | 18:47:31 | 9 | 4 |
+| pack, utilisation | 18:47:22 | 18:48:19 | 57 | 31 |
+
+The `frames_eth +eth_host` run started with the others at 18:34:13, waited 93 s for its bench
+and ended at 18:49:16 after 903 s, two minutes before the last run. The other runs took 145 to
+602 s. Synthesis, the pack and its checks ended three minutes before the cases.
+
+## What the runs do not show
+
+No run was made with the machine otherwise idle, because other work kept the load average
+between 16 and 41 all afternoon. The 25 min 46 s of d115402 are therefore at the limit of
+twenty-five minutes only under a load of about twice the machine's cores. On an idle machine
+the long chain is expected to be the cases: about 3 minutes for the bench builds and, from the
+runs of 9968105 (13 runs of 115 to 248 s and the Ethernet-host run of 413 s, eight at a time),
+about 9 minutes for 14 runs six at a time, so about 12 to 13 minutes in all, against 8 1/2 for
+synthesis, the pack and its checks. This is an estimate, not a measurement. The early minutes
+run more than eight processes (synthesis, two bench builds of three jobs each, two planted
+fault copies and the Python tests), and the last ones six.
