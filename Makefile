@@ -20,7 +20,8 @@ SIM_MODELS := $(shell grep -v '^\#' sim/ecp5/models.f 2>/dev/null)
 
 # CI
 # Synthesis and the pack behind it are the longest chain, so every other stage runs beside
-# them. Each stage prints its own start, end and seconds, and build/stages.txt collects them.
+# them. Each stage prints its own start, end, seconds and CPU seconds, and build/stages.txt
+# collects them.
 STAGE := scripts/stage.sh
 CI_JOBS ?= 4
 

@@ -39,7 +39,6 @@ tail -n 1 "$runs/build.log" | sed 's/^/run_cases: /'
 # Give every line its own output directory, named after the case and its plusargs
 # The Ethernet-host runs go first, because a register access through request frames makes
 # each of them about twice as long as the other runs.
-: > "$runs/list"
 while read -r name args; do
   case "$name" in ''|'#'*) continue ;; esac
   tag=$name
