@@ -6,8 +6,8 @@ Every fault that could be shown is listed below with its fix and the test or run
 it. The letter of a row says where the fault was found: R in the review of the plan, C in a
 second reading of the plan, A in the first full-device runs, L in the threshold loop, B in the
 interface timing budgets and the pin plan, P in the flow, T in the worst paths of the
-full-device runs, Q in the readout's losses and E in the checks of the top-level testbench. The last column says whether that test
-exists and passes in the current tree.
+full-device runs, Q in the readout's losses, E in the checks of the top-level testbench and V
+in the CI run. The last column says whether that test exists and passes in the current tree.
 
 .. list-table::
    :header-rows: 1
@@ -476,3 +476,23 @@ exists and passes in the current tree.
      - ``readout_losses_long`` passes: 2 events dropped by the core reset and counted, 5 records
        lost at the hram reset and read back from ``QUEUE_LOST``, the next frame flagged; the run
        of ``reset_copy`` on the RTL before the count fails ``readout_dropped``
+   * - V1
+     - A clean-clone CI run took 47 min 54 s against its twenty minutes. The top-level bench
+       compiled at ``-Os`` for 13.6 minutes and the Ethernet-host bench for 10.1 more before
+       the first case, and the unit testbenches waited for the cases and the planted faults for
+       synthesis.
+     - moderate
+     - Every CI stage is its own make target under ``make -j4`` with its time printed. Both
+       benches build side by side at ``-O1``, the faults that need no netlist run beside
+       synthesis, and the cases run six at a time.
+     - Clean-clone ``.ci/run`` with the stage table of ``make test`` (``runs/ci-time``)
+     - passes; 25 min 46 s at d115402 under a load average of 27 on the shared 15-core
+       machine, not yet measured on an idle one
+   * - V2
+     - Under ``make -j4`` Verilator's build joins make's job pool, so the two bench builds ran
+       with about one compile each and held back the start of lint and the unit stages for
+       5 1/2 minutes.
+     - minor
+     - ``scripts/stage.sh`` drops ``MAKEFLAGS``, so every stage keeps its own job count.
+     - Clean-clone ``.ci/run`` (``runs/ci-time``)
+     - passes, every stage starts when a make job is free
