@@ -339,9 +339,10 @@ in the CI run. The last column says whether that test exists and passes in the c
        the case script sets a high Verilator error limit and reads only the testbench's summary
        and the model check.
      - moderate
-     - None yet. The case script must count ``Assertion failed`` errors in its log.
-     - None
-     - open, the loop unit script already fails on them
+     - ``tb/run_case.sh`` fails a case on any ``%Error`` line in its simulation log.
+     - ``night +bad=rtl_assertion`` in ``tb/run_bad_checks.sh``, which raises an assertion
+       error outside the testbench's checks
+     - passes, and the planted error fails the case
    * - P1
      - The pre-pack clean-up joins 774 carry chains and disconnects 1,790 carry outputs of the
        complete design, and none of these changes was simulated or proved. The netlist test
