@@ -175,15 +175,22 @@ module link_state #(
   // The core bin is captured from a copy of its own a cycle late, and the arrival is the copy
   // itself in the cycle after a capture. A register that took the core bin at once would be
   // placed by the counter across the die, with its enable from this state machine.
+  // Compare both registers before the select, so that the select comes after the adder and
+  // not in front of it. The select is written as gates because Yosys moves a mux of two
+  // compares with a common input in front of one shared compare.
   logic [10:0] bin_copy;
   logic        capture;
   logic [10:0] arrival_held;
+  logic        late_copy;
+  logic        late_held;
   logic        late_now;
 
   (* keep *) always_ff @(posedge clk) bin_copy <= core_bin + 11'(CORE_BIN_LAG);
 
   assign arrival = capture ? bin_copy : arrival_held;
-  assign late_now = 12'(arrival) + 12'd2 > 12'(playout_delay);
+  assign late_copy = 12'(bin_copy) + 12'd2 > 12'(playout_delay);
+  assign late_held = 12'(arrival_held) + 12'd2 > 12'(playout_delay);
+  assign late_now = (capture && late_copy) || (!capture && late_held);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
