@@ -5,7 +5,7 @@ module frame_fifo #(
   parameter int SLOT_WORDS = 40,
   parameter int SLOTS = 25,
   parameter bit PUBLISH_WORD_POINTER = 1'b0,
-  // one more register after the block RAMs, for a FIFO whose RAMs lie far apart
+  // one register per block RAM before the select, for a FIFO whose RAMs lie far apart
   parameter bit OUTPUT_STAGE = 1'b0,
   localparam int O = $clog2(SLOT_WORDS),
   localparam int A = $clog2(SLOTS * SLOT_WORDS)
@@ -35,6 +35,19 @@ module frame_fifo #(
   localparam int WORDS = SLOTS * SLOT_WORDS;
   localparam logic [A-1:0] LAST_BASE = A'((SLOTS - 1) * SLOT_WORDS);
 
+  // Split the words into banks of one block RAM depth
+  // With OUTPUT_STAGE each bank is one EBR deep at a width of up to 18 bits, so that its read
+  // data can be registered before the select. Otherwise all words stay in one bank.
+  localparam int RAM_DEPTH  = W > 9 ? 1024 : W > 4 ? 2048 : W > 2 ? 4096 : W > 1 ? 8192 : 16384;
+  localparam int BANK_WORDS = OUTPUT_STAGE && WORDS > RAM_DEPTH ? RAM_DEPTH : WORDS;
+  localparam int BANKS      = (WORDS + BANK_WORDS - 1) / BANK_WORDS;
+  localparam int L          = $clog2(BANK_WORDS);
+  localparam int B          = BANKS > 1 ? $clog2(BANKS) : 1;
+
+  function automatic logic [B-1:0] bank_of(input logic [A-1:0] address);
+    return BANKS > 1 ? B'(address >> L) : '0;
+  endfunction
+
   function automatic logic [7:0] gray(input logic [7:0] value);
     return value ^ (value >> 1);
   endfunction
@@ -45,8 +58,6 @@ module frame_fifo #(
     for (int i = 6; i >= 0; i--) value[i] = value[i+1] ^ code[i];
     return value;
   endfunction
-
-  (* ram_style = "block", no_rw_check *) logic [W-1:0] memory [WORDS];
 
   logic [7:0]   published      = '0;
   logic [7:0]   published_gray = '0;
@@ -61,11 +72,10 @@ module frame_fifo #(
   logic [7:0]   write_used;
   logic         publish_now;
 
-  assign publish_now = write_publish && !write_rst;
+  logic [A-1:0] write_address;
 
-  always_ff @(posedge write_clk) begin
-    if (write_enable && !write_rst) memory[write_base + A'(write_offset)] <= write_data;
-  end
+  assign publish_now   = write_publish && !write_rst;
+  assign write_address = write_base + A'(write_offset);
 
   // Step the count and the slot base together
   // A planted variant publishes a word pointer instead, which moves several Gray bits at once.
@@ -124,21 +134,45 @@ module frame_fifo #(
     end
   end
 
-  // Register the address, then read the block RAM
-  // The read data leaves a block RAM about 4.3 ns after the clock and then passes the select
-  // among the RAMs, so a FIFO of several RAMs takes it through one more register.
-  logic [W-1:0] memory_data;
+  // Register the address, then read the block RAMs
+  always_ff @(posedge read_clk) read_address <= read_base + A'(read_offset);
+
+  // Store and read each bank
+  // Read data leaves a block RAM about 4.3 ns after the clock, and a bank may be placed across
+  // the die from the others. With OUTPUT_STAGE each bank's data is registered before the
+  // select, so no RAM output passes logic on its way to a register.
+  logic [BANKS-1:0][W-1:0] bank_data;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    (* ram_style = "block", no_rw_check *) logic [W-1:0] memory [BANK_WORDS];
+    logic [W-1:0] memory_data;
+
+    always_ff @(posedge write_clk) begin
+      if (write_enable && !write_rst && bank_of(write_address) == B'(bank))
+        memory[L'(write_address)] <= write_data;
+    end
+
+    always_ff @(posedge read_clk) memory_data <= memory[L'(read_address)];
+
+    if (OUTPUT_STAGE) begin : g_output_stage
+      always_ff @(posedge read_clk) bank_data[bank] <= memory_data;
+    end else begin : g_direct
+      assign bank_data[bank] = memory_data;
+    end
+  end
+
+  // Select the bank of the word
+  // The bank number follows the data through the RAM and the output stage.
+  localparam int STAGES = OUTPUT_STAGE ? 2 : 1;
+
+  logic [STAGES-1:0][B-1:0] read_bank;
 
   always_ff @(posedge read_clk) begin
-    read_address <= read_base + A'(read_offset);
-    memory_data  <= memory[read_address];
+    read_bank[0] <= bank_of(read_address);
+    for (int stage = 1; stage < STAGES; stage++) read_bank[stage] <= read_bank[stage-1];
   end
 
-  if (OUTPUT_STAGE) begin : g_output_stage
-    always_ff @(posedge read_clk) read_data <= memory_data;
-  end else begin : g_direct
-    assign read_data = memory_data;
-  end
+  assign read_data = bank_data[read_bank[STAGES-1]];
 
 `ifndef SYNTHESIS
   // Check that every published count moves one Gray bit
