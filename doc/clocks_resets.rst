@@ -171,6 +171,69 @@ The write enables of the sys settings do not take ``sys_rst`` as a term. A write
 host request, whose register ``sys_rst`` clears asynchronously, so the reset already blocks every
 write, and the reset net is kept off the clock enables of the 117 setting flip-flops.
 
+Clock and reset routes
+----------------------
+
+Every clock and every asynchronous reset has one kind of route on the device. A global network
+is one of the 16 primary clock networks, driven by a DCCA that nextpnr inserts when it promotes
+a clock, or by one that the design instantiates. An edge clock runs on the bank's ECLK network
+from its ECLKSYNCB. Local routing is the general routing of the fabric.
+
+nextpnr 0.11 lets only the first eight of the 16 global networks reach a load that is not a
+clock input, and the source of its global router counts the clock ports of block RAMs and edge
+clock buffers as such loads.
+It gives out the networks in an order that it does not document and skips a net without an
+error when none of the eight is left. Seven clocks have such loads (core, edge, both cable
+clocks, sys, hram and rx), and the resets stay off the global networks, so one of the eight is
+spare. The three instantiated DCCAs carry only clock inputs, but each still takes the lowest
+free network. If nextpnr gave out two of them before the last of the seven clocks, that clock
+would lose its network. The 15bd831 runs gave them out last, and the check below fails a seed
+in which the order changes.
+
+=============================================== ========== ====================================
+Net                                             Route      Loads
+=============================================== ========== ====================================
+``core_clk``                                    global     core flip-flops, EBRs, I/O cells
+``edge_clk``                                    global     phase check, ECLKSYNCB, ECLKBRIDGECS
+``u_link_receivers.cable_clk``                  global     cable flip-flops, EBRs, I/O cells
+``sys_clk``                                     global     sys flip-flops, EBRs, RGMII cells
+``hram_clk``                                    global     hram flip-flops, EBRs, bank 4 cells
+``hram90_clk``                                  global     HyperRAM clock output cells
+``hram_read_clk``                               global     HyperRAM read samplers
+``rgmii_rxc``                                   global     rx flip-flops, EBR, RGMII cells
+``u_clock_reset.osc_clk``                       global     oscillator flip-flops
+``u_link_receivers.bank_edge_clk``              edge clock cable IDDRX2F cells, CLKDIVF
+``core_rst``                                    local      core reset copies
+``handshake_core_rst``                          local      core end of the register handshake
+``handshake_sys_rst``                           local      sys end of the register handshake
+``sys_rst``                                     local      sys flip-flops, RGMII output cells
+``hram_rst``                                    local      hram flip-flops
+``u_eth_register_bridge.u_eth_mac.rx_rst``      local      rx flip-flops
+``u_link_receivers.cable_rst``                  local      cable flip-flops, per bank
+``u_link_receivers.cable_hold``                 local      cable reset synchronizers
+``u_link_receivers.divider_rst``                local      CLKDIVF, IDDRX2F and toggle resets
+``u_clock_reset.power_on_reset``                local      clock monitor
+``u_clock_reset.core_reset_request``            local      core reset synchronizer and copies
+``u_clock_reset.sys_reset_request``             local      sys and hram reset synchronizers
+``u_clock_reset.sync_handshake_core.rst_in``    local      core handshake reset synchronizer
+``u_clock_reset.sync_handshake_sys.rst_in``     local      sys handshake reset synchronizer
+``u_eth_register_bridge.u_eth_mac.rx_reset_in`` local      rx reset synchronizer
+``u_register_file.crossing_sys_rst``            local      queue crossing, sys end
+``u_register_file.crossing_hram_rst``           local      queue crossing, hram end
+``u_register_file.sync_crossing_hram.rst_in``   local      queue crossing reset synchronizer
+=============================================== ========== ====================================
+
+``scripts/pnr_summary.py`` checks every routed design against this table. It takes as a clock
+or reset net every net that drives a clock input (flip-flop, LUT RAM write clock, EBR, I/O cell,
+CLKDIVF) or an asynchronous reset (flip-flop with an asynchronous set or reset, I/O cell,
+CLKDIVF), and names it as the routed design does without the ``$glbnet$`` prefix and the
+``$TRELLIS_IO_IN`` and ``$eclk`` suffixes that nextpnr adds. A row matches the net of its name
+and each bit of a vector of that name. The route is read from the wires of the net. A global
+network has ``G_HPBX`` wires behind a DCCA, an edge clock has ECLK wires and no global wire, and
+local routing has neither. The summary fails a seed when a net is routed otherwise than its row
+says, when a net has no row or no routing, when it has global wires without a DCCA, and when a
+row matches no net.
+
 Clock crossings
 ---------------
 
