@@ -96,6 +96,27 @@ cable bank b           ``core_rst``, restart of the bank's    3 cable cycles aft
 rx (``rx_rst``)        ``sys_rst``, ``rgmii_rxc`` lost        3 rx cycles after both clear
 ====================== ====================================== ===================================================
 
+The core reset runs on local routing. In the routed design of 15bd831 it had 3,846 loads, 3,195
+of them in the link receivers, and the threshold loop takes a delayed copy of its own. The
+synchronizer has two stages in common, and the third stage is copied once per unit group
+(``g_core_reset``). Every copy is preset asynchronously by the core reset request, so each group
+enters reset at once, also with the clock stopped, and every group leaves it on the same edge as
+with a single synchronizer. nextpnr times the path from each copy to the reset inputs of its
+group against the core clock, and the placer can put the copy near its group. No full-device
+run of the copies has been made yet.
+
+======= =================== =====================================================================
+Copy    Group               Units and registers
+======= =================== =====================================================================
+0       links               ``link_receivers``
+1       trigger             ``trigger_path``, the first stage of the loop reset delay
+2       readout             ``event_builder``, frame FIFO write side, ``restarted``,
+                            ``sync_queue_high``
+3       registers           ``core_registers``, ``timebase``
+4       outputs             ``trig_ddr``, ``busy_out``
+5       accept              accept line registers and their ODDRX1F cells, LEDs
+======= =================== =====================================================================
+
 The oscillator domain has no reset. Its counters start from their configuration values, so the
 power-on reset runs once after the device is configured. It lasts 256 oscillator cycles
 (10.24 us). ``phy_rst_n`` is held low for 2^19 oscillator cycles (21 ms) after configuration and
@@ -302,8 +323,8 @@ and the oscillator.
      - 8 ns
    * - core reset request (power-on reset, PLL A lock, clock monitor)
      - osc, PLL A, core
-     - reset synchronizer
-     - ``sync_core_reset``, ``sync_handshake_core``
+     - reset synchronizer, its last stage copied per unit group
+     - ``sync_core_reset``, ``g_core_reset``, ``sync_handshake_core``
      - none
    * - sys reset request (power-on reset, PLL B lock)
      - osc, PLL B, sys and hram
@@ -595,6 +616,8 @@ delay between the promoted ``hram_clk`` network and the DCCA of ``hram90_clk``. 
 
 The release of every reset is a path inside its own domain, from the last stage of its
 synchronizer to every flip-flop that it resets. It must meet one period of that domain's clock.
+For the core reset these are the paths from each copy to its group, and the paths from the two
+common stages to the six copies.
 
 Checking the bounds
 ~~~~~~~~~~~~~~~~~~~

@@ -4,9 +4,9 @@ Design review
 The architecture was reviewed against the requirements by working concrete cases through it.
 Every fault that could be shown is listed below with its fix and the test or run that covers
 it. Rows R1 to R15 come from the review of the plan, rows C1 to C6 from a second reading of
-the plan, row A1 from the first full-device runs, and rows L1 to L9 from the review of the
-threshold loop's storage. The last column says whether that test exists and passes in the
-current tree.
+the plan, row A1 from the first full-device runs, rows A2 and A3 from the runs of 15bd831, and
+rows L1 to L9 from the review of the threshold loop's storage. The last column says whether
+that test exists and passes in the current tree.
 
 .. list-table::
    :header-rows: 1
@@ -183,6 +183,31 @@ current tree.
      - the loop synthesizes to 14,280 flip-flops (17,110 before) at 75cd574, and the complete
        design, readout included, packs within the 70 % ceiling (56,358 flip-flops at 15bd831);
        saved and pending thresholds still stay in flip-flops
+   * - A2
+     - Seed 3 places one of the transmit FIFO's three EBRs 74 columns from the other two. Its
+       read data leave it 4.26 ns after the clock and pass two LUTs of the select among the
+       EBRs before the output register, 8.52 ns, and sys misses at 117.41 MHz.
+     - serious
+     - With ``OUTPUT_STAGE`` the FIFO keeps one bank per EBR and registers each bank's read
+       data in the fabric before the select. The read latency stays at 3 clocks.
+     - Out-of-context run with the EBRs pinned to the sites of seed 3
+       (``runs/ooc-transmit-fifo``), readout chain bench, CI cases ``frames_margin`` and
+       ``frames_eth``
+     - sys at 168.3 to 174.1 MHz against 167 MHz out of context (114.2 to 115.5 before), frames
+       byte for byte; the full device is not yet routed again
+   * - A3
+     - ``core_rst`` drives logic through a DCCA, which needs one of the eight global networks
+       that can reach logic, and it gets one only by the order in which nextpnr gives out the
+       networks. No run checks that order.
+     - moderate
+     - The last stage of the core reset synchronizer is copied per unit group on local routing,
+       with an asynchronous preset from the request. ``scripts/pnr_summary.py`` checks the route
+       of every clock and reset net against the table in :doc:`clocks_resets`.
+     - ``tests/signoff/test_pnr_routes.py``, the summary on the routed designs of 15bd831, CI
+       cases, four-state reset run
+     - the check passes its tests and fails each 15bd831 seed on ``core_rst`` alone, as
+       expected; the four-state run passes and fails with copies that assert synchronously;
+       the copies are not yet routed on the full device
    * - L1
      - A reset that starts in G + 249 to G + 252 cancels the load in the RTL, while the model,
        run four bins past the last hits, keeps it. 428 threshold checks fail.

@@ -1,6 +1,8 @@
 // Clocks and domain resets
 
-module clock_reset (
+module clock_reset #(
+  parameter int CORE_RESET_COPIES = 1
+) (
   input  logic mclk,
   input  logic osc25,
 
@@ -18,7 +20,7 @@ module clock_reset (
   output logic pll_b_locked,
   output logic core_clock_present,
 
-  output logic core_rst,
+  output logic [CORE_RESET_COPIES-1:0] core_rst,
   output logic sys_rst,
   output logic hram_rst,
   output logic handshake_core_rst,
@@ -153,11 +155,8 @@ module clock_reset (
   );
 
   // Global buffers of the oscillator, 90-degree HyperRAM and read clocks
-  // nextpnr 0.11 routes the clocks that it promotes first and the instantiated DCCAs after them,
-  // and only the first eight global networks may feed logic, as core_rst does. These buffers
-  // keep the promoted clocks at seven, and their names sort before core_reset_buffer because the
-  // DCCAs have been routed in reverse name order. The PLL B input takes the oscillator ball
-  // directly.
+  // The oscillator buffer keeps the PLL B input on the ball's own path. The two HyperRAM clocks
+  // must reach bank 4 on global networks to keep their phase to the hram clock.
   logic osc_clk;
 
   DCCA clock_buffer_osc    (.CLKI(osc25),         .CE(1'b1), .CLKO(osc_clk));
@@ -232,17 +231,27 @@ module clock_reset (
   assign core_reset_request = power_on_reset | ~pll_a_locked | ~core_clock_present;
   assign sys_reset_request  = power_on_reset | ~pll_b_locked;
 
-  // The core reset reaches about fifty thousand flip-flops across the die, so it runs on a
-  // global network, which general routing cannot match within one core period.
-  logic core_rst_local;
+  // Release the core reset through two stages, then one copy per unit group
+  // Each copy is the third synchronizer stage and is preset by the request itself, so every
+  // group enters reset at once and leaves it on the same edge as with a single synchronizer.
+  logic core_release;
 
-  cdc_reset_sync sync_core_reset (
+  cdc_reset_sync #(.STAGES(2)) sync_core_reset (
     .clk     (core_clk),
     .rst_in  (core_reset_request),
-    .rst_out (core_rst_local)
+    .rst_out (core_release)
   );
 
-  DCCA core_reset_buffer (.CLKI(core_rst_local), .CE(1'b1), .CLKO(core_rst));
+  for (genvar copy = 0; copy < CORE_RESET_COPIES; copy++) begin : g_core_reset
+    logic stage;
+
+    (* keep *) always_ff @(posedge core_clk or posedge core_reset_request) begin
+      if (core_reset_request) stage <= 1'b1;
+      else                    stage <= core_release;
+    end
+
+    assign core_rst[copy] = stage;
+  end
 
   cdc_reset_sync sync_sys_reset (
     .clk     (sys_clk),

@@ -19,3 +19,7 @@ lint_off -rule SYNCASYNCNET -file "*rtl/link_state.sv"
 // a cable's down events come from its synchronized up level in the core
 lint_off -rule PINCONNECTEMPTY -file "*rtl/cable_receiver.sv" -match "*down_event*"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/cable_receiver.sv" -match "*check_enable*"
+
+// the core reset copies also clear some registers synchronously, as the single core reset did
+lint_off -rule SYNCASYNCNET -file "*rtl/clock_reset.sv" -match "*g_core_reset*"
+lint_off -rule SYNCASYNCNET -file "*rtl/sector_trigger_top.sv" -match "*core_rst*"

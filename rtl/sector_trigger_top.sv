@@ -52,13 +52,25 @@ module sector_trigger_top (
   logic pll_a_locked;
   logic pll_b_locked;
   logic core_clock_present;
-  logic core_rst;
   logic sys_rst;
   logic hram_rst;
   logic handshake_core_rst;
   logic handshake_sys_rst;
 
-  clock_reset u_clock_reset (
+  // Core reset copies, one per unit group
+  // Each group gets its own last synchronizer stage on local routing, so the core reset needs
+  // no global network. The netlist testbench reads copy 0 as the core reset.
+  localparam int CORE_RESET_LINKS     = 0;
+  localparam int CORE_RESET_TRIGGER   = 1;
+  localparam int CORE_RESET_READOUT   = 2;
+  localparam int CORE_RESET_REGISTERS = 3;
+  localparam int CORE_RESET_OUTPUTS   = 4;
+  localparam int CORE_RESET_ACCEPT    = 5;
+  localparam int CORE_RESET_COPIES    = 6;
+
+  logic [CORE_RESET_COPIES-1:0] core_rst;
+
+  clock_reset #(.CORE_RESET_COPIES(CORE_RESET_COPIES)) u_clock_reset (
     .mclk               (mclk),
     .osc25              (osc25),
     .core_clk           (core_clk),
@@ -271,7 +283,7 @@ module sector_trigger_top (
 
   core_registers u_core_registers (
     .clk             (core_clk),
-    .rst             (core_rst),
+    .rst             (core_rst[CORE_RESET_REGISTERS]),
     .handshake_rst   (handshake_core_rst),
     .req             (core_req),
     .req_tag         (core_req_tag),
@@ -332,7 +344,7 @@ module sector_trigger_top (
   // Accept decoding and timebase
   timebase u_timebase (
     .clk             (core_clk),
-    .rst             (core_rst),
+    .rst             (core_rst[CORE_RESET_REGISTERS]),
     .macc            (macc),
     .trigger_enable  (trigger_enable),
     .d_written       (d_written),
@@ -355,7 +367,7 @@ module sector_trigger_top (
 
   link_receivers u_link_receivers (
     .core_clk        (core_clk),
-    .core_rst        (core_rst),
+    .core_rst        (core_rst[CORE_RESET_LINKS]),
     .edge_clk        (edge_clk),
     .pll_a_locked    (pll_a_locked),
     .bp_data         (bp_data),
@@ -401,7 +413,7 @@ module sector_trigger_top (
 
   trigger_path u_trigger_path (
     .clk           (core_clk),
-    .rst           (core_rst),
+    .rst           (core_rst[CORE_RESET_TRIGGER]),
     .raw_codes     (raw_codes),
     .raw_bin       (read_bin),
     .channel_delay (channel_delay),
@@ -464,13 +476,12 @@ module sector_trigger_top (
 
   logic [LOOP_INPUT_WIDTH-1:0] loop_input [1:trigger_path_pkg::LOOP_INPUT_DELAY];
   /* verilator lint_off PROCASSINIT */
-  logic                        loop_rst_stage [1:trigger_path_pkg::LOOP_INPUT_DELAY] =
-                                 '{default: 1'b1};
+  logic [trigger_path_pkg::LOOP_INPUT_DELAY:1] loop_rst_stage = '1;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge core_clk) begin
     loop_input[1]     <= {hits, loop_enable, threshold_write, threshold_patch, threshold_data};
-    loop_rst_stage[1] <= core_rst;
+    loop_rst_stage[1] <= core_rst[CORE_RESET_TRIGGER];
     for (int s = 2; s <= trigger_path_pkg::LOOP_INPUT_DELAY; s++) begin
       loop_input[s]     <= loop_input[s-1];
       loop_rst_stage[s] <= loop_rst_stage[s-1];
@@ -523,7 +534,7 @@ module sector_trigger_top (
   // The ODDRX1F reset is asynchronous, so a core reset clears the pin with the clock stopped.
   ODDRX1F trig_ddr (
     .SCLK (core_clk),
-    .RST  (core_rst),
+    .RST  (core_rst[CORE_RESET_OUTPUTS]),
     .D0   (trigger_bits[0]),
     .D1   (trigger_bits[1]),
     .Q    (trig_out)
@@ -543,21 +554,21 @@ module sector_trigger_top (
   logic         restarted;
 
   // Flag a timestamp that restarted after a core reset until the host clears it
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst)             restarted <= 1'b1;
-    else if (clear_timestamp) restarted <= 1'b0;
+  always_ff @(posedge core_clk or posedge core_rst[CORE_RESET_READOUT]) begin
+    if (core_rst[CORE_RESET_READOUT]) restarted <= 1'b1;
+    else if (clear_timestamp)         restarted <= 1'b0;
   end
 
   cdc_sync sync_queue_high (
     .clk  (core_clk),
-    .rst  (core_rst),
+    .rst  (core_rst[CORE_RESET_READOUT]),
     .d    (queue_high),
     .q    (queue_high_core)
   );
 
   event_builder u_event_builder (
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (core_rst[CORE_RESET_READOUT]),
     .codes          (codes),
     .codes_bin      (codes_bin),
     .codes_mask     (mask_stage[trigger_path_pkg::CODES_DEPTH]),
@@ -594,7 +605,7 @@ module sector_trigger_top (
 
   frame_fifo #(.W(288), .SLOT_WORDS(40), .SLOTS(25)) u_frame_fifo (
     .write_clk     (core_clk),
-    .write_rst     (core_rst),
+    .write_rst     (core_rst[CORE_RESET_READOUT]),
     .write_enable  (frame_enable),
     .write_offset  (frame_offset),
     .write_data    (frame_data),
@@ -703,8 +714,8 @@ module sector_trigger_top (
   // BUSY output
   // An output cell resets to zero only, so BUSY comes from a fabric flip-flop with an
   // asynchronous preset, which sets the pin with the clock stopped.
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) busy_out <= 1'b1;
+  always_ff @(posedge core_clk or posedge core_rst[CORE_RESET_OUTPUTS]) begin
+    if (core_rst[CORE_RESET_OUTPUTS]) busy_out <= 1'b1;
     else          busy_out <= busy_force || !sync_seen || readout_busy;
   end
 
@@ -714,8 +725,8 @@ module sector_trigger_top (
   logic [1:0] acc_bits_middle;
   logic [1:0] acc_bits_far;
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
+  always_ff @(posedge core_clk or posedge core_rst[CORE_RESET_ACCEPT]) begin
+    if (core_rst[CORE_RESET_ACCEPT]) begin
       acc_bits_middle <= '0;
       acc_bits_far    <= '0;
     end else begin
@@ -727,7 +738,7 @@ module sector_trigger_top (
   for (genvar i = 0; i < 8; i++) begin : g_acc_line
     ODDRX1F acc_ddr (
       .SCLK (core_clk),
-      .RST  (core_rst),
+      .RST  (core_rst[CORE_RESET_ACCEPT]),
       .D0   (acc_bits_far[0]),
       .D1   (acc_bits_far[1]),
       .Q    (acc_line[i])
@@ -747,8 +758,8 @@ module sector_trigger_top (
   // The trigger LED is stretched to 2^23 bins (67 ms) so that single bins are visible.
   logic [22:0] trigger_stretch;
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
+  always_ff @(posedge core_clk or posedge core_rst[CORE_RESET_ACCEPT]) begin
+    if (core_rst[CORE_RESET_ACCEPT]) begin
       led             <= 4'b0100;
       trigger_stretch <= '0;
     end else begin
