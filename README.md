@@ -23,20 +23,24 @@ The design is described in `doc/`:
 | `doc/design_review.rst` | review cases, fixes and their tests |
 | `doc/fault_check.rst` | planted faults that CI must catch |
 | `doc/coverage.rst` | line coverage of the RTL by the testbenches |
-| `doc/netlist_test.rst` | testbench run on the synthesized netlist |
+| `doc/netlist_test.rst` | testbench run on the synthesized netlist, proof of the carry chain clean-up |
 
 
 ## Build and test
 
-The test command is `make test`. It checks the generated geometry and pin tables against their
-generators, runs the model's, the pin check's and the routed checks' unit tests, checks the flow
-settings, lints the RTL with Verilator, synthesizes the whole design with Yosys, checks every
-port's pin and I/O standard, packs the design for the device with nextpnr and holds it to the
-70 % resource ceiling, runs the short top-level testbench cases against the model (event frames
-at the RGMII pins included), runs the unit testbenches of the trigger path, the Ethernet bridge,
-the threshold loop and the readout chain, and plants every fault of
-`tests/cases/faults/table.csv` in a copy of the tree, failing unless each is caught. `.ci/run`
-installs what it needs and calls it.
+The test command is `make test`. It runs its stages side by side under `make -j4` (`CI_JOBS=`
+sets another count), and `scripts/stage.sh` prints each stage's start, end, seconds and CPU
+seconds and marks each output line with the stage's name. At the end `make test` prints the
+table of all stages from `build/stages.txt`. Synthesis of the whole design starts first,
+followed by the check of every port's pin and I/O standard, the pack with nextpnr against the
+70 % resource ceiling, and the planted faults that need the netlist. Beside these run the short
+top-level testbench cases against the model (event frames at the RGMII pins included), six at
+a time once the two benches are built side by side; the planted faults of
+`tests/cases/faults/table.csv` that need no netlist; the model's, the pin check's, the budget's
+and the routed checks' unit tests; Verilator lint; the generated-table and flow-settings
+checks; and the unit testbenches of the trigger path, the Ethernet bridge, the threshold loop
+and the readout chain. A stage that fails or cannot run fails `make test`, and the other stages
+still run to the end. `.ci/run` installs what it needs and calls it.
 
 A top-level testbench run that fails on the current design is listed with its reason in
 `tb/known_misses.txt`, and a resource check that fails in `syn/known_misses.txt`. Such a check
@@ -62,6 +66,7 @@ Runs outside CI:
 | `make model` | Murphi protocol models and their failing variants |
 | `make coverage` | line coverage of the RTL by the CI cases and unit testbenches, against 90 % |
 | `make netlist` | the top-level testbench on the synthesized netlist, a shortened night case |
+| `make carry-proof` | the carry chain clean-up proved equal on the complete design, and a planted fault in it that must fail |
 | `make reset-x` | four-state reset run of the whole design under Icarus |
 | `make resources` | every unit synthesized and packed alone, against the unit table |
 | `make fulllength` | readout chain at 30 kHz and through a 200 ms server stall, with the full queue |
