@@ -174,9 +174,75 @@ module hyperram_queue #(
   logic [12:0]  header_level;
   logic         header_lost;
   logic [8:0]   start_data;
+  logic         finish;
+  logic         word_last;
+  logic         load_now;
 
   assign start_data = burst_register ? 9'd4 : 9'(4 + LATENCY_CLOCKS);
   assign word_valid = active && collecting && read_rwds == 2'b10 && received != words;
+  assign word_last  = sub_word == 5'(WORDS_PER_FIFO - 1);
+
+  // A read waits for its last word or gives up 16 clocks after the last clock cycle.
+  assign finish = reading ? closed && (received == words || step == finish_step)
+                          : step == finish_step;
+
+  // Next state of the data window
+  logic         active_next;
+  logic [8:0]   step_next;
+  logic         in_data_next;
+  logic [4:0]   sub_word_next;
+  logic         load_next;
+
+  always_comb begin
+    active_next   = active;
+    step_next     = step;
+    in_data_next  = in_data;
+    sub_word_next = sub_word;
+
+    if (burst_start) begin
+      active_next  = 1'b1;
+      step_next    = '0;
+      in_data_next = 1'b0;
+    end
+
+    if (active) begin
+      step_next = step + 9'd1;
+      if (load_now) begin
+        in_data_next  = 1'b1;
+        sub_word_next = '0;
+      end else begin
+        if (step == data_end - 9'd1) in_data_next = 1'b0;
+        if (in_data) sub_word_next = word_last ? '0 : sub_word + 5'd1;
+      end
+      if (finish) active_next = 1'b0;
+    end
+  end
+
+  // Compare with the new load step apart from the held one. A select ahead of a single compare
+  // would be merged with the load of load_step, which then loses its enable and its constant bits.
+  assign load_next = active_next && (burst_start ? step_next == start_data - 9'd1
+                                                 : step_next == load_step);
+
+  // Load or shift the word register
+  // current is placed by the frame FIFO, across the die from the bus registers. Its enable and
+  // load select are therefore flip-flops of their own, set a clock ahead from the next state of
+  // the window, and load_now serves the bus side. No LUT output then reaches both ends. The keep
+  // attribute holds both names in the netlist, so their drivers and loads can be looked up there.
+  (* keep *) logic current_enable;
+  (* keep *) logic current_load;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      current_enable <= 1'b0;
+      current_load   <= 1'b0;
+      current        <= '0;
+    end else begin
+      current_enable <= load_next || active_next && in_data_next;
+      current_load   <= load_next
+                        || active_next && in_data_next && sub_word_next == 5'(WORDS_PER_FIFO - 1);
+      if (current_enable) current <= current_load ? frame_data : {current[271:0], 16'h0000};
+    end
+  end
 
   // Pick the word of a write cycle
   always_comb begin
@@ -196,6 +262,7 @@ module hyperram_queue #(
       active          <= 1'b0;
       step            <= '0;
       load_step       <= '0;
+      load_now        <= 1'b0;
       data_end        <= '0;
       cs_end          <= '0;
       finish_step     <= '0;
@@ -208,7 +275,6 @@ module hyperram_queue #(
       in_data         <= 1'b0;
       collecting      <= 1'b0;
       closed          <= 1'b0;
-      current         <= '0;
       sub_word        <= '0;
       word_index      <= '0;
       words           <= '0;
@@ -228,11 +294,14 @@ module hyperram_queue #(
     end else begin
       burst_done      <= 1'b0;
       transmit_enable <= 1'b0;
+      active          <= active_next;
+      step            <= step_next;
+      load_now        <= load_next;
+      in_data         <= in_data_next;
+      sub_word        <= sub_word_next;
 
       // Take a request
       if (burst_start) begin
-        active       <= 1'b1;
-        step         <= '0;
         reading      <= burst_read;
         to_transmit  <= burst_to_transmit;
         first_burst  <= burst_first;
@@ -241,7 +310,6 @@ module hyperram_queue #(
         words        <= burst_words;
         received     <= '0;
         mismatch     <= 1'b0;
-        in_data      <= 1'b0;
         collecting   <= 1'b0;
         closed       <= 1'b0;
         word_index   <= '0;
@@ -257,15 +325,8 @@ module hyperram_queue #(
       end
 
       if (active) begin
-        step <= step + 9'd1;
-
         // Open and close the windows
-        if (step == load_step) begin
-          in_data    <= 1'b1;
-          collecting <= reading;
-        end else if (step == data_end - 9'd1) begin
-          in_data <= 1'b0;
-        end
+        if (load_now) collecting <= reading;
         if (step == cs_end) closed <= 1'b1;
 
         // Drive the bus
@@ -277,7 +338,7 @@ module hyperram_queue #(
         if (step == data_end) bus_ck <= 1'b0;
         if (step == cs_end) bus_cs <= 1'b0;
         if (step == (reading ? 9'd4 : data_end)) bus_dq_enable <= 1'b0;
-        if (masked_write && step == load_step) bus_rwds_enable <= 1'b1;
+        if (masked_write && load_now) bus_rwds_enable <= 1'b1;
         if (step == data_end) bus_rwds_enable <= 1'b0;
         case (step)
           9'd0, 9'd1: bus_dq <= command[47:32];
@@ -289,20 +350,12 @@ module hyperram_queue #(
         // Unpack the frame FIFO words
         // The FIFO offset always names the next word to load, so its data have settled long
         // before they are taken.
-        if (step == load_step) begin
-          current      <= frame_data;
-          sub_word     <= '0;
+        if (load_now) begin
           frame_offset <= frame_offset + 6'd1;
         end else if (in_data) begin
           word_index <= word_index + 9'd1;
-          if (sub_word == 5'(WORDS_PER_FIFO - 1)) begin
-            current      <= frame_data;
-            sub_word     <= '0;
+          if (word_last)
             frame_offset <= frame_offset == 6'(FIFO_WORDS - 1) ? frame_offset : frame_offset + 6'd1;
-          end else begin
-            current  <= {current[271:0], 16'h0000};
-            sub_word <= sub_word + 5'd1;
-          end
         end
 
         // Collect read words
@@ -317,13 +370,7 @@ module hyperram_queue #(
           end
         end
 
-        // Finish
-        // A read waits for its last word or gives up 16 clocks after the last clock cycle.
-        if (reading ? closed && (received == words || step == finish_step)
-                    : step == finish_step) begin
-          active     <= 1'b0;
-          burst_done <= 1'b1;
-        end
+        if (finish) burst_done <= 1'b1;
       end
     end
   end
