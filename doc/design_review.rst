@@ -422,6 +422,20 @@ in the CI run. The last column says whether that test exists and passes in the c
      - passes, 14 CI cases; the builder alone reaches 174.28 and 176.96 MHz, where it failed
        at 154.39 and 162.15 MHz (``runs/ooc-core-paths``); not yet placed and routed on the
        full device
+   * - T5
+     - The load select of the HyperRAM queue's 288-bit word register is placed by the frame
+       FIFO and also feeds the burst window logic by the HyperRAM balls, so the worst hram path
+       crosses the die twice (3.75 ns out, 3.04 ns back, 10.5 ns in all), 95.37 and 92.46 MHz
+       against 100 MHz on seeds 1 and 2 at 0c1f780.
+     - moderate
+     - The word register's enable and load select are flip-flops set a clock ahead from the
+       next state of the window and drive only the word register. The window keeps its own
+       registered load step.
+     - Readout chain unit testbench, top-level cases ``frames_margin`` and ``frames_eth``, a
+       Yosys induction proof against the previous RTL, queue out of context
+     - passes at febf984: 13 of 13 readout runs and both cases byte for byte, every register
+       and output proved equal to f4ba953; the queue alone reaches 154.49 to 163.59 MHz against
+       133 MHz, 110.34 to 144.86 MHz before; not yet placed and routed on the full device
    * - Q1
      - An hram reset with records in the HyperRAM loses them without a count, so the server
        cannot tell them from events that were never accepted.
