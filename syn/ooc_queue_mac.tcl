@@ -5,7 +5,7 @@ set cells [exec yosys-config --datdir]/ecp5/cells_bb.v
 file mkdir $out
 
 # read the queue with its PHY
-yosys read_slang -v $cells --empty-blackboxes rtl/hyperram_phy.sv rtl/hyperram_queue.sv --top hyperram_queue
+yosys read_slang -v $cells --empty-blackboxes rtl/cdc.sv rtl/hyperram_phy.sv rtl/hyperram_queue.sv --top hyperram_queue
 yosys hierarchy -top hyperram_queue
 yosys proc
 yosys flatten
