@@ -2,7 +2,7 @@
 
 module link_receivers (
   input  logic                   core_clk,
-  input  logic                   core_rst,
+  input  logic [12:0]            core_rst,
   input  logic                   edge_clk,
   input  logic                   pll_a_locked,
   input  logic [191:0]           bp_data,
@@ -35,6 +35,11 @@ module link_receivers (
   // a bin behind.
   localparam int CORE_BIN_LAG = 5;
 
+  // Each link takes its own copy of the core reset, and the shared logic the last one
+  logic shared_rst;
+
+  assign shared_rst = core_rst[12];
+
   logic [11:0]      in_time;
   logic [11:0]      down_event;
   logic [10:0]      read_bin_early;
@@ -47,8 +52,8 @@ module link_receivers (
   logic [10:0] read_bin_middle;
   logic [2:0]  synced;
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
+  always_ff @(posedge core_clk or posedge shared_rst) begin
+    if (shared_rst) begin
       read_bin_early <= '0;
       read_bin_middle <= '0;
       read_bin_late <= '0;
@@ -76,14 +81,14 @@ module link_receivers (
   logic             visit_merged;
 
   pin_error_counts #(.FLAG_DELAY(FLAG_DELAY)) error_counts (
-    .clk(core_clk), .rst(core_rst), .clear(clear_errors), .visit_flag(visit_merged),
+    .clk(core_clk), .rst(shared_rst), .clear(clear_errors), .visit_flag(visit_merged),
     .read_index(count_index), .read_count(count_data)
   );
 
   // Merge the flags per side, then across the die. The merged flag takes a second register on
   // its way to the counts, so neither hop has to cross the whole die.
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
+  always_ff @(posedge core_clk or posedge shared_rst) begin
+    if (shared_rst) begin
       side_flag <= '0;
       visit_any <= 1'b0;
       visit_merged <= 1'b0;
@@ -96,13 +101,17 @@ module link_receivers (
 
   // backplane boards on the core clock
   for (genvar k = 0; k < 8; k++) begin : g_board
+    logic link_rst;
+
+    assign link_rst = core_rst[k];
+
     logic        write_enable;
     logic [8:0]  write_address;
     logic [50:0] write_data;
     logic [25:0] pin_errors;
 
     bp_receiver receiver (
-      .clk(core_clk), .rst(core_rst),
+      .clk(core_clk), .rst(link_rst),
       .data_pad(bp_data[24*k +: 24]), .clock_pad(bp_clk[k]), .frame_pad(bp_frame[k]),
       .core_bin(core_bin), .playout_delay(playout_delay), .link_test(link_test),
       .clear_errors(clear_errors), .offset(bp_offset[k]),
@@ -113,7 +122,7 @@ module link_receivers (
     );
 
     error_flags #(.PINS(26), .FIRST(32 * k)) pin_flags (
-      .clk(core_clk), .rst(core_rst), .clear(clear_errors), .set(pin_errors),
+      .clk(core_clk), .rst(link_rst), .clear(clear_errors), .set(pin_errors),
       .visit_flag(visit_flag[k])
     );
 
@@ -125,8 +134,8 @@ module link_receivers (
     logic [8:0] delay_copy;
     logic [8:0] read_address;
 
-    (* keep *) always_ff @(posedge core_clk or posedge core_rst) begin
-      if (core_rst) begin
+    (* keep *) always_ff @(posedge core_clk or posedge link_rst) begin
+      if (link_rst) begin
         bin_copy <= '0;
         delay_copy <= '0;
       end else begin
@@ -163,8 +172,8 @@ module link_receivers (
   // still be in the crossing when the core clears its flags.
   logic clear_generation;
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst)          clear_generation <= 1'b0;
+  always_ff @(posedge core_clk or posedge shared_rst) begin
+    if (shared_rst)        clear_generation <= 1'b0;
     else if (clear_errors) clear_generation <= !clear_generation;
   end
 
@@ -186,13 +195,13 @@ module link_receivers (
     );
 
     link_clock_restart restart (
-      .core_clk(core_clk), .core_rst(core_rst), .edge_clk(edge_clk), .cable_clk(cable_clk[b]),
+      .core_clk(core_clk), .core_rst(shared_rst), .edge_clk(edge_clk), .cable_clk(cable_clk[b]),
       .pll_locked(pll_a_locked), .stop(stop[b]), .divider_rst(divider_rst[b]), .clock_ok(clock_ok[b])
     );
 
     // hold the bank's cable domain in reset until its clock phase has been checked
-    always_ff @(posedge core_clk or posedge core_rst) begin
-      if (core_rst) cable_hold[b] <= 1'b1;
+    always_ff @(posedge core_clk or posedge shared_rst) begin
+      if (shared_rst) cable_hold[b] <= 1'b1;
       else          cable_hold[b] <= !clock_ok[b];
     end
 
@@ -202,7 +211,7 @@ module link_receivers (
     logic [10:0] bin_decoded;
 
     cdc_gray_count #(.WIDTH(11)) cross_bin (
-      .source_clk(core_clk), .source_rst(core_rst), .count_in(core_bin),
+      .source_clk(core_clk), .source_rst(shared_rst), .count_in(core_bin),
       .target_clk(cable_clk[b]), .target_rst(cable_rst[b]), .count_out(bin_decoded)
     );
 
@@ -249,6 +258,10 @@ module link_receivers (
 
   // cables, two per bank
   for (genvar c = 0; c < 4; c++) begin : g_cable
+    logic link_rst;
+
+    assign link_rst = core_rst[8 + c];
+
     localparam int B = c / 2;
 
     logic             write_enable;
@@ -286,8 +299,8 @@ module link_receivers (
     logic [8:0] delay_copy;
     logic [8:0] read_address;
 
-    (* keep *) always_ff @(posedge core_clk or posedge core_rst) begin
-      if (core_rst) begin
+    (* keep *) always_ff @(posedge core_clk or posedge link_rst) begin
+      if (link_rst) begin
         bin_copy <= '0;
         delay_copy <= '0;
       end else begin
@@ -305,7 +318,7 @@ module link_receivers (
 
     // Link state crosses bit by bit. Only in_time gates the data, so no pair of bits has to agree.
     cdc_sync #(.WIDTH(3)) sync_state (
-      .clk(core_clk), .rst(core_rst), .d({up, late, cable_in_time}), .q(state_seen)
+      .clk(core_clk), .rst(link_rst), .d({up, late, cable_in_time}), .q(state_seen)
     );
 
     assign link_up[8 + c] = state_seen[2];
@@ -317,7 +330,7 @@ module link_receivers (
       .source_clk(cable_clk[B]), .source_rst(cable_rst[B]),
       .source_data({bank_generation[B], valid, measured}), .source_events(pin_errors),
       .source_clear(bank_clear[B]),
-      .target_clk(core_clk), .target_rst(core_rst), .target_data(status_seen),
+      .target_clk(core_clk), .target_rst(link_rst), .target_data(status_seen),
       .target_events(events_seen)
     );
 
@@ -325,15 +338,15 @@ module link_receivers (
     assign arrival[8 + c] = status_seen[10:0];
 
     error_flags #(.PINS(9), .FIRST(256 + 16 * c)) pin_flags (
-      .clk(core_clk), .rst(core_rst), .clear(clear_errors),
+      .clk(core_clk), .rst(link_rst), .clear(clear_errors),
       .set(status_seen[12] == clear_generation ? events_seen : '0), .visit_flag(visit_flag[8 + c])
     );
 
     // a cable link has gone down when its synchronized up level falls
     logic up_last;
 
-    always_ff @(posedge core_clk or posedge core_rst) begin
-      if (core_rst) up_last <= 1'b0;
+    always_ff @(posedge core_clk or posedge link_rst) begin
+      if (link_rst) up_last <= 1'b0;
       else          up_last <= state_seen[2];
     end
 
@@ -342,11 +355,15 @@ module link_receivers (
 
   // down event counters
   for (genvar l = 0; l < 12; l++) begin : g_downs
-    always_ff @(posedge core_clk or posedge core_rst) begin
-      if (core_rst)                                 link_downs[l] <= '0;
-      else if (clear_errors)                        link_downs[l] <= '0;
-      else if (down_event[l] && link_downs[l] != '1) link_downs[l] <= link_downs[l] + 16'd1;
+    logic [15:0] downs;
+
+    always_ff @(posedge core_clk or posedge core_rst[l]) begin
+      if (core_rst[l])                       downs <= '0;
+      else if (clear_errors)                 downs <= '0;
+      else if (down_event[l] && downs != '1) downs <= downs + 16'd1;
     end
+
+    assign link_downs[l] = downs;
   end
 
   // A word is used only when it is valid, carries the tag of the bin being read and its link is
@@ -386,8 +403,8 @@ module link_receivers (
   // decide the use one bin before the codes are cleared
   always_ff @(posedge core_clk) codes_held <= codes;
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
+  always_ff @(posedge core_clk or posedge shared_rst) begin
+    if (shared_rst) begin
       use_held <= '0;
       read_bin_held <= '0;
       read_bin <= '0;
@@ -403,8 +420,10 @@ module link_receivers (
   // Masked codes clear through the synchronous reset of their registers.
   always_ff @(posedge core_clk) begin
     for (int ch = 0; ch < 128; ch++) begin
-      if (core_rst || !use_held[ch < 96 ? ch / 12 : 8 + (ch - 96) / 8]) raw_codes[ch] <= 4'd0;
-      else                                                              raw_codes[ch] <= codes_held[ch];
+      automatic logic [3:0] link = 4'(ch < 96 ? ch / 12 : 8 + (ch - 96) / 8);
+
+      if (core_rst[link] || !use_held[link]) raw_codes[ch] <= 4'd0;
+      else                                   raw_codes[ch] <= codes_held[ch];
     end
   end
 endmodule

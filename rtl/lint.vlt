@@ -23,3 +23,4 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/cable_receiver.sv" -match "*check_ena
 // the core reset copies also clear some registers synchronously, as the single core reset did
 lint_off -rule SYNCASYNCNET -file "*rtl/clock_reset.sv" -match "*g_core_reset*"
 lint_off -rule SYNCASYNCNET -file "*rtl/sector_trigger_top.sv" -match "*core_rst*"
+lint_off -rule SYNCASYNCNET -file "*rtl/link_receivers.sv" -match "*core_rst*"

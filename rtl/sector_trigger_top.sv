@@ -57,16 +57,18 @@ module sector_trigger_top (
   logic handshake_core_rst;
   logic handshake_sys_rst;
 
-  // Core reset copies, one per unit group
+  // Core reset copies, one per unit group and one per link
   // Each group gets its own last synchronizer stage on local routing, so the core reset needs
-  // no global network. The netlist testbench reads copy 0 as the core reset.
+  // no global network. The twelve links sit along three edges of the die, so each has a copy
+  // of its own, and the receivers' shared logic takes a thirteenth. The netlist testbench reads
+  // copy 0 as the core reset.
   localparam int CORE_RESET_LINKS     = 0;
-  localparam int CORE_RESET_TRIGGER   = 1;
-  localparam int CORE_RESET_READOUT   = 2;
-  localparam int CORE_RESET_REGISTERS = 3;
-  localparam int CORE_RESET_OUTPUTS   = 4;
-  localparam int CORE_RESET_ACCEPT    = 5;
-  localparam int CORE_RESET_COPIES    = 6;
+  localparam int CORE_RESET_TRIGGER   = 13;
+  localparam int CORE_RESET_READOUT   = 14;
+  localparam int CORE_RESET_REGISTERS = 15;
+  localparam int CORE_RESET_OUTPUTS   = 16;
+  localparam int CORE_RESET_ACCEPT    = 17;
+  localparam int CORE_RESET_COPIES    = 18;
 
   logic [CORE_RESET_COPIES-1:0] core_rst;
 
@@ -369,7 +371,7 @@ module sector_trigger_top (
 
   link_receivers u_link_receivers (
     .core_clk        (core_clk),
-    .core_rst        (core_rst[CORE_RESET_LINKS]),
+    .core_rst        (core_rst[CORE_RESET_LINKS +: 13]),
     .edge_clk        (edge_clk),
     .pll_a_locked    (pll_a_locked),
     .bp_data         (bp_data),

@@ -3,7 +3,7 @@
 `define TB_HIER_SVH
 
 `define TB_CORE_CLK dut.u_trigger_path.clk
-`define TB_CORE_RST dut.u_link_receivers.core_rst
+`define TB_CORE_RST dut.u_link_receivers.shared_rst
 `define TB_TAP      dut.u_trigger_path
 `define TB_LINKS    dut.u_link_receivers
 `define TB_DELAY_PROBE
