@@ -98,12 +98,16 @@ rx (``rx_rst``)        ``sys_rst``, ``rgmii_rxc`` lost        3 rx cycles after 
 
 The core reset runs on local routing. In the routed design of 15bd831 it had 3,846 loads, 3,195
 of them in the link receivers, and the threshold loop takes a delayed copy of its own. The
-synchronizer has two stages in common, and the third stage is copied once per unit group
-(``g_core_reset``). Every copy is preset asynchronously by the core reset request, so each group
-enters reset at once, also with the clock stopped, and every group leaves it on the same edge as
-with a single synchronizer. nextpnr times the path from each copy to the reset inputs of its
-group against the core clock, and the placer can put the copy near its group. No full-device
-run of the copies has been made yet.
+synchronizer has two stages in common, and the third stage is copied once per unit group and
+once per link (``g_core_reset``, 18 copies): one for each of the twelve links, one for the
+receivers' shared logic, and one each for the trigger path, the readout, the registers, the
+outputs and the accept input. Every copy is preset asynchronously by the core reset request, so
+each group enters reset at once, also with the clock stopped, and every group leaves it on the
+same edge as with a single synchronizer. nextpnr times the path from each copy to the reset
+inputs of its group against the core clock, and the placer can put the copy near its group.
+The links have a copy each because they sit along three edges of the die: with one copy for all
+of them, the path from that copy to the far receivers was the worst core path of a seed routed
+at f4ba953 (5.45 ns of routing).
 
 ======= =================== =====================================================================
 Copy    Group               Units and registers
@@ -623,7 +627,7 @@ delay between the promoted ``hram_clk`` network and the DCCA of ``hram90_clk``. 
 The release of every reset is a path inside its own domain, from the last stage of its
 synchronizer to every flip-flop that it resets. It must meet one period of that domain's clock.
 For the core reset these are the paths from each copy to its group, and the paths from the two
-common stages to the six copies.
+common stages to the 18 copies.
 
 Checking the bounds
 ~~~~~~~~~~~~~~~~~~~
