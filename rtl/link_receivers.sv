@@ -418,12 +418,14 @@ module link_receivers (
   end
 
   // Masked codes clear through the synchronous reset of their registers.
+  function automatic logic [3:0] link_of(int ch);
+    return 4'(ch < 96 ? ch / 12 : 8 + (ch - 96) / 8);
+  endfunction
+
   always_ff @(posedge core_clk) begin
     for (int ch = 0; ch < 128; ch++) begin
-      automatic logic [3:0] link = 4'(ch < 96 ? ch / 12 : 8 + (ch - 96) / 8);
-
-      if (core_rst[link] || !use_held[link]) raw_codes[ch] <= 4'd0;
-      else                                   raw_codes[ch] <= codes_held[ch];
+      if (core_rst[link_of(ch)] || !use_held[link_of(ch)]) raw_codes[ch] <= 4'd0;
+      else                                                 raw_codes[ch] <= codes_held[ch];
     end
   end
 endmodule
