@@ -195,7 +195,8 @@ in the CI run. The last column says whether that test exists and passes in the c
        (``runs/ooc-transmit-fifo``), readout chain bench, CI cases ``frames_margin`` and
        ``frames_eth``
      - sys at 168.3 to 174.1 MHz against 167 MHz out of context (114.2 to 115.5 before), frames
-       byte for byte; the full device is not yet routed again
+       byte for byte; sys met on all four seeds at acf1708, 140.13 to 160.41 MHz
+       (``runs/full-pnr-acf1708``)
    * - A3
      - ``core_rst`` drives logic through a DCCA, which needs one of the eight global networks
        that can reach logic, and it gets one only by the order in which nextpnr gives out the
@@ -208,7 +209,7 @@ in the CI run. The last column says whether that test exists and passes in the c
        cases, four-state reset run
      - the check passes its tests and fails each 15bd831 seed on ``core_rst`` alone, as
        expected; the four-state run passes and fails with copies that assert synchronously;
-       the copies are not yet routed on the full device
+       at acf1708 all 18 copies are on local routing and the check passes on all four seeds
    * - L1
      - A reset that starts in G + 249 to G + 252 cancels the load in the RTL, while the model,
        run four bins past the last hits, keeps it. 428 threshold checks fail.
@@ -391,8 +392,8 @@ in the CI run. The last column says whether that test exists and passes in the c
        integer part, and the compare takes the carry in the low bit of the doubled limit.
      - Trigger path unit testbench, all CI top-level cases, trigger path out of context
      - passes, 361,649 unit checks and 14 CI cases; the trigger path alone reaches 251.89 MHz
-       on seed 1, 172.18 MHz before (``runs/ooc-core-paths``); not yet placed and routed on
-       the full device
+       on seed 1, 172.18 MHz before (``runs/ooc-core-paths``); the carry select is not the
+       worst core path of any seed of 0c1f780 and acf1708
    * - T2
      - The arrival register of board 4 takes the core bin and is placed by the counter, 6.4 ns
        of routing from the link state that enables it, the worst core path of seed 2 (7.77 ns).
@@ -402,7 +403,8 @@ in the CI run. The last column says whether that test exists and passes in the c
      - All CI top-level cases (``link_test_errors``, ``drift_retrain``, ``pull_board``),
        ``link_state`` out of context
      - passes, 14 CI cases; ``link_state`` alone drops from 219 to 174 MHz, still above
-       167 MHz (``runs/ooc-core-paths``); not yet placed and routed on the full device
+       167 MHz (``runs/ooc-core-paths``); on the full device the arrival select became the
+       worst core path (row T6)
    * - T3
      - The visit flag of a link's error flags decodes a binary pin index in seven LUT levels,
        the worst core path of seed 3 (7.60 ns).
@@ -412,7 +414,8 @@ in the CI run. The last column says whether that test exists and passes in the c
      - All CI top-level cases (``link_test_errors``), ``error_flags`` out of context
      - passes, 14 CI cases and a one-off random comparison with the previous flags, which is
        not kept in the tree; ``error_flags`` alone reaches 285 MHz,
-       228 MHz before (``runs/ooc-core-paths``); not yet placed and routed on the full device
+       228 MHz before (``runs/ooc-core-paths``); not the worst core path of any seed of
+       0c1f780 and acf1708
    * - T4
      - The builder's core bin copy passes its increment, the clear's select and two adders
        before the precomputed offsets, the worst core path of seed 1 (7.67 ns).
@@ -420,8 +423,8 @@ in the CI run. The last column says whether that test exists and passes in the c
      - The copy holds the core bin plus two, so the increment leaves that path.
      - All CI top-level cases, event builder out of context
      - passes, 14 CI cases; the builder alone reaches 174.28 and 176.96 MHz, where it failed
-       at 154.39 and 162.15 MHz (``runs/ooc-core-paths``); not yet placed and routed on the
-       full device
+       at 154.39 and 162.15 MHz (``runs/ooc-core-paths``); not the worst core path of any
+       seed of 0c1f780 and acf1708
    * - T5
      - The load select of the HyperRAM queue's 288-bit word register is placed by the frame
        FIFO and also feeds the burst window logic by the HyperRAM balls, so the worst hram path
@@ -435,7 +438,29 @@ in the CI run. The last column says whether that test exists and passes in the c
        Yosys induction proof against the previous RTL, queue out of context
      - passes at febf984: 13 of 13 readout runs and both cases byte for byte, every register
        and output proved equal to f4ba953; the queue alone reaches 154.49 to 163.59 MHz against
-       133 MHz, 110.34 to 144.86 MHz before; not yet placed and routed on the full device
+       133 MHz, 110.34 to 144.86 MHz before; on the full device the double crossing is gone at
+       0952a0d and hram is met on all four seeds at acf1708 (109.67 to 125.27 MHz)
+   * - T6
+     - At 0c1f780 the late flag of a link compares the output of the new arrival select, so the
+       capture flag, the select, a 12-bit adder and three LUTs lie on one path, the worst core
+       path of every seed and a miss on three (8.04 to 8.23 ns, ``runs/full-pnr-0c1f780``).
+     - moderate
+     - The copied and the held arrival are each compared before the select, and the select is
+       written as gates so that Yosys does not move it back in front of one shared compare.
+     - All CI top-level cases, full-device runs
+     - passes; at acf1708 the late compare is still the worst core path, 7.42 to 7.93 ns,
+       and every clock is met on seeds 1, 2 and 4 (``runs/full-pnr-acf1708``)
+   * - T7
+     - One copy of the core reset for all twelve links drives about 3,500 reset inputs along
+       three edges of the die; on seed 3 at f4ba953 its path to the far receivers (5.45 ns of
+       routing, then a LUT into a synchronous reset) is the worst core path, 122.46 MHz
+       (``runs/full-pnr-f4ba953``).
+     - moderate
+     - Each link takes a copy of its own and the receivers' shared logic a thirteenth, 18
+       copies in all, every one preset by the request and released on the same edge.
+     - All CI top-level cases, four-state reset run, full-device runs
+     - passes, 16 CI cases and the four-state reset run (88,000 checks); at acf1708 no reset
+       path is the worst core path of a seed and core is met on all four seeds
    * - Q1
      - An hram reset with records in the HyperRAM loses them without a count, so the server
        cannot tell them from events that were never accepted.

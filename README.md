@@ -17,6 +17,7 @@ The design is described in `doc/`:
 | `doc/design.rst` | RTL hierarchy and unit ports |
 | `doc/geometry.rst` | channel map and patch members (generated) |
 | `doc/pinout.rst` | bank plan and pin list |
+| `doc/floorplan.rst` | where each unit sits on the die, resources, room for the adjacency requirement |
 | `doc/timing_budget.rst` | external interface timing |
 | `doc/model_files.rst` | files between the model and the testbench |
 | `doc/protocol_models.rst` | Murphi models of the handshake and frame FIFO |
@@ -75,59 +76,80 @@ Runs outside CI:
 ## Status
 
 Figures below name the run that made them, and each run names its commit. The `make test`
-rows are from the CI run of the commit that carries this README.
+rows are from the CI run of the commit that carries this README, whose code is that of b7a25f1.
+The full-device figures are from acf1708, which differs from b7a25f1 only in how one loop of
+the receivers is written for Icarus (12 logic cells more in the pack of b7a25f1).
 
 | Item | Result | Run |
 |---|---|---|
 | Loop statistics in the model, set points 32 and 256, star and dead board | every patch within 4.4 % of its set point (target 20 %) | `runs/model-statistics`, commit a04cb32 |
 | Lid opening from the floor at the highest night-sky level | recovered 76 gates after opening | `runs/model-statistics`, commit a04cb32 |
 | Queue at 30 kHz, 3 million accepts per scenario | no stale frame sent, 188 to 193 ms of hold | `runs/queue-simulation`, commit a04cb32 |
-| Trigger path alone, 167 MHz target | 229.5 and 238.5 MHz on two seeds | `runs/ooc-trigger-path-slim`, commit 0407efb |
-| Threshold loop alone, 167 MHz target | 178.8 and 181.3 MHz with router1, router2 did not finish | `runs/ooc-threshold-loop-b4f691b`, commit b4f691b |
-| Event builder alone, 167 MHz target | 178.2 and 176.0 MHz on two seeds, with the accept offsets loaded a cycle ahead | `runs/ooc-event-builder`, commit 36718e5 |
+| Trigger path alone, 167 MHz target | 251.89 and 245.76 MHz on two seeds, with each limit's carry in a register of its own (172.18 and 177.87 MHz before) | `runs/ooc-core-paths`, commit c45d76b |
+| Threshold loop alone, 167 MHz target | 173.28 and 183.99 MHz with router1 (161.84 and 176.80 MHz at f69ac12 in the same run) | `runs/ooc-threshold-loop-98782f6`, commit 98782f6 |
+| Event builder alone, 167 MHz target | 174.28 and 176.96 MHz on two seeds with router2, with the bin copy stepped as the bin plus two (154.39 and 162.15 MHz before) | `runs/ooc-core-paths`, commit c45d76b |
 | Ethernet MAC alone, 167 MHz target | 170 to 208 MHz on four seeds | `tb/unit/run_eth_bridge.sh --synth`, commit d4eddc8 |
 | HyperRAM queue alone without its I/O cells, 133 MHz target | 135.1, 141.8 and 135.7 MHz on three seeds | `runs/ooc-readout-queue-mac`, commit 6f92f95 |
 | MAC with the event source without the RGMII cells, 167 MHz target | sys 171.2 to 177.3 MHz, rx 175.8 to 184.2 MHz on three seeds | `runs/ooc-readout-queue-mac`, commit 6f92f95 |
+| Transmit FIFO with the event source alone, its EBRs at the sites of the seed that missed, 167 MHz sys and 133 MHz hram targets | sys 168.32 to 174.06 MHz on three seeds (114.16 to 115.50 MHz before), hram 157.83 to 160.49 MHz | `runs/ooc-transmit-fifo`, commit 4124bd3 |
 | Trigger path unit testbench | 361,649 checks pass, with the next-bin outputs | `make test` |
-| Ethernet bridge unit testbench | 1,211 checks pass, with the queue registers | `make test` |
-| Threshold loop unit testbench | 7 cases, 402,596 checks pass | `make test` |
-| Readout chain unit testbench | 10 of 10 runs pass byte for byte against the model, HyperRAM read delay 1.0 and 5.5 ns, 36 and 35 clocks of margin, PAUSE past high water, full queue, each reset alone | `make test` |
-| Top-level testbench cases | 14 of 14 pass bin for bin against the model and every event frame byte for byte, pin-to-pin latency 36 bins | `make test` |
+| Ethernet bridge unit testbench | 1,212 checks pass, with the queue registers | `make test` |
+| Threshold loop unit testbench | 9 cases, 477,138 checks pass, with timestamp clears before gate ends and core resets of one to five cycles in the load wait; the self-test catches 6 planted faults, a register read burst among them | `make test`, self-test by `tb/unit/run_threshold_loop.sh --selftest` |
+| Readout chain unit testbench | 13 of 13 runs pass byte for byte against the model, queue level and flag bit 2 exact, core resets 48 to 54 cycles after a copy start, accepts around `ACCEPT_LATENCY` changes, an hram reset with 14 records lost and counted, HyperRAM read delay 1.0 and 5.5 ns, PAUSE past high water, full queue, each reset alone; its self-test catches 25 planted faults | `make test`, self-test by `tb/unit/run_readout.sh --selftest` |
+| Top-level testbench cases | 16 of 16 pass bin for bin against the model and every event frame byte for byte with its exact queue level, pin-to-pin latency 36 bins; a case fails on any assertion error of the RTL | `make test` |
+| Arrival of every link against its pin timing | every arrival at a frame mark and every `ARRIVAL` register equals the core cycle that the capture range of `doc/latency.rst` gives (1,914 arrivals and 192 reads at c0ff272) | `make test` |
+| Core reset during a copy at the top level | the stop meets a copy after 12 frame FIFO words, both events it takes are dropped and counted (`EVENTS_DROPPED` 2, and the next header), 4 frames byte for byte | `make test` (`reset_copy`) |
+| Readout losses at the top level, outside CI | 5 records lost at an hram reset read back as `QUEUE_LOST` 5, the next stored frame flagged, 2 core reset drops counted, every frame byte for byte with its exact queue level | `tb/full_cases.txt` (`readout_losses_long`), commit c0ff272 |
 | Planted faults | 6 of 6 caught, F01 dropped because it did not build, F02 and F07 dropped because the trigger path lost their lines | `make test` |
 | Top-level server stall and resets, outside CI | PAUSE held past a high water of 2 with BUSY up, then the drain, at 1.0 and 5.5 ns read delay (256,127 and 260,183 checks), and hram, core, sys and rx resets alone in mid-traffic (193,990 and 194,540 checks), every frame byte for byte | `tb/full_cases.txt` (`server_stall`, `resets_mid_traffic`), commit ccc2161 |
 | Readout at the stated rates, on the readout chain bench | 30,129 frames/s of 1,450 bytes, 43.69 MB/s at the RGMII pins, none lost | `runs/readout-full-length`, commit d8735f7 |
 | Server stall on the readout chain bench | PAUSE held 200 ms at 30 kHz: high water after 191.0 ms, 5,725 frames held, BUSY for 9.06 ms, drained in 85.4 ms with none lost, repeated or stale | `runs/readout-full-length`, commit d8735f7 |
 | Link test counts and pin offsets | injected errors on board 3 and cable 1 read back as specified before and after a clear, six pin offsets seen at their DELAYF with the links up | `make test` (cases `link_test_errors`, `pin_offsets`) |
 | Phase drift without retraining | backplane 800 ps, cable 425 ps held with the links up; beyond it each link retrains and returns at the same data bins | `make test` (cases `drift_hold`, `drift_retrain`) |
-| Resource ceiling, 58,500 logic cells and flip-flops | 57,088 logic cells (68.3 %) and 56,358 flip-flops (67.4 %), within (63,558 logic cells without the carry chain clean-up, at 472878f) | `make test` |
+| Resource ceiling, 58,500 logic cells and flip-flops | 58,108 logic cells (69.5 %) and 57,014 flip-flops (68.2 %), within (63,558 logic cells without the carry chain clean-up, at 472878f) | `make test` |
 | Carry chain clean-up on a packed test design | 4,096 vectors on 565 output bits, no difference with or without the script, three planted script faults caught | `make test` (`tests/flow/test_carry_chains.py`) |
-| Pin plan | 289 port bits on 289 balls, 40 LVDS complements free, 14 bad files rejected | `make test` |
+| Carry chain clean-up on the complete design | proved: 774 joins and 1,790 disconnected carry outputs leave all 203,244 inputs of the flip-flops, RAMs and I/O cells unchanged; the planted faults `join_after_constant_one`, `join_without_zeroing` and `drop_loaded_cout` fail | `make carry-proof`, commit accadde |
+| Pin plan | 289 port bits on 289 balls, 40 LVDS complements free, 14 bad files rejected; 352 pin-list rows match the Trellis `iodb.json`, and 329 configured balls and 8 banks match the routed I/O stub's bitstream; 6 planted page edits caught | `make test` |
+| Interface timing budgets | every external interface budgeted with its assumed figures marked. Backplane 300 ps and cable 125 ps on the shorter side of the eye with a sharp transition; -325 and -425 ps when the training sweep sees the full loss width, and -150 ps for a backplane data pin whose offset predates a retrain; every other interface positive | `tests/pins/test_timing_budget.py`, commit 0ad7bc5 |
+| CI run from a clean clone (`.ci/run`, empty HOME) | 11 min 49 s with four place-and-route runs beside it; the top-level cases are the longest stage; no case moved out of CI | `.ci/run`, commit b7a25f1 (stage tables of earlier commits in `runs/ci-time`) |
 | Protocol models | handshake and frame FIFO pass, their four variants fail | `make model` |
 | Line coverage of the RTL | 96.9 % of 2,611 coverable lines (target 90 %), with the readout | `make coverage`, commit eff7a2e |
-| Four-state reset run | no unknown control output after reset, 88,000 checks, with the readout | `make reset-x`, commit 65b005a |
+| Four-state reset run | no unknown control output after reset, 88,000 checks, with the core reset copies | `make reset-x`, commit 20119a7 |
 | Testbench on the synthesized netlist, with its block RAMs, RGMII requests and the readout | night case cut to 3,072 bins: 82,140 checks pass, the model check passes bin for bin and 2 of 2 event frames equal the model; the whole 6,144-bin case gives 115,600 checks and 12 of 12 frames | `make netlist`, commit 6c2c76b |
-| Hold, routed complete design | met on all four seeds, 99,034 endpoints on nine clocks, worst slack 317 ps | `runs/full-pnr-15bd831`, commit 15bd831 |
-| Clock crossings, routed complete design | every crossing of the table in `doc/clocks_resets.rst` found and within its bound, on all four seeds | `runs/full-pnr-15bd831`, commit 15bd831 |
-| Complete design on the full device, every clock at its target (core 125 MHz) | met on seed 1, the seed of `make pnr`, and on seeds 2 and 4: core 130.41, 128.73 and 129.95 MHz, every other clock met; seed 3 meets core at 131.63 MHz and misses sys at 117.41 MHz | `runs/full-pnr-15bd831`, commit 15bd831 |
+| Hold, routed complete design | met on all four seeds, 99,769 endpoints on nine clocks, worst slack 317 ps | `runs/full-pnr-acf1708`, commit acf1708 |
+| Clock crossings, routed complete design | every crossing of the table in `doc/clocks_resets.rst` found and within its bound, on all four seeds | `runs/full-pnr-acf1708`, commit acf1708 |
+| Clock and reset routes, routed complete design | 50 nets on each seed as the route table of `doc/clocks_resets.rst` gives them, the 18 core reset copies on local routing | `runs/full-pnr-acf1708`, commit acf1708 |
+| Complete design on the full device, every clock at its target (core 125 MHz) | met on seed 1, the seed of `make pnr`, and on seeds 2 and 4: core 134.73, 126.02 and 130.26 MHz, every other clock met; seed 3 meets core at 133.12 MHz and misses the cable clock of bank 7 at 111.21 MHz | `runs/full-pnr-acf1708`, commit acf1708 |
+| The same with the queue's word select registered, one core reset copy for all links | no seed meets every clock: core 115.98 to 120.99 MHz on seeds 2 to 4, hram missed on seeds 1 and 4 | `runs/full-pnr-0952a0d`, commit 0952a0d |
+| The same with one core reset copy for all links and the old word select, one seed routed | seed 3 misses core at 122.46 MHz through that copy, and one crossing is 0.32 ns over its bound | `runs/full-pnr-f4ba953`, commit f4ba953 |
+| The same with the late compare behind the arrival select | met on seed 3 only; core 121.57 to 124.41 MHz on the others, hram missed on seeds 1 and 2 | `runs/full-pnr-0c1f780`, commit 0c1f780 |
+| The same before the four worst paths of 15bd831 were changed | met on seeds 1, 2 and 4 (core 130.41, 128.73 and 129.95 MHz); seed 3 misses sys at 117.41 MHz | `runs/full-pnr-15bd831`, commit 15bd831 |
 | The same without the slices' carry copies | met on seeds 2, 3 and 4 (core 125.90, 128.88 and 127.44 MHz); seed 1 misses core at 117.63 MHz | `runs/full-pnr-621895f`, commit 621895f |
 | The same without the builder's header register | met on seeds 1 and 4 (core 129.35 and 128.17 MHz); seeds 2 and 3 miss core at 124.86 and 119.25 MHz | `runs/full-pnr-fe361b3`, commit fe361b3 |
 | The same before the long paths were registered | every clock but core met on seeds 2 and 4, core 107.8 to 118.0 MHz on four seeds | `runs/full-pnr-c3c1331`, commit c3c1331 |
 
 ## Known issues
 
-1. **Full-device timing is met on three seeds of four, with little margin.** At 15bd831 seeds
-   1, 2 and 4 meet every clock, with 0.33, 0.23 and 0.30 ns of core slack. Seed 3 meets the
-   core clock at 131.63 MHz but misses sys at 117.41 MHz: one of the transmit FIFO's three EBRs
-   was placed across the die from the other two, and its output, 4.26 ns after the clock,
-   passes the select among them before the output register. The carry select of the patch
-   slices stays the most frequent worst core path (seed 2 of fe361b3, seed 1 of 621895f, seed
-   4 of 15bd831): four LUT levels that the placer keeps by the carry register, up to 2.8 ns from
-   the limit adder. Paths across the die from the link state of board 4 and from the link-test
-   count RAM follow. The figures hold for Yosys 0.69 and nextpnr-ecp5 0.11.1; another version
-   places differently (`runs/full-pnr-15bd831`).
-2. **The design is close to its resource ceiling.** It packs into 57,088 logic cells and
-   56,358 flip-flops against 58,500 each, so a fix that adds registers has 2,142 flip-flops to
-   spend, and one that adds logic 1,412 logic cells.
+1. **Full-device timing is met on three seeds of four, not on all four.** At acf1708 seeds 1
+   (the seed of `make pnr`), 2 and 4 meet every clock, with 0.58, 0.06 and 0.32 ns of core
+   slack; seed 3 meets core at 133.12 MHz but misses the cable clock of bank 7 at 111.21 MHz,
+   where a LUT of cable 3's link state was placed 76 columns from the cable. The late compare of
+   the links is now the worst core path of every seed, and on seed 2 the playout delay setting
+   reaches it across the die. The runs between 15bd831 and acf1708 each moved the worst path
+   elsewhere rather than widening the margin: 0c1f780 met on one seed (the arrival select),
+   f4ba953 missed on the one seed that routed and 0952a0d on all four (the links' shared reset
+   copy). The HyperRAM reset register is a single flip-flop that the placer may put far from
+   bank 4, and the frame FIFO's published count reaches the queue across the die; both are
+   paths of the hram clock that passed at acf1708 but failed on seeds of 0952a0d
+   (`runs/full-pnr-0952a0d`). The path of `pll_a_locked` to the cable banks' restart
+   synchronizers was 0.32 and 0.72 ns over its 8 ns bound on seed 3 of f4ba953 and of 0952a0d
+   and within it on every seed of acf1708; nothing holds that route. The figures hold for Yosys 0.69 and nextpnr-ecp5 0.11.1
+   (`runs/full-pnr-acf1708`).
+2. **The design is close to its resource ceiling.** It packs into 58,108 logic cells and
+   57,014 flip-flops against 58,500 each, so 392 logic cells and 1,486 flip-flops remain. A
+   training that takes the clock edge in the middle of its transition added 1,771 logic cells
+   in a pack of the whole design, more than the ceiling leaves, so it is not in this design
+   (issue 8).
 3. **The loop keeps its saved thresholds and pending steps in flip-flops**, not in RAM as a
    serial engine would. The specification restores up to 192 saved thresholds and loads all 192
    pending steps in one bin, which a RAM visited one patch per clock cannot do. The counts,
@@ -135,51 +157,72 @@ rows are from the CI run of the commit that carries this README.
    the largest part of the loop's overrun below.
 4. **The unit table's estimates are exceeded** by the receivers (+29 %), the loop (+193 %) and
    the clocks, timestamps and registers (+36 %) at 75cd574, with their causes in
-   `doc/design.rst`, Resources.
+   `doc/design.rst`, Resources. The unit figures were not measured again on the final code.
 5. **Not built yet:** the later adjacency requirement.
 6. **Readout runs on the chain bench.** The full-length runs use the readout chain bench,
    because the top level is too slow for 200 ms, and run one seed each. The queue meets
    133 MHz out of context with 0.12 ns to spare on two of three seeds, limited by the select of
    its 288-bit word register.
-7. **The accept pair's sampling point is fixed at build time** by an 80-step DELAYF, whose step is
-   an assumed 25 ps. The interface timing budgets in `doc/timing_budget.rst` rest on assumed
-   device and board figures throughout, because nextpnr does not time the pads. The HyperRAM
-   device figures (latency, read delay, refresh limit) and the PLL B phase step are assumed too.
-8. **The receivers do not track phase.** A drift beyond 800 ps on a backplane pin or 425 ps on a
-   cable lane may take the link down to retrain, which takes up to about 1,500 bins plus the
-   wait for the next frame mark. The backplane budget in `doc/timing_budget.rst` counts 400 ps
-   of centring loss, while the training can leave the point 500 ps off centre. A data pin that
-   drifts against its own clock pin corrupts codes without taking the link down.
-9. **Loop limits:** a timestamp clear within the six bins before a gate end can put a host write
-   or restore on the wrong side of that gate end, a jump of timestamp bits 7:0 without a core
-   reset is outside the model, and a core reset shorter than the rest of the load wait is not
-   tested. The sweep's register reads are bounded at 18 per sweep by the argument in
-   `doc/design.rst` (Scalers and sweep), from the eleven core cycles of a register access,
-   not by an assertion.
-10. **Readout limits:** at the top level a core reset cannot be placed during a copy into the
-    frame FIFO, because the case writer leaves out accepts near a clock stop, so only the
-    readout chain bench covers it; an hram reset restarts the queue and loses the records stored
-    in the HyperRAM without counting them; waiting accepts and a copy in progress are dropped at
-    a core reset without being counted, and a core reset in the five cycles between the model's
-    finish of a copy and its publish drops a record that the model counts as sent; the queue
-    level field is checked against bounds, not exactly. A write of `ACCEPT_LATENCY` takes
-    effect in the builder one cycle after the register, while the model applies it at once; no
-    case places an accept in that cycle.
-11. **Some RTL rules rest on construction, not on a check.** The link receivers' copies of
-    the scan index stay in step because they are restarted by the same clear and reset; the
-    playout buffers carry `no_rw_check`, and a read meets a write on one address only while
-    the link is down or late, when its channels are masked; the event builder relies on the
-    timebase holding `accept` low during a core reset (`doc/design.rst`). The carry chain clean-up is checked for function on a packed test design
-    (`tests/flow/test_carry_chains.py`) and is run in every full-device run, but the netlist
-    test runs the synthesized netlist before packing.
-12. **Global clock networks are full.** The design uses eleven global networks, and nextpnr
-    0.11 lets only eight of them feed logic. `core_rst` lands on one of those by the order of
-    the DCCA names, which nextpnr does not document; `scripts/pnr_summary.py` fails a seed that
-    leaves a net unrouted.
-13. **CI takes longer than its twenty-minute aim.** A clean-clone `.ci/run` with an empty HOME
-    took 47 min 54 s on commit 9968105, whose code is that of 15bd831, with the machine
-    otherwise idle after its first minutes; 50 min 34 s on 15bd831 and 45 min 30 s on c0136cf
-    while four place-and-route runs shared the machine; and 28 min 34 s on commit 3da3baa,
-    before the carry chain test. The time of each stage was measured only on 3da3baa
-    (synthesis about nine minutes, the top-level cases about eight, the unit testbenches about
-    five, the Python tests two and a half); synthesis runs beside the simulations.
+7. **Assumed interface figures.** The accept pair's sampling point is fixed at build time by an
+   80-tap DELAYF whose tap is an assumed 25 ps, and each 1 % of tap error moves it by 20 ps. The
+   interface timing budgets in `doc/timing_budget.rst` rest on assumed device and board
+   figures, each naming the data sheet, simulation or test that must replace it, because
+   nextpnr does not time the pads. The HyperRAM device figures and the PLL B phase step are
+   assumed too.
+8. **The backplane and cable budgets are negative in the worst case.** The training takes the
+   clock edge at the first tap that shows the transition, so a transition that the sweep sees
+   w wide leaves the point a further w/2 off centre. With a sharp transition the shorter side
+   keeps 300 ps (backplane) and 125 ps (cable); with w at the full loss width it is -325 ps and
+   -425 ps, and the cable clock lane sits inside its own transition (review row B2). Offsets are
+   reloaded, not relearned, at a retrain, and the backplane base can move up to 37 taps within
+   the eye between trainings, which costs a data pin 150 ps (row B3). A training that takes the
+   middle of the transition brought the two margins to 350 ps and 125 ps in its model, but its
+   twelve copies need 1,771 logic cells against the 392 that the ceiling leaves, so it waits
+   for one training engine shared by the twelve links. The receivers do not track phase: with a sharp transition
+   a drift beyond 800 ps (backplane) or 425 ps (cable) takes the link down to retrain, which
+   takes up to about 1,500 bins plus the wait for the next frame mark. A data pin that drifts
+   against its own clock pin corrupts codes without taking the link down. Only the sharp-edge
+   figures are covered by a testbench case.
+9. **Loop limits:** a jump of timestamp bits 7:0 without a core reset is outside the model. The
+   simulation checks of the loop (more than 18 register reads in one sweep, a load due while
+   pending values are still being written) rest on register accesses at least 12 core cycles
+   apart, which `core_registers` gives by construction and no check watches.
+10. **Readout limits at the top level:** a core reset is placed only by stopping the master
+    clock, so it always meets a stopped core clock; a reset with the clock running and one in
+    the five cycles before a publish are covered by the readout chain bench only. No top-level
+    case places an accept in the first cycle of a new `ACCEPT_LATENCY`, because a host write
+    cannot be timed to a core cycle. The CI case `readout_losses` resets hram before the queue
+    stores anything, so records are lost only in `readout_losses_long`, outside CI, and the
+    16-bit wrap of `QUEUE_LOST` is not tested. The builder merges a core reset's losses into
+    the dropped count with an OR, which relies on the core reset lasting at least three cycles.
+11. **Some RTL rules rest on construction, not on a check.** The link receivers' copies of the
+    scan index stay in step because they are restarted by the same clear and reset; the playout
+    buffers carry `no_rw_check`, and a read meets a write on one address only while the link is
+    down or late, when its channels are masked; the event builder relies on the timebase
+    holding `accept` low during a core reset (`doc/design.rst`). The carry chain clean-up is
+    proved on the complete design by `make carry-proof`, outside CI; the proof covers the
+    script's changes to the netlist but not nextpnr's packing of them, which is simulated only
+    on a packed test design (`tests/flow/test_carry_chains.py`).
+12. **Global clock networks.** The design uses ten global networks. Seven of them have loads
+    (EBR clock ports, edge clock buffers) that nextpnr 0.11 serves only from the first eight
+    networks. The core reset needs none, because its last synchronizer stage is copied per unit
+    group on local routing. nextpnr gives out the networks in an order it does not document, and
+    if two of the three instantiated DCCAs came before the last of the seven clocks, that clock
+    would lose its network; `scripts/pnr_summary.py` fails such a seed against the route table
+    in `doc/clocks_resets.rst`.
+13. **CI time is measured only on a loaded machine.** A clean-clone `.ci/run` with an empty
+    HOME took 11 min 49 s on commit b7a25f1, whose code is that of this README, while four
+    place-and-route runs shared the machine, and 12 to 15 minutes on four earlier commits of
+    this work (`runs/ci-time` has the stage tables). The top-level cases are the longest stage
+    (about 12 minutes), ahead of synthesis (about 9). No run on an idle machine was made.
+14. **Board-level settings.** `phy_mdio` has no pull setting and keeps the device's weak
+    pull-down, so the board must fit the MDIO pull-up. nextpnr leaves the VCCIO bits unset in
+    the input-only banks 0, 1 and 6, and the effect on their inputs is not known from the
+    Trellis database.
+15. **The cable capture exceeds the latency budget's stated range.** Measured cable captures
+    reach 5.1 bins against the 4.25 to 5 bins of `doc/latency.rst`, so the arrival check
+    accepts the cable cycle within half a bin of 4.625 bins.
+16. **Runs not made again on the final code:** line coverage (eff7a2e), the netlist test
+    (6c2c76b), the unit resource table (75cd574) and the event builder's and the loop's
+    out-of-context runs name the commits they come from. The netlist test reads the core reset
+    as one bit while the design now has six copies of it, so it may need its probe changed.
