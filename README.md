@@ -111,10 +111,10 @@ the receivers is written for Icarus (12 logic cells more in the pack of b7a25f1)
 | Carry chain clean-up on the complete design | proved: 774 joins and 1,790 disconnected carry outputs leave all 203,244 inputs of the flip-flops, RAMs and I/O cells unchanged; the planted faults `join_after_constant_one`, `join_without_zeroing` and `drop_loaded_cout` fail | `make carry-proof`, commit accadde |
 | Pin plan | 289 port bits on 289 balls, 40 LVDS complements free, 14 bad files rejected; 352 pin-list rows match the Trellis `iodb.json`, and 329 configured balls and 8 banks match the routed I/O stub's bitstream; 6 planted page edits caught | `make test` |
 | Interface timing budgets | every external interface budgeted with its assumed figures marked. Backplane 300 ps and cable 125 ps on the shorter side of the eye with a sharp transition; -325 and -425 ps when the training sweep sees the full loss width, and -150 ps for a backplane data pin whose offset predates a retrain; every other interface positive | `tests/pins/test_timing_budget.py`, commit 0ad7bc5 |
-| CI run from a clean clone (`.ci/run`, empty HOME) | 11 min 49 s with four place-and-route runs beside it; the top-level cases are the longest stage; no case moved out of CI | `.ci/run`, commit b7a25f1 (stage tables of earlier commits in `runs/ci-time`) |
+| CI run from a clean clone (`.ci/run`, empty HOME) | 13 min 57 s with the machine otherwise idle, 11 min 49 s with four place-and-route runs beside it; the top-level cases are the longest stage; no case moved out of CI | `.ci/run`, commits 93ad0b1 and b7a25f1 (stage tables of earlier commits in `runs/ci-time`) |
 | Protocol models | handshake and frame FIFO pass, their four variants fail | `make model` |
 | Line coverage of the RTL | 96.9 % of 2,611 coverable lines (target 90 %), with the readout | `make coverage`, commit eff7a2e |
-| Four-state reset run | no unknown control output after reset, 88,000 checks, with the core reset copies | `make reset-x`, commit 20119a7 |
+| Four-state reset run | no unknown control output after reset, 88,000 checks, with the 18 core reset copies | `make reset-x`, commit b7a25f1 |
 | Testbench on the synthesized netlist, with its block RAMs, RGMII requests and the readout | night case cut to 3,072 bins: 82,140 checks pass, the model check passes bin for bin and 2 of 2 event frames equal the model; the whole 6,144-bin case gives 115,600 checks and 12 of 12 frames | `make netlist`, commit 6c2c76b |
 | Hold, routed complete design | met on all four seeds, 99,769 endpoints on nine clocks, worst slack 317 ps | `runs/full-pnr-acf1708`, commit acf1708 |
 | Clock crossings, routed complete design | every crossing of the table in `doc/clocks_resets.rst` found and within its bound, on all four seeds | `runs/full-pnr-acf1708`, commit acf1708 |
@@ -210,11 +210,13 @@ the receivers is written for Icarus (12 logic cells more in the pack of b7a25f1)
     if two of the three instantiated DCCAs came before the last of the seven clocks, that clock
     would lose its network; `scripts/pnr_summary.py` fails such a seed against the route table
     in `doc/clocks_resets.rst`.
-13. **CI time is measured only on a loaded machine.** A clean-clone `.ci/run` with an empty
-    HOME took 11 min 49 s on commit b7a25f1, whose code is that of this README, while four
-    place-and-route runs shared the machine, and 12 to 15 minutes on four earlier commits of
-    this work (`runs/ci-time` has the stage tables). The top-level cases are the longest stage
-    (about 12 minutes), ahead of synthesis (about 9). No run on an idle machine was made.
+13. **CI time varies with the load on the machine.** A clean-clone `.ci/run` with an empty
+    HOME took 13 min 57 s on commit 93ad0b1, whose code is that of this README, with the
+    machine otherwise idle, 11 min 49 s on b7a25f1 while four place-and-route runs shared it,
+    and 12 to 15 minutes on four earlier commits of this work (`runs/ci-time` has the stage
+    tables of the first runs). The top-level cases are the longest stage (830 s at 93ad0b1),
+    ahead of synthesis (637 s), so the run stays within the twenty-minute aim but has little
+    room for more cases.
 14. **Board-level settings.** `phy_mdio` has no pull setting and keeps the device's weak
     pull-down, so the board must fit the MDIO pull-up. nextpnr leaves the VCCIO bits unset in
     the input-only banks 0, 1 and 6, and the effect on their inputs is not known from the
