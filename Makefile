@@ -15,7 +15,7 @@ SOURCES := $(shell grep -v '^\#' rtl/sources.f)
 SIM_MODELS := $(shell grep -v '^\#' sim/ecp5/models.f 2>/dev/null)
 
 .PHONY: test ci-stages lint model-test geometry-check flow-check pins synth pack sim cases \
-        unit-trigger-path unit-eth-bridge unit-loop unit-readout faults faults-units faults-netlist pnr \
+        unit-trigger-path unit-eth-bridge unit-loop unit-readout faults faults-units faults-netlist reset-loads pnr \
         pnr-seeds release stats queue model coverage netlist carry-proof reset-x resources fulllength clean
 
 # CI
@@ -38,7 +38,7 @@ test:
 
 # Start the long stages first
 ci-stages: synth cases faults-units model-test lint geometry-check flow-check unit-readout unit-loop \
-           unit-trigger-path unit-eth-bridge pins pack faults-netlist
+           unit-trigger-path unit-eth-bridge pins pack faults-netlist reset-loads
 
 # generated geometry must match its generator
 geometry-check:
@@ -56,6 +56,13 @@ lint:
 	@mkdir -p $(BUILD)
 	$(STAGE) $@ verilator --lint-only -Wall --timing --timescale 1ps/1ps --top-module $(TOP) \
 	  rtl/lint.vlt $(SIM_MODELS) $(SOURCES)
+
+# every register without a reset loads all of its bits or none as a reset asserts
+reset-loads:
+	@mkdir -p $(BUILD)/reset_loads
+	$(STAGE) $@-netlist yosys -q -l $(BUILD)/reset_loads/yosys.log -c syn/reset_loads.tcl
+	$(STAGE) $@ $(PYTHON) scripts/check_reset_loads.py $(BUILD)/reset_loads/netlist.json \
+	  --waivers syn/reset_loads_waivers.txt
 
 # synthesis of the whole design, keyed to the content of its inputs
 NETLIST := $(BUILD)/syn/$(TOP).json

@@ -107,7 +107,7 @@ module bp_receiver (
     .up_check_enable(up_check_enable), .seed(seed), .counting(counting), .errors_gate(errors_gate)
   );
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst)             order <= 1'b0;
     else if (align_load) order <= align_value[0];
   end

@@ -128,7 +128,7 @@ module cable_receiver #(
     .up_check_enable(up_check_enable), .seed(seed), .counting(counting), .errors_gate(errors_gate)
   );
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst)             rotation <= '0;
     else if (align_load) rotation <= align_value + 2'd1;
   end

@@ -16,14 +16,14 @@ module channel_delay_clip #(
   logic       flushing;
 
   // step the write slot
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) write_address <= '0;
     else     write_address <= write_address + 4'd1;
   end
 
   // keep one flush register per link, not one for all
   (* keep *)
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) flushing <= 1'b1;
     else     flushing <= flush;
   end

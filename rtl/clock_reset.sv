@@ -21,9 +21,11 @@ module clock_reset #(
   output logic core_clock_present,
 
   output logic [CORE_RESET_COPIES-1:0] core_rst,
+  output logic core_rst_async,
   output logic sys_rst,
   output logic hram_rst,
   output logic handshake_core_rst,
+  output logic handshake_core_held,
   output logic handshake_sys_rst,
   output logic phy_rst_n
 );
@@ -206,7 +208,7 @@ module clock_reset #(
 
   assign monitor_change = monitor_level != monitor_last;
 
-  always_ff @(posedge osc_clk or posedge power_on_reset) begin
+  always_ff @(posedge osc_clk) begin
     if (power_on_reset) begin
       monitor_last       <= 1'b0;
       window_count       <= '0;
@@ -224,45 +226,46 @@ module clock_reset #(
     end
   end
 
-  // Domain resets, asserted at once and released on their own clocks
+  // Domain resets, held at once and applied and released on their own clocks
   logic core_reset_request;
   logic sys_reset_request;
 
   assign core_reset_request = power_on_reset | ~pll_a_locked | ~core_clock_present;
   assign sys_reset_request  = power_on_reset | ~pll_b_locked;
 
-  // Release the core reset through two stages, then one copy per unit group
-  // Each copy is the third synchronizer stage and is preset by the request itself, so every
-  // group enters reset at once and leaves it on the same edge as with a single synchronizer.
-  logic core_release;
+  // Hold the core reset request and release it on the core clock
+  // The held request is the reset of the output pins, which must act with the clock stopped.
+  logic core_sample;
 
   cdc_reset_sync #(.STAGES(2)) sync_core_reset (
-    .clk     (core_clk),
-    .rst_in  (core_reset_request),
-    .rst_out (core_release)
+    .clk       (core_clk),
+    .rst_in    (core_reset_request),
+    .rst_out   (core_sample),
+    .rst_async (core_rst_async)
   );
 
+  // Copy the sampled reset once per unit group
+  // Each copy is one more stage, so every group enters and leaves reset on the same edge.
   for (genvar copy = 0; copy < CORE_RESET_COPIES; copy++) begin : g_core_reset
-    logic stage;
+    (* keep *) logic stage = 1'b1;
 
-    (* keep *) always_ff @(posedge core_clk or posedge core_reset_request) begin
-      if (core_reset_request) stage <= 1'b1;
-      else                    stage <= core_release;
-    end
+    always_ff @(posedge core_clk) stage <= core_sample;
 
     assign core_rst[copy] = stage;
   end
 
   cdc_reset_sync sync_sys_reset (
-    .clk     (sys_clk),
-    .rst_in  (sys_reset_request),
-    .rst_out (sys_rst)
+    .clk       (sys_clk),
+    .rst_in    (sys_reset_request),
+    .rst_out   (sys_rst),
+    .rst_async ()
   );
 
   cdc_reset_sync sync_hram_reset (
-    .clk     (hram_clk),
-    .rst_in  (sys_reset_request),
-    .rst_out (hram_rst)
+    .clk       (hram_clk),
+    .rst_in    (sys_reset_request),
+    .rst_out   (hram_rst),
+    .rst_async ()
   );
 
   // Register handshake resets
@@ -270,15 +273,17 @@ module clock_reset #(
   // the core end's reset. Either domain's reset therefore clears both ends, and the sys end
   // is released only after the core end.
   cdc_reset_sync sync_handshake_core (
-    .clk     (core_clk),
-    .rst_in  (core_reset_request | sys_rst),
-    .rst_out (handshake_core_rst)
+    .clk       (core_clk),
+    .rst_in    (core_reset_request | sys_rst),
+    .rst_out   (handshake_core_rst),
+    .rst_async (handshake_core_held)
   );
 
   cdc_reset_sync sync_handshake_sys (
-    .clk     (sys_clk),
-    .rst_in  (sys_rst | handshake_core_rst),
-    .rst_out (handshake_sys_rst)
+    .clk       (sys_clk),
+    .rst_in    (sys_rst | handshake_core_rst),
+    .rst_out   (handshake_sys_rst),
+    .rst_async ()
   );
 
 endmodule

@@ -4,6 +4,7 @@ module core_registers (
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   handshake_rst,
+  input  logic                   handshake_held,
 
   input  logic                   req,
   input  logic [1:0]             req_tag,
@@ -133,14 +134,20 @@ module core_registers (
 
   cdc_sync sync_req (.clk(clk), .rst(handshake_rst), .d(req), .q(req_sync));
 
-  always_ff @(posedge clk or posedge handshake_rst) begin
+  // Show the core up
+  // The level clears on the held request of the handshake reset, so the sys end refuses core
+  // accesses at once, also with the core clock stopped.
+  always_ff @(posedge clk or posedge handshake_held) begin
+    if (handshake_held) core_up <= 1'b0;
+    else                core_up <= !handshake_rst;
+  end
+
+  always_ff @(posedge clk) begin
     if (handshake_rst) begin
       access_state <= ACCESS_IDLE;
       wait_left    <= '0;
       ack          <= 1'b0;
-      core_up      <= 1'b0;
     end else begin
-      core_up <= 1'b1;
       case (access_state)
         ACCESS_IDLE:    if (req_sync) access_state <= ACCESS_ADDRESS;
         ACCESS_ADDRESS: access_state <= ACCESS_DECODE;
@@ -383,7 +390,7 @@ module core_registers (
   end
 
   // Self-clearing control bits
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       clear_timestamp <= 1'b0;
       clear_errors    <= 1'b0;

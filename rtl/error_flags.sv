@@ -21,7 +21,7 @@ module error_flags #(
   logic [8:0]      scan;
   logic [PINS-1:0] visit;
 
-  (* keep *) always_ff @(posedge clk or posedge rst) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (rst) begin
       restart <= 1'b1;
       restart_late <= 1'b1;
@@ -38,7 +38,7 @@ module error_flags #(
   // Take the flag and clear it in the same cycle, so an error of that cycle is never lost
   logic [PINS-1:0] flags;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       flags <= '0;
       visit_flag <= 1'b0;

@@ -74,7 +74,7 @@ module eth_bridge
   assign slot            = reply_write_count[0];
   assign request_release = state == B_FINISH && step == 3'd5;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       state             <= B_IDLE;
       step              <= '0;
@@ -231,7 +231,7 @@ module eth_bridge
     reply_read_data  <= reply_read_array;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       reply_read_count <= '0;
       source_word      <= '0;

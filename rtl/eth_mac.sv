@@ -49,7 +49,7 @@ module eth_mac (
 
   cdc_sync sync_rx_clock (.clk(sys_clk), .rst(sys_rst), .d(rx_clock_toggle), .q(rx_toggle_seen));
 
-  always_ff @(posedge sys_clk or posedge sys_rst) begin
+  always_ff @(posedge sys_clk) begin
     if (sys_rst) begin
       rx_toggle_last <= 1'b0;
       rx_silent      <= '0;
@@ -68,7 +68,7 @@ module eth_mac (
 
   assign rx_reset_in = sys_rst || rx_clock_lost;
 
-  cdc_reset_sync rx_reset_sync (.clk(rx_clk), .rst_in(rx_reset_in), .rst_out(rx_rst));
+  cdc_reset_sync rx_reset_sync (.clk(rx_clk), .rst_in(rx_reset_in), .rst_out(rx_rst), .rst_async());
 
   // Pass the board address to rx
   // A four-phase handshake reloads the rx copy without end, so it is refreshed after every
@@ -81,7 +81,7 @@ module eth_mac (
   logic [47:0] station;
   logic        station_valid;
 
-  always_ff @(posedge sys_clk or posedge sys_rst) begin
+  always_ff @(posedge sys_clk) begin
     if (sys_rst) begin
       station_request <= 1'b0;
       station_hold    <= '0;
@@ -97,7 +97,7 @@ module eth_mac (
     .clk(rx_clk), .rst(rx_rst), .d(station_request), .q(station_request_seen)
   );
 
-  always_ff @(posedge rx_clk or posedge rx_rst) begin
+  always_ff @(posedge rx_clk) begin
     if (rx_rst) begin
       station_ack   <= 1'b0;
       station       <= '0;
@@ -189,7 +189,7 @@ module eth_mac (
 
   cdc_sync sync_pause (.clk(sys_clk), .rst(sys_rst), .d(pause_toggle), .q(pause_toggle_seen));
 
-  always_ff @(posedge sys_clk or posedge sys_rst) begin
+  always_ff @(posedge sys_clk) begin
     if (sys_rst) pause_toggle_last <= 1'b0;
     else         pause_toggle_last <= pause_toggle_seen;
   end
@@ -201,20 +201,20 @@ module eth_mac (
   logic frame_bad_sys;
   logic dropped_sys;
 
-  cdc_pulse cross_good (
+  cdc_pulse #(.SOURCE_ASYNC_RESET(1'b1)) cross_good (
     .source_clk(rx_clk), .source_rst(sys_rst), .pulse_in(frame_good),
     .target_clk(sys_clk), .target_rst(sys_rst), .pulse_out(frame_good_sys)
   );
-  cdc_pulse cross_bad (
+  cdc_pulse #(.SOURCE_ASYNC_RESET(1'b1)) cross_bad (
     .source_clk(rx_clk), .source_rst(sys_rst), .pulse_in(frame_bad),
     .target_clk(sys_clk), .target_rst(sys_rst), .pulse_out(frame_bad_sys)
   );
-  cdc_pulse cross_dropped (
+  cdc_pulse #(.SOURCE_ASYNC_RESET(1'b1)) cross_dropped (
     .source_clk(rx_clk), .source_rst(sys_rst), .pulse_in(request_dropped),
     .target_clk(sys_clk), .target_rst(sys_rst), .pulse_out(dropped_sys)
   );
 
-  always_ff @(posedge sys_clk or posedge sys_rst) begin
+  always_ff @(posedge sys_clk) begin
     if (sys_rst) begin
       rx_frames     <= '0;
       rx_fcs_errors <= '0;

@@ -58,7 +58,7 @@ module eth_request_fifo #(
   logic [COUNT_BITS-1:0] write_count_seen;
   logic [COUNT_BITS-1:0] read_count;
 
-  cdc_gray_count #(.WIDTH(COUNT_BITS)) write_crossing (
+  cdc_gray_count #(.WIDTH(COUNT_BITS), .SOURCE_ASYNC_RESET(1'b1)) write_crossing (
     .source_clk (write_clk),
     .source_rst (keep_rst),
     .count_in   (write_count),
@@ -67,7 +67,7 @@ module eth_request_fifo #(
     .count_out  (write_count_seen)
   );
 
-  cdc_gray_count #(.WIDTH(COUNT_BITS)) read_crossing (
+  cdc_gray_count #(.WIDTH(COUNT_BITS), .TARGET_ASYNC_RESET(1'b1)) read_crossing (
     .source_clk (read_clk),
     .source_rst (read_rst),
     .count_in   (read_count),
@@ -79,7 +79,7 @@ module eth_request_fifo #(
   // Read side
   logic [ADDRESS_BITS-1:0] read_base;
 
-  always_ff @(posedge read_clk or posedge read_rst) begin
+  always_ff @(posedge read_clk) begin
     if (read_rst) begin
       read_count <= '0;
       read_base  <= '0;

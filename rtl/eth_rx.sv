@@ -84,7 +84,7 @@ module eth_rx
   // Hold off frames that began in reset
   // The capture cells and the two byte registers are not reset, so a frame start seen in the
   // first four clocks after the reset ends left the pins while the reset was still asserted.
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       ready_count <= '0;
       ready       <= 1'b0;
@@ -120,7 +120,7 @@ module eth_rx
   assign is_pause   = good && ethertype == ETHERTYPE_MAC_CONTROL && field_a == PAUSE_OPCODE
                       && (match_pause || (match_station && station_valid));
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       state           <= RX_IDLE;
       byte_count      <= '0;

@@ -42,7 +42,7 @@ module eth_tx
   // A quantum is 512 bit times, 64 clocks at 1 Gb/s. A new PAUSE replaces the time left.
   logic [21:0] pause_count;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       pause_count  <= '0;
       pause_active <= 1'b0;
@@ -101,7 +101,7 @@ module eth_tx
     if (state == T_DATA) source_next[select] = 1'b1;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       state        <= T_IDLE;
       count        <= '0;
@@ -172,7 +172,7 @@ module eth_tx
   end
 
   // Send the byte and keep the CRC
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       crc       <= '1;
       tx_enable <= 1'b0;

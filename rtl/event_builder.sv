@@ -237,7 +237,7 @@ module event_builder (
 
   assign header_write_data = {header_write_number, header_write_time - 48'(header_write_latency)};
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       header_write  <= 1'b0;
       header_bypass <= 1'b0;
@@ -328,7 +328,7 @@ module event_builder (
       if (accept_taken) third_ram[tail_index] <= new_entry[LOW +: WIDTH];
     end
 
-    (* keep *) always_ff @(posedge clk or posedge rst) begin
+    (* keep *) always_ff @(posedge clk) begin
       if (rst) begin
         second_read_index <= 4'd1;
         third_read_index  <= 4'd2;
@@ -457,7 +457,7 @@ module event_builder (
   assign overflow  = accept_taken && count[4] && !pop;
   assign push      = accept_taken && !overflow;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       head_index   <= '0;
       second_index <= 4'd1;
@@ -499,12 +499,11 @@ module event_builder (
   assign busy    = room < $signed({3'b000, count}) || queue_high;
 
   // Keep the events that a core reset would discard
-  // The accept FIFO and the copy stages are cleared at once by the reset, so the accepts
-  // waiting and the records started and not yet published are counted again here, in
-  // registers without a reset. The reset reaches them through a two-flop synchronizer, since
-  // it asserts asynchronously, and its first synchronized cycle takes their sum and restarts
-  // them. Nothing moves in the two cycles before, because every input of the counts is held
-  // by the reset.
+  // The accept FIFO and the copy stages are cleared by the reset, so the accepts waiting and
+  // the records started and not yet published are counted again here, in registers without a
+  // reset. A push, pop, start or publish on an edge in reset does not take place, so it is not
+  // counted. Two cycles after the reset's first edge the counts give their sum to the dropped
+  // count and restart.
   logic       reset_seen_late = 1'b0;
   logic [4:0] waiting_kept    = '0;
   logic [1:0] copies_kept     = '0;
@@ -518,8 +517,9 @@ module event_builder (
 
   always_ff @(posedge clk) begin
     reset_seen_late <= reset_seen;
-    waiting_kept    <= (reset_first ? 5'd0 : waiting_kept) + 5'(push) - 5'(pop);
-    copies_kept     <= (reset_first ? 2'd0 : copies_kept) + 2'(start) - 2'(frame_publish);
+    waiting_kept    <= (reset_first ? 5'd0 : waiting_kept) + 5'(push && !rst) - 5'(pop && !rst);
+    copies_kept     <= (reset_first ? 2'd0 : copies_kept) + 2'(start && !rst)
+                       - 2'(frame_publish && !rst);
     reset_loss      <= reset_first ? waiting_kept + 5'(copies_kept) : 5'd0;
   end
 
@@ -595,7 +595,7 @@ module event_builder (
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       active            <= 1'b0;
       can_decide        <= 1'b1;
@@ -644,7 +644,7 @@ module event_builder (
   logic [LANES-1:0] merge_below;
   logic             merge_emit;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       read_valid     <= 1'b0;
       read_last      <= 1'b0;
@@ -790,7 +790,7 @@ module event_builder (
     // lane registers its own load enable and header select.
     logic keep_lane;
 
-    (* keep *) always_ff @(posedge clk or posedge rst) begin
+    (* keep *) always_ff @(posedge clk) begin
       if (rst) keep_lane <= 1'b0;
       else     keep_lane <= (shift_valid && (shift_emit || 4'(l) >= shift_rotate))
                             || (l < HEADER_QUADS && header_wait[3]);
@@ -799,7 +799,7 @@ module event_builder (
     if (l < HEADER_QUADS) begin : g_header_lane
       logic header_lane;
 
-      (* keep *) always_ff @(posedge clk or posedge rst) begin
+      (* keep *) always_ff @(posedge clk) begin
         if (rst) header_lane <= 1'b0;
         else     header_lane <= header_wait[3];
       end
@@ -821,7 +821,7 @@ module event_builder (
   assign header = {8'd1, 8'd0, header_number, header_time, 5'd0, header_bin, 4'd0, mask_held,
                    header_dropped, 16'd0, 14'd0, header_flags};
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst)               word <= '0;
     else if (header_load)  word <= '0;
     else if (frame_enable) word <= word + 6'd1;

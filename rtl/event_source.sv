@@ -63,7 +63,7 @@ module event_source #(
   assign head  = buffer[read_slot];
   assign pop   = sending && event_next && !header_next && !position[0];
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       fetch_word      <= '0;
       transmit_offset <= '0;
@@ -102,7 +102,7 @@ module event_source #(
   logic [111:0] header;
   logic [7:0]   sector;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       sending          <= 1'b0;
       settle           <= '0;

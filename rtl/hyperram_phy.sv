@@ -27,7 +27,7 @@ module hyperram_phy (
 );
 
   // Drive the device reset
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) hr_rst_n <= 1'b0;
     else     hr_rst_n <= ~device_reset;
   end
@@ -41,7 +41,7 @@ module hyperram_phy (
   // it, which gives 7.5 ns for the path and 2.5 ns of hold.
   logic ck_enable_late;
 
-  always_ff @(negedge clk or posedge rst) begin
+  always_ff @(negedge clk) begin
     if (rst) ck_enable_late <= 1'b0;
     else     ck_enable_late <= ck_enable;
   end
@@ -53,7 +53,7 @@ module hyperram_phy (
   logic dq_drive;
   logic rwds_drive;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       dq_drive   <= 1'b0;
       rwds_drive <= 1'b0;

@@ -231,7 +231,7 @@ module hyperram_queue #(
   (* keep *) logic current_enable;
   (* keep *) logic current_load;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       current_enable <= 1'b0;
       current_load   <= 1'b0;
@@ -257,7 +257,7 @@ module hyperram_queue #(
     endcase
   end
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       active          <= 1'b0;
       step            <= '0;
@@ -420,7 +420,7 @@ module hyperram_queue #(
   assign scan_bit   = pass_map[scan_index];
   assign read_late  = !(phase >= 6'(EARLY_FIRST) && phase <= 6'(EARLY_LAST));
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       state             <= RESET_DEVICE;
       after_burst       <= IDLE;
@@ -692,10 +692,10 @@ module hyperram_queue #(
 
   // Count the records that an hram reset loses
   // The records released from the frame FIFO and not yet published to the transmit FIFO are
-  // mirrored here without a reset, since the reset clears the queue state at once. The reset
-  // reaches the mirror and the count through a two-flop synchronizer, because it asserts
-  // asynchronously and these registers keep their values through it. A record caught by the
-  // reset before its release is stored again and is not counted.
+  // mirrored here without a reset, since the reset clears the queue state. A release or a
+  // publish on an edge in reset does not take place, so it is not counted, and a record caught
+  // by the reset before its release is stored again. Two cycles after the reset's first edge
+  // the mirror is added to the lost count.
   /* verilator lint_off PROCASSINIT */
   logic [12:0] unsent     = '0;
   logic [15:0] lost_count = '0;
@@ -710,15 +710,15 @@ module hyperram_queue #(
       lost_count <= lost_count + 16'(unsent);
       if (unsent != '0) loss_pending <= 1'b1;
     end else begin
-      unsent <= unsent + 13'(record_stored) - 13'(transmit_publish);
-      if (record_stored && header_lost) loss_pending <= 1'b0;
+      unsent <= unsent + 13'(record_stored && !rst) - 13'(transmit_publish && !rst);
+      if (record_stored && header_lost && !rst) loss_pending <= 1'b0;
     end
   end
 
   assign lost = lost_count;
 
   // Level and high water
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) high <= 1'b0;
     else     high <= stored >= high_water;
   end

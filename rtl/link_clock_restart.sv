@@ -27,7 +27,7 @@ module link_clock_restart (
   logic core_toggle;
   logic cable_toggle;
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
+  always_ff @(posedge core_clk) begin
     if (core_rst) core_toggle <= 1'b0;
     else          core_toggle <= !core_toggle;
   end
@@ -67,7 +67,7 @@ module link_clock_restart (
   assign stop = launch_late ? stop_late : stop_early;
 
   // stop, reset the divider, release both, then check the phase
-  always_ff @(posedge core_clk or posedge core_rst) begin
+  always_ff @(posedge core_clk) begin
     if (core_rst) begin
       state <= WAIT_LOCK;
       count <= '0;

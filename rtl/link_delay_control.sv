@@ -80,7 +80,7 @@ module link_delay_control #(
 
   assign move_next = {PINS{common_pulse}} | (visit & {PINS{track_pulse}});
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       state <= LOAD_SWEEP;
       count <= '0;

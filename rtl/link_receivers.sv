@@ -52,7 +52,7 @@ module link_receivers (
   logic [10:0] read_bin_middle;
   logic [2:0]  synced;
 
-  always_ff @(posedge core_clk or posedge shared_rst) begin
+  always_ff @(posedge core_clk) begin
     if (shared_rst) begin
       read_bin_early <= '0;
       read_bin_middle <= '0;
@@ -87,7 +87,7 @@ module link_receivers (
 
   // Merge the flags per side, then across the die. The merged flag takes a second register on
   // its way to the counts, so neither hop has to cross the whole die.
-  always_ff @(posedge core_clk or posedge shared_rst) begin
+  always_ff @(posedge core_clk) begin
     if (shared_rst) begin
       side_flag <= '0;
       visit_any <= 1'b0;
@@ -134,7 +134,7 @@ module link_receivers (
     logic [8:0] delay_copy;
     logic [8:0] read_address;
 
-    (* keep *) always_ff @(posedge core_clk or posedge link_rst) begin
+    (* keep *) always_ff @(posedge core_clk) begin
       if (link_rst) begin
         bin_copy <= '0;
         delay_copy <= '0;
@@ -172,7 +172,7 @@ module link_receivers (
   // still be in the crossing when the core clears its flags.
   logic clear_generation;
 
-  always_ff @(posedge core_clk or posedge shared_rst) begin
+  always_ff @(posedge core_clk) begin
     if (shared_rst)        clear_generation <= 1'b0;
     else if (clear_errors) clear_generation <= !clear_generation;
   end
@@ -200,12 +200,12 @@ module link_receivers (
     );
 
     // hold the bank's cable domain in reset until its clock phase has been checked
-    always_ff @(posedge core_clk or posedge shared_rst) begin
+    always_ff @(posedge core_clk) begin
       if (shared_rst) cable_hold[b] <= 1'b1;
       else          cable_hold[b] <= !clock_ok[b];
     end
 
-    cdc_reset_sync sync_rst (.clk(cable_clk[b]), .rst_in(cable_hold[b]), .rst_out(cable_rst[b]));
+    cdc_reset_sync sync_rst (.clk(cable_clk[b]), .rst_in(cable_hold[b]), .rst_out(cable_rst[b]), .rst_async());
 
     // core bin, settings and the clear pulse into the cable domain
     logic [10:0] bin_decoded;
@@ -226,7 +226,7 @@ module link_receivers (
     );
 
     // take a setting only when two samples agree, so a change is never seen half done
-    always_ff @(posedge cable_clk[b] or posedge cable_rst[b]) begin
+    always_ff @(posedge cable_clk[b]) begin
       if (cable_rst[b]) begin
         settings_last <= '0;
         bank_link_test[b] <= 1'b0;
@@ -245,7 +245,7 @@ module link_receivers (
       .clk(cable_clk[b]), .rst(cable_rst[b]), .d(clear_generation), .q(generation_seen)
     );
 
-    always_ff @(posedge cable_clk[b] or posedge cable_rst[b]) begin
+    always_ff @(posedge cable_clk[b]) begin
       if (cable_rst[b]) generation_last <= 1'b0;
       else              generation_last <= generation_seen;
     end
@@ -299,7 +299,7 @@ module link_receivers (
     logic [8:0] delay_copy;
     logic [8:0] read_address;
 
-    (* keep *) always_ff @(posedge core_clk or posedge link_rst) begin
+    (* keep *) always_ff @(posedge core_clk) begin
       if (link_rst) begin
         bin_copy <= '0;
         delay_copy <= '0;
@@ -345,7 +345,7 @@ module link_receivers (
     // a cable link has gone down when its synchronized up level falls
     logic up_last;
 
-    always_ff @(posedge core_clk or posedge link_rst) begin
+    always_ff @(posedge core_clk) begin
       if (link_rst) up_last <= 1'b0;
       else          up_last <= state_seen[2];
     end
@@ -357,7 +357,7 @@ module link_receivers (
   for (genvar l = 0; l < 12; l++) begin : g_downs
     logic [15:0] downs;
 
-    always_ff @(posedge core_clk or posedge core_rst[l]) begin
+    always_ff @(posedge core_clk) begin
       if (core_rst[l])                       downs <= '0;
       else if (clear_errors)                 downs <= '0;
       else if (down_event[l] && downs != '1) downs <= downs + 16'd1;
@@ -403,7 +403,7 @@ module link_receivers (
   // decide the use one bin before the codes are cleared
   always_ff @(posedge core_clk) codes_held <= codes;
 
-  always_ff @(posedge core_clk or posedge shared_rst) begin
+  always_ff @(posedge core_clk) begin
     if (shared_rst) begin
       use_held <= '0;
       read_bin_held <= '0;

@@ -27,7 +27,7 @@ module link_snapshot #(
   // are collected between copies and go with the next copy, so each is announced once.
   logic take;
 
-  always_ff @(posedge source_clk or posedge source_rst) begin
+  always_ff @(posedge source_clk) begin
     if (source_rst) begin
       phase <= '0;
       take <= 1'b0;
@@ -54,7 +54,7 @@ module link_snapshot #(
     .target_clk(target_clk), .target_rst(target_rst), .pulse_out(published)
   );
 
-  always_ff @(posedge target_clk or posedge target_rst) begin
+  always_ff @(posedge target_clk) begin
     if (target_rst) begin
       target_data <= '0;
       target_events <= '0;

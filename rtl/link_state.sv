@@ -57,7 +57,7 @@ module link_state #(
   assign accept_mark = state == WAIT_MARK && mark && clock_good && !frame_bad && scrub_done;
   assign align_load = state == ALIGN && count == 12'd15;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       state <= TRAIN;
       train <= 1'b0;
@@ -140,7 +140,7 @@ module link_state #(
 
   assign write_valid = (state == UP && word_valid) || accept_mark;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       bin <= '0;
       mark_expected <= 1'b1;
@@ -192,7 +192,7 @@ module link_state #(
   assign late_held = 12'(arrival_held) + 12'd2 > 12'(playout_delay);
   assign late_now = (capture && late_copy) || (!capture && late_held);
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       capture <= 1'b0;
       arrival_held <= '0;
@@ -225,7 +225,7 @@ module link_state #(
   // rst || clear_errors LUT among all links and route it across the die. The sync of the core
   // reset holds it for at least three clock edges, after which the shift through the clear
   // run leaves it full, as the preset does.
-  (* keep *) always_ff @(posedge clk or posedge rst) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (rst) begin
       clear_run     <= '1;
       counter_clear <= 1'b1;

@@ -95,7 +95,7 @@ module patch_slice
   logic [3:0] phase [PHASE_STAGES];
 
   (* keep *)
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 0; s < PHASE_STAGES; s++) phase[s] <= '0;
     end else begin
@@ -107,7 +107,7 @@ module patch_slice
   logic hit_enable_local;
 
   (* keep *)
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) hit_enable_local <= 1'b0;
     else     hit_enable_local <= hit_enable;
   end
@@ -196,7 +196,7 @@ module patch_slice
   end
 
   // enabled hits of the slice
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       any7  <= 1'b0;
       any19 <= 1'b0;

@@ -20,7 +20,7 @@ module pin_error_counts #(
   // Step the scan over every index. A clear or reset restarts it at 0 for one fresh sweep,
   // which writes each count from its flag alone. Every link steps its own copy of the index
   // a cycle behind, so the scan is never sent across the die.
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       scan <= '0;
       sweeping <= 1'b1;
@@ -83,7 +83,7 @@ module pin_error_counts #(
   logic [15:0] read_word;
   logic        read_unswept;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst)               fresh_written <= '0;
     else if (clear)        fresh_written <= '0;
     else if (write_fresh)  fresh_written <= 10'(write_index) + 10'd1;

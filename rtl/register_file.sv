@@ -104,7 +104,7 @@ module register_file #(
   logic        request_core;
   logic        request_mapped;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) request_pending <= 1'b0;
     else     request_pending <= host_req && !host_ack && !request_pending && !core_busy;
   end
@@ -152,7 +152,7 @@ module register_file #(
   assign core_done    = handshake_state == HS_REQUEST && ack_sync && core_ack_tag == core_req_tag;
   assign core_timeout = core_busy && !core_done && timer == 7'(TIMEOUT_CYCLES - 1);
 
-  always_ff @(posedge clk or posedge handshake_rst) begin
+  always_ff @(posedge clk) begin
     if (handshake_rst) begin
       handshake_state <= HS_IDLE;
       core_req        <= 1'b0;
@@ -230,8 +230,8 @@ module register_file #(
   logic crossing_sys_rst;
   logic crossing_hram_rst;
 
-  cdc_reset_sync sync_crossing_sys  (.clk(clk),      .rst_in(rst || hram_rst), .rst_out(crossing_sys_rst));
-  cdc_reset_sync sync_crossing_hram (.clk(hram_clk), .rst_in(rst || hram_rst), .rst_out(crossing_hram_rst));
+  cdc_reset_sync sync_crossing_sys  (.clk(clk),      .rst_in(rst || hram_rst), .rst_out(crossing_sys_rst), .rst_async());
+  cdc_reset_sync sync_crossing_hram (.clk(hram_clk), .rst_in(rst || hram_rst), .rst_out(crossing_hram_rst), .rst_async());
 
   // Send the queue state to sys
   // The hram end loads the hold register and flips its toggle each time the sys end has
@@ -244,7 +244,7 @@ module register_file #(
 
   assign queue_load = !crossing_hram_rst && queue_return == queue_toggle;
 
-  always_ff @(posedge hram_clk or posedge crossing_hram_rst) begin
+  always_ff @(posedge hram_clk) begin
     if (crossing_hram_rst) queue_toggle <= 1'b0;
     else if (queue_load)   queue_toggle <= ~queue_toggle;
   end
@@ -271,7 +271,7 @@ module register_file #(
 
   assign queue_capture = !crossing_sys_rst && queue_seen != queue_ack;
 
-  always_ff @(posedge clk or posedge crossing_sys_rst) begin
+  always_ff @(posedge clk) begin
     if (crossing_sys_rst) queue_ack <= 1'b0;
     else                  queue_ack <= queue_seen;
   end
@@ -295,7 +295,7 @@ module register_file #(
 
   assign limit_load = !crossing_sys_rst && limit_return == limit_toggle;
 
-  always_ff @(posedge clk or posedge crossing_sys_rst) begin
+  always_ff @(posedge clk) begin
     if (crossing_sys_rst) limit_toggle <= 1'b0;
     else if (limit_load)  limit_toggle <= ~limit_toggle;
   end
@@ -308,7 +308,7 @@ module register_file #(
 
   assign limit_capture = !crossing_hram_rst && limit_seen != limit_ack;
 
-  always_ff @(posedge hram_clk or posedge crossing_hram_rst) begin
+  always_ff @(posedge hram_clk) begin
     if (crossing_hram_rst) limit_ack <= 1'b0;
     else                   limit_ack <= limit_seen;
   end
@@ -367,7 +367,7 @@ module register_file #(
     endcase
   end
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       host_ack      <= 1'b0;
       host_error    <= 1'b0;

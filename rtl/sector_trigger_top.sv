@@ -55,43 +55,47 @@ module sector_trigger_top (
   logic sys_rst;
   logic hram_rst;
   logic handshake_core_rst;
+  logic handshake_core_held;
   logic handshake_sys_rst;
 
   // Core reset copies, one per unit group and one per link
   // Each group gets its own last synchronizer stage on local routing, so the core reset needs
   // no global network. The twelve links sit along three edges of the die, so each has a copy
   // of its own, and the receivers' shared logic takes a thirteenth. The netlist testbench reads
-  // copy 0 as the core reset.
+  // copy 0 as the core reset. The trigger and BUSY pins take the held request instead, which
+  // acts with the core clock stopped.
   localparam int CORE_RESET_LINKS     = 0;
   localparam int CORE_RESET_TRIGGER   = 13;
   localparam int CORE_RESET_READOUT   = 14;
   localparam int CORE_RESET_REGISTERS = 15;
-  localparam int CORE_RESET_OUTPUTS   = 16;
-  localparam int CORE_RESET_ACCEPT    = 17;
-  localparam int CORE_RESET_COPIES    = 18;
+  localparam int CORE_RESET_ACCEPT    = 16;
+  localparam int CORE_RESET_COPIES    = 17;
 
   logic [CORE_RESET_COPIES-1:0] core_rst;
+  logic                         core_rst_async;
 
   clock_reset #(.CORE_RESET_COPIES(CORE_RESET_COPIES)) u_clock_reset (
-    .mclk               (mclk),
-    .osc25              (osc25),
-    .core_clk           (core_clk),
-    .edge_clk           (edge_clk),
-    .sys_clk            (sys_clk),
-    .hram_clk           (hram_clk),
-    .hram90_clk         (hram90_clk),
-    .hram_read_clk      (hram_read_clk),
-    .hram_phase_step    (hram_phase_step),
-    .hram_phase_load    (hram_phase_load),
-    .pll_a_locked       (pll_a_locked),
-    .pll_b_locked       (pll_b_locked),
-    .core_clock_present (core_clock_present),
-    .core_rst           (core_rst),
-    .sys_rst            (sys_rst),
-    .hram_rst           (hram_rst),
-    .handshake_core_rst (handshake_core_rst),
-    .handshake_sys_rst  (handshake_sys_rst),
-    .phy_rst_n          (phy_rst_n)
+    .mclk                (mclk),
+    .osc25               (osc25),
+    .core_clk            (core_clk),
+    .edge_clk            (edge_clk),
+    .sys_clk             (sys_clk),
+    .hram_clk            (hram_clk),
+    .hram90_clk          (hram90_clk),
+    .hram_read_clk       (hram_read_clk),
+    .hram_phase_step     (hram_phase_step),
+    .hram_phase_load     (hram_phase_load),
+    .pll_a_locked        (pll_a_locked),
+    .pll_b_locked        (pll_b_locked),
+    .core_clock_present  (core_clock_present),
+    .core_rst            (core_rst),
+    .core_rst_async      (core_rst_async),
+    .sys_rst             (sys_rst),
+    .hram_rst            (hram_rst),
+    .handshake_core_rst  (handshake_core_rst),
+    .handshake_core_held (handshake_core_held),
+    .handshake_sys_rst   (handshake_sys_rst),
+    .phy_rst_n           (phy_rst_n)
   );
 
   // Ethernet register bridge
@@ -289,6 +293,7 @@ module sector_trigger_top (
     .clk             (core_clk),
     .rst             (core_rst[CORE_RESET_REGISTERS]),
     .handshake_rst   (handshake_core_rst),
+    .handshake_held  (handshake_core_held),
     .req             (core_req),
     .req_tag         (core_req_tag),
     .req_write       (core_req_write),
@@ -538,7 +543,7 @@ module sector_trigger_top (
   // The ODDRX1F reset is asynchronous, so a core reset clears the pin with the clock stopped.
   ODDRX1F trig_ddr (
     .SCLK (core_clk),
-    .RST  (core_rst[CORE_RESET_OUTPUTS]),
+    .RST  (core_rst_async),
     .D0   (trigger_bits[0]),
     .D1   (trigger_bits[1]),
     .Q    (trig_out)
@@ -558,7 +563,7 @@ module sector_trigger_top (
   logic         restarted;
 
   // Flag a timestamp that restarted after a core reset until the host clears it
-  always_ff @(posedge core_clk or posedge core_rst[CORE_RESET_READOUT]) begin
+  always_ff @(posedge core_clk) begin
     if (core_rst[CORE_RESET_READOUT]) restarted <= 1'b1;
     else if (clear_timestamp)         restarted <= 1'b0;
   end
@@ -719,8 +724,8 @@ module sector_trigger_top (
   // BUSY output
   // An output cell resets to zero only, so BUSY comes from a fabric flip-flop with an
   // asynchronous preset, which sets the pin with the clock stopped.
-  always_ff @(posedge core_clk or posedge core_rst[CORE_RESET_OUTPUTS]) begin
-    if (core_rst[CORE_RESET_OUTPUTS]) busy_out <= 1'b1;
+  always_ff @(posedge core_clk or posedge core_rst_async) begin
+    if (core_rst_async) busy_out <= 1'b1;
     else          busy_out <= busy_force || !sync_seen || readout_busy;
   end
 
@@ -730,7 +735,7 @@ module sector_trigger_top (
   logic [1:0] acc_bits_middle;
   logic [1:0] acc_bits_far;
 
-  always_ff @(posedge core_clk or posedge core_rst[CORE_RESET_ACCEPT]) begin
+  always_ff @(posedge core_clk) begin
     if (core_rst[CORE_RESET_ACCEPT]) begin
       acc_bits_middle <= '0;
       acc_bits_far    <= '0;
@@ -763,7 +768,7 @@ module sector_trigger_top (
   // The trigger LED is stretched to 2^23 bins (67 ms) so that single bins are visible.
   logic [22:0] trigger_stretch;
 
-  always_ff @(posedge core_clk or posedge core_rst[CORE_RESET_ACCEPT]) begin
+  always_ff @(posedge core_clk) begin
     if (core_rst[CORE_RESET_ACCEPT]) begin
       led             <= 4'b0100;
       trigger_stretch <= '0;

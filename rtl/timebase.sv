@@ -49,7 +49,7 @@ module timebase (
   // Pair the bits of one bin
   // With the delay, the falling edge samples the middle of a bin's accept bit and the next
   // rising edge the middle of its sync bit, so the accept waits one cycle for its sync bit.
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) accept_early <= 1'b0;
     else     accept_early <= fall_bit;
   end
@@ -67,7 +67,7 @@ module timebase (
 
   assign sync_error    = sync_seen && (expected_mark != sync_capture);
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       accept    <= 1'b0;
       sync_mark <= 1'b0;
@@ -93,14 +93,14 @@ module timebase (
   assign core_bin_clear = rst || sync_capture;
 
   // Count sync errors
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst)                                  sync_errors <= '0;
     else if (clear_errors)                    sync_errors <= '0;
     else if (sync_error && sync_errors != '1) sync_errors <= sync_errors + 16'd1;
   end
 
   // Repeat both bits to the accept lines and arm the trigger
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       acc_bits <= '0;
       armed    <= 1'b0;

@@ -28,7 +28,7 @@ module trigger_path
   // data bin of every stage
   logic [10:0] bin_stage [1:TRIGGER_PATH_DEPTH];
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 1; s <= TRIGGER_PATH_DEPTH; s++) bin_stage[s] <= '0;
     end else begin
@@ -51,7 +51,7 @@ module trigger_path
   logic       flush;
   logic       settled;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       warm_count <= '0;
       flush      <= 1'b1;
@@ -105,7 +105,7 @@ module trigger_path
   end
 
   // trigger bits, cleared at once by the reset
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) trigger_bits <= '0;
     else     trigger_bits <= armed ? {|any19, |any7} : 2'b00;
   end

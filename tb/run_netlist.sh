@@ -140,7 +140,8 @@ sed -i "s/^bins .*/bins $bins/" "$cases/case.txt"
 # tb/netlist_top.sv, as in the RTL build with SECTOR_SIM_HOST.
 tb_files=(tb/verilator.vlt tb/tb_case_pkg.sv tb/models/tb_master.sv tb/models/tb_backplane_board.sv
           tb/models/tb_cable.sv tb/models/tb_oscillator.sv tb/models/tb_hyperram.sv tb/netlist_top.sv tb/tb_top.sv)
-probes=(-DSECTOR_SIM_HOST -DTB_HIER_SVH -DTB_CORE_CLK=dut.u_netlist.core_clk -DTB_CORE_RST=dut.u_netlist.core_rst
+probes=(-DSECTOR_SIM_HOST -DTB_HIER_SVH -DTB_CORE_CLK=dut.u_netlist.core_clk -DTB_CORE_RST=dut.u_netlist.core_rst[12]
+        -DTB_CORE_RST_HELD=dut.u_netlist.core_rst_async
         -DTB_SYS_CLK=dut.u_netlist.sys_clk -DTB_SYS_RST=dut.u_netlist.sys_rst
         -DTB_CORE_ACK=dut.u_netlist.core_ack -DTB_TAP=dut.u_netlist -DTB_LINKS=dut.u_netlist -DTB_READOUT=dut)
 library=$(realpath "$out/cells_sim.v")

@@ -4,6 +4,7 @@
 
 `define TB_CORE_CLK dut.u_trigger_path.clk
 `define TB_CORE_RST dut.u_link_receivers.shared_rst
+`define TB_CORE_RST_HELD dut.u_clock_reset.core_rst_async
 `define TB_TAP      dut.u_trigger_path
 `define TB_LINKS    dut.u_link_receivers
 `define TB_DELAY_PROBE

@@ -137,7 +137,9 @@ module tb_top;
   // The host bus runs on the design's own sys clock (the clock_reset output), driven and sampled
   // on its falling edge, so that every request is stable at the rising edge that takes it.
   wire          core_clk   = `TB_CORE_CLK;
-  wire          core_rst   = `TB_CORE_RST;
+  // The core counts as in reset from its request, which the held request shows at once, to
+  // the release of its copies
+  wire          core_rst   = `TB_CORE_RST || `TB_CORE_RST_HELD;
   wire          sys_clk    = `TB_SYS_CLK;
   wire          sys_rst    = `TB_SYS_RST;
   wire [10:0]   core_bin   = `TB_LINKS.core_bin;

@@ -203,8 +203,13 @@ module tb_eth_bridge;
   end
 
   // Nothing moves on the host bus or the transmit pins in reset
+  // The bridge takes the reset on a clock edge, so its outputs are idle from the edge after
+  // the one that first sees it.
+  logic sys_rst_seen = 1'b1;
+
   always @(posedge sys_clk) begin
-    if (sys_rst) begin
+    sys_rst_seen <= sys_rst;
+    if (sys_rst && sys_rst_seen) begin
       check("host_idle_in_reset", (host_req === 1'b0) != is_bad("host_idle_in_reset"),
             $sformatf("host_req %b during sys reset", host_req));
       check("reset_tx_idle", (rgmii_tx_ctl === 1'b0) != is_bad("reset_tx_idle"),

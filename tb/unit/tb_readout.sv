@@ -73,25 +73,27 @@ module tb_readout #(
 
   /* verilator lint_off PINCONNECTEMPTY */
   clock_reset u_clock_reset (
-    .mclk               (mclk),
-    .osc25              (osc25),
-    .core_clk           (core_clk),
-    .edge_clk           (edge_clk),
-    .sys_clk            (sys_clk),
-    .hram_clk           (hram_clk),
-    .hram90_clk         (hram_clk90),
-    .hram_read_clk      (hram_read_clk),
-    .hram_phase_step    (phase_step),
-    .hram_phase_load    (phase_load),
-    .pll_a_locked       (pll_a_locked),
-    .pll_b_locked       (pll_b_locked),
-    .core_clock_present (core_clock_present),
-    .core_rst           (unit_core_rst),
-    .sys_rst            (unit_sys_rst),
-    .hram_rst           (unit_hram_rst),
-    .handshake_core_rst (),
-    .handshake_sys_rst  (),
-    .phy_rst_n          ()
+    .mclk                (mclk),
+    .osc25               (osc25),
+    .core_clk            (core_clk),
+    .edge_clk            (edge_clk),
+    .sys_clk             (sys_clk),
+    .hram_clk            (hram_clk),
+    .hram90_clk          (hram_clk90),
+    .hram_read_clk       (hram_read_clk),
+    .hram_phase_step     (phase_step),
+    .hram_phase_load     (phase_load),
+    .pll_a_locked        (pll_a_locked),
+    .pll_b_locked        (pll_b_locked),
+    .core_clock_present  (core_clock_present),
+    .core_rst            (unit_core_rst),
+    .core_rst_async      (),
+    .sys_rst             (unit_sys_rst),
+    .hram_rst            (unit_hram_rst),
+    .handshake_core_rst  (),
+    .handshake_core_held (),
+    .handshake_sys_rst   (),
+    .phy_rst_n           ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -679,21 +681,31 @@ module tb_readout #(
   endtask
 
   // Nothing moves while a domain is in reset
+  // A unit takes its reset on a clock edge, so its outputs are idle from the edge after the one
+  // that first sees it. The FIFOs take no transfer on that first edge.
+  logic core_rst_seen = 1'b1;
+  logic hram_rst_seen = 1'b1;
+  logic sys_rst_seen = 1'b1;
+
+  always @(posedge core_clk) core_rst_seen <= core_rst;
+  always @(posedge hram_clk) hram_rst_seen <= hram_rst;
+  always @(posedge sys_clk) sys_rst_seen <= sys_rst;
+
   always @(posedge core_clk) begin
-    if (core_rst && started)
+    if (core_rst && core_rst_seen && started)
       check("core_idle_in_reset", (frame_write !== 1'b1 && frame_publish !== 1'b1) != is_bad("core_idle_in_reset"),
             "the builder writes the frame FIFO in reset");
   end
 
   always @(posedge hram_clk) begin
-    if (hram_rst && started)
+    if (hram_rst && hram_rst_seen && started)
       check("hram_idle_in_reset", ((hr_cs_n !== 1'b0 || hr_rst_n === 1'b0) && transmit_publish !== 1'b1
                                    && frame_release !== 1'b1)
             != is_bad("hram_idle_in_reset"), "the queue moves in reset");
   end
 
   always @(posedge sys_clk) begin
-    if (sys_rst && started)
+    if (sys_rst && sys_rst_seen && started)
       check("sys_idle_in_reset", (rgmii_tx_ctl !== 1'b1 && transmit_release !== 1'b1) != is_bad("sys_idle_in_reset"),
             "the MAC or the event source moves in reset");
   end
