@@ -112,20 +112,22 @@ at f4ba953 (5.45 ns of routing).
 ======= =================== =====================================================================
 Copy    Group               Units and registers
 ======= =================== =====================================================================
-0       links               ``link_receivers``
-1       trigger             ``trigger_path``, the first stage of the loop reset delay
-2       readout             ``event_builder``, frame FIFO write side, ``restarted``,
+0 to 11 links               ``link_receivers``, copy l for link l
+12      shared              ``link_receivers`` logic that serves every link
+13      trigger             ``trigger_path``, the first stage of the loop reset delay
+14      readout             ``event_builder``, frame FIFO write side, ``restarted``,
                             ``sync_queue_high``
-3       registers           ``core_registers``, ``timebase``
-4       outputs             ``trig_ddr``, ``busy_out``
-5       accept              accept line registers and their ODDRX1F cells, LEDs
+15      registers           ``core_registers``, ``timebase``
+16      outputs             ``trig_ddr``, ``busy_out``
+17      accept              accept line registers and their ODDRX1F cells, LEDs
 ======= =================== =====================================================================
 
-The oscillator domain has no reset. Its counters start from their configuration values, so the
-power-on reset runs once after the device is configured. It lasts 256 oscillator cycles
-(10.24 us). ``phy_rst_n`` is held low for 2^19 oscillator cycles (21 ms) after configuration and
-is never asserted again. The edge clock domain has no reset either, because its phase
-check registers refill on every edge.
+The oscillator domain has no reset. Every flip-flop and block RAM word without a reset starts
+from its configuration value, which is the value at its declaration or else zero. The oscillator
+counters start from these values, so the power-on reset runs once after the device is
+configured. It lasts 256 oscillator cycles (10.24 us). ``phy_rst_n`` is held low for 2^19
+oscillator cycles (21 ms) after configuration and is never asserted again. The edge clock domain
+has no reset either, because its phase check registers refill on every edge.
 
 Clock monitor
 ~~~~~~~~~~~~~
@@ -592,9 +594,11 @@ Special cases
 
 The core bin reaches each cable bank as a Gray code, which is exact only while the counter steps
 by one. It jumps when the first sync mark after a core reset aligns it and when a sync mark
-arrives away from bin 0. In the cable cycle that samples such a jump, the bin can read as a value
-that the counter never held, and an arrival measured at a frame mark in that cycle is wrong until
-the next frame mark, 2,048 bins later.
+arrives away from bin 0. The bank adds ``CORE_BIN_LAG`` (5) to the bin that it receives, so in
+the five core cycles after a jump its bin still counts on from the old count, and in the cycle
+after them it can read as a value that the counter never held. An arrival measured at a frame
+mark written in any of these cycles is wrong until the next frame mark, 2,048 bins later. When
+the wrong arrival exceeds D - 2, the cable is masked as late until that mark.
 
 The phase check of the cable clocks samples the core and cable toggles on the edge clock without
 a synchronizer, because its result is only correct if those samples are exact. These are timed

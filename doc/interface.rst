@@ -110,7 +110,7 @@ are cleared by writing one.
    * - 0x0028
      - ``ETH_RX_FRAMES``
      - RO
-     - good frames received
+     - frames received without an error of ``ETH_RX_ERRORS``, whatever their address or EtherType
    * - 0x002C
      - ``ETH_RX_ERRORS``
      - RO
@@ -143,7 +143,8 @@ are cleared by writing one.
      - ``QUEUE_STATUS``
      - RO
      - bit 0 HyperRAM configured, 1 read phase trained, bit 2 high water, bit 3 a record read back
-       from the HyperRAM lacked words, bits 13:8 trained read phase
+       from the HyperRAM lacked words, bits 13:8 trained read phase. Such a record is still sent,
+       and the words that did not arrive are undefined.
    * - 0x004C
      - ``QUEUE_HIGH_WATER``
      - RW
@@ -245,11 +246,11 @@ are cleared by writing one.
    * - 0x2808
      - ``SETPOINT_7``
      - RW
-     - edges per gate, 7-patches
+     - bits 27:0 edges per gate, 7-patches
    * - 0x280C
      - ``SETPOINT_19``
      - RW
-     - edges per gate, 19-patches
+     - bits 27:0 edges per gate, 19-patches
    * - 0x2810
      - ``LIMITS_7``
      - RW

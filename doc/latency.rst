@@ -4,10 +4,10 @@ Latency
 Every link writes the word of its bin n into its playout buffer at address n mod 512, and the
 core reads all buffers back when the core bin counter reaches n + D. From that read on, the
 trigger path is a fixed pipeline on the core clock. The trigger bits of data bin n therefore
-leave the ``trig_out`` pins in the core cycle whose core bin is n + D + 19, whatever the link
-phases, the training results or the reset order. The accept decoder loads core bin 0 two core
+leave the ``trig_out`` pins in the core cycle whose core bin is n + D + 17, whatever the link
+phases, the training results or the reset order. The accept decoder loads core bin 0 three core
 cycles after the master's bin 0 when the accept pair is sampled within its own bin, so the
-master sees the bits of its bin n in its bin n + D + 21. With D = 16 this is bin n + 37.
+master sees the bits of its bin n in its bin n + D + 20. With D = 16 this is bin n + 36.
 
 The specification limits the time from the last code of a bin at the board's pins to the
 trigger bits of that bin at the ``trig_out`` pins to 640 ns, which is 80 bins. This page derives
@@ -26,9 +26,10 @@ takes the decision as complete.
 Stage                                                  Bins  Registers
 ====================================================== ===== ================================================
 Capture and alignment before the playout write         5     see below
-Playout margin, D minus the latest arrival             4     D rule
-Playout read                                           4     EBR address and output registers, use decision,
-                                                             masked output (``raw_codes``)
+Playout margin, D minus the latest arrival             4     D rule, until the bin copy at the buffer takes
+                                                             the read address
+Playout read                                           4     EBR output and its second register, use
+                                                             decision, masked output (``raw_codes``)
 Channel delay                                          15    largest ``CHANNEL`` delay
 Trigger path (``TRIGGER_PATH_DEPTH``)                  11    see below
 ODDRX1F, to the start of the second trigger bit        1.5   bit 0 leaves one bin after ``trigger_bits``,
@@ -74,9 +75,9 @@ D minus the latest arrival is therefore 4 bins, and the latency from the pins do
 the arrival itself, because an earlier word waits correspondingly longer in the buffer.
 
 With D = 16 (the power-on value) the rule holds for a worst arrival of 12 bins, and the total is
-the 42.5 bins of the table. Each bin by which the latest arrival falls short of D - 4 adds one bin
-to the pin-to-pin time. The limit is reached when D minus the latest arrival is 41, so D may
-exceed its rule value by up to 37 bins.
+the 40.5 bins of the table. Each bin by which the latest arrival falls short of D - 4 adds one bin
+to the pin-to-pin time. The time stays within the limit while D minus the latest arrival is at
+most 43, so D may exceed its rule value by up to 39 bins.
 
 Trigger path
 ~~~~~~~~~~~~

@@ -166,7 +166,8 @@ A link is down after four consecutive bins with a wrong clock pattern, and at on
 frame mark is missing or appears in a bin other than 0 modulo 2,048. A down link retrains by
 itself: it sets its delays from the clock edges, reloads the per-pin offsets, waits for a frame
 mark and restarts its bin counter there. Its words are written into its playout buffer from
-that mark on.
+that mark on. The words of a bin whose clock pattern is wrong are written invalid, so the link's
+channels read zero in that bin even while the link stays up.
 
 The delay sweep steps four taps at a time on a backplane bus and two on a cable, and a clock pin
 that does not toggle ends the sweep at once. Training therefore takes at most about 1,500 bins
@@ -291,7 +292,8 @@ been seen since the last core reset, each mark that arrives away from bin 0 (the
 A bit pair leaves the ``acc_line`` pins four core cycles after the accept decoder presents it,
 through the ``acc_bits`` register, two registers that carry the bits across the die and the
 ODDRX1F. The pair that carries a sync mark, presented with core bin 0, is therefore on the pins
-while the core bin is 4, bit 0 in the first half of that bin and bit 1 in the second.
+while the core bin is 4, bit 0 in the first half of that bin and bit 1 in the second, so the pair
+that the master sends in its bin m is on the ``acc_line`` pins in its bin m + 7.
 
 ``busy_out`` is high while ``CONTROL.busy_force`` is set or no sync mark has been seen since the
 last core reset. The terms of the readout queue are added with the readout. The core reset sets
@@ -409,7 +411,8 @@ Offset        Bytes  Content
 16            4      event number (counts every accept)
 20            6      timestamp of bin e
 26            2      event bin e (11 bits)
-28            2      link mask at bin e (bit l = 1: link l masked)
+28            2      link mask at bin e (bit l = 1: the read rule forced the channels of link l to
+                     zero in bin e, for any of its reasons)
 30            4      dropped event count
 34            2      queue level in frames, written by the queue
 36            2      flags (bit 0: events dropped since the last frame, bit 1: timestamp restarted,
@@ -528,7 +531,7 @@ clocks, so the timeout only expires on a stopped or resetting core, and an acces
 out may or may not have taken effect. The protocol is checked in :doc:`protocol_models`.
 
 A requester that raises ``host_req`` on a sys clock edge takes the acknowledge of a sys register
-two cycles later, and that of a core register 18 to 19 cycles later while the core clock runs.
+three cycles later, and that of a core register 18 to 19 cycles later while the core clock runs.
 One more cycle is possible when both synchronizers of the handshake resolve late, as they do in a
 simulation whose sys and core clock edges coincide. A refusal because the core is down is
 answered as fast as a sys register. The 125-cycle timeout is counted from the edge that accepts
