@@ -77,37 +77,64 @@ AND of both banks).
 Resets
 ------
 
-Every domain reset is asserted asynchronously and released synchronously by ``cdc_reset_sync``,
-three flip-flops on the domain's own clock. A reset therefore takes effect even with the clock
-stopped, and it ends on the third rising edge of the clock after its request clears. While a
-domain is in reset no port that it serves accepts a transfer.
+Every domain reset is requested asynchronously and applied on the domain's own clock by
+``cdc_reset_sync``. Three flip-flops hold the request from the moment it rises and release it on
+the clock, so a request shorter than a clock period is kept. Two more flip-flops sample the held
+request, and their output is the domain reset, which every register of the domain takes as a
+synchronous reset. A register therefore enters and leaves reset on a clock edge, and a register
+without a reset loads either all of its bits or none of them on the edge at which a reset
+asserts. The domain's registers take the reset on the third clock edge after the request, or
+with the clock stopped on the third edge after it starts again. While a domain is in reset no
+port that it serves accepts a transfer, from the first edge that takes the reset.
 
 ====================== ====================================== ===================================================
-Reset                  Asserted by                            Released
+Reset                  Requested by                           Released
 ====================== ====================================== ===================================================
-``core_rst``           power-on reset, PLL A unlocked, core   3 core cycles after all three clear
+``core_rst``           power-on reset, PLL A unlocked, core   5 core cycles after all three clear
                        clock lost
-``handshake_core_rst`` core reset request, ``sys_rst``        3 core cycles after both clear
-``handshake_sys_rst``  ``sys_rst``, ``handshake_core_rst``    3 sys cycles after both clear, so after the core end
-cable bank b           ``core_rst``, restart of the bank's    3 cable cycles after the bank's phase check passes
+``handshake_core_rst`` core reset request, ``sys_rst``        5 core cycles after both clear
+``handshake_sys_rst``  ``sys_rst``, ``handshake_core_rst``    5 sys cycles after both clear, so after the core end
+cable bank b           ``core_rst``, restart of the bank's    5 cable cycles after the bank's phase check passes
                        clock not yet checked
-``sys_rst``            power-on reset, PLL B unlocked         3 sys cycles after both clear
-``hram_rst``           power-on reset, PLL B unlocked         3 hram cycles after both clear
-rx (``rx_rst``)        ``sys_rst``, ``rgmii_rxc`` lost        3 rx cycles after both clear
+``sys_rst``            power-on reset, PLL B unlocked         5 sys cycles after both clear
+``hram_rst``           power-on reset, PLL B unlocked         5 hram cycles after both clear
+rx (``rx_rst``)        ``sys_rst``, ``rgmii_rxc`` lost        5 rx cycles after both clear
 ====================== ====================================== ===================================================
 
-The core reset runs on local routing. In the routed design of 15bd831 it had 3,846 loads, 3,195
-of them in the link receivers, and the threshold loop takes a delayed copy of its own. The
-synchronizer has two stages in common, and the third stage is copied once per unit group and
-once per link (``g_core_reset``, 18 copies): one for each of the twelve links, one for the
-receivers' shared logic, and one each for the trigger path, the readout, the registers, the
-outputs and the accept input. Every copy is preset asynchronously by the core reset request, so
-each group enters reset at once, also with the clock stopped, and every group leaves it on the
-same edge as with a single synchronizer. nextpnr times the path from each copy to the reset
-inputs of its group against the core clock, and the placer can put the copy near its group.
-The links have a copy each because they sit along three edges of the die: with one copy for all
-of them, the path from that copy to the far receivers was the worst core path of a seed routed
-at f4ba953 (5.45 ns of routing).
+A few registers must act while their clock is stopped, so they take a held request as an
+asynchronous reset instead:
+
+=========================================== =============================== ==========================================
+Registers                                   Held request                    Reason
+=========================================== =============================== ==========================================
+``trig_ddr`` (ODDRX1F), ``busy_out``        core (``core_rst_async``)       trigger bits cleared and BUSY set with the
+                                                                            master clock stopped
+``core_up`` in ``core_registers``           core end of the handshake       the sys end refuses core accesses at once
+                                            (``handshake_core_held``)
+request FIFO write count and slot, its Gray ``sys_rst``                     cleared with the receive clock stopped
+crossings on the rx side, pause toggle and
+time, frame count toggles
+``cable_toggle`` of each bank               ``divider_rst``                 cleared while the divider holds its clock
+                                                                            stopped
+=========================================== =============================== ==========================================
+
+``scripts/check_reset_loads.py`` checks the rule on the register-level netlist of
+``syn/reset_loads.tcl``. It traces the data, enable and synchronous reset inputs of every
+register without an asynchronous reset, and the enable, address and data of every block RAM
+port, back through logic to the registers that drive them. The check fails when one of those
+inputs depends on a net that is an asynchronous reset elsewhere and is not a register output of
+the same clock, or on a register of the same clock with an asynchronous reset. Registers of
+another clock are crossings and are bounded by the crossing list. The sample stages of the
+reset synchronizers and two rx loads behind the sys reset are waived in
+``syn/reset_loads_waivers.txt``, each with its reason, and a waiver that matches no load fails
+the check.
+
+The core reset runs on local routing. Its synchronizer has two holding and two sampling stages
+in common, and one more stage is copied once per unit group and once per link
+(``g_core_reset``, 17 copies), so every group enters and leaves reset on the same edge. nextpnr
+times the path from each copy to the reset inputs of its group against the core clock, and the
+placer can put the copy near its group. The links have a copy each because they sit along three
+edges of the die.
 
 ======= =================== =====================================================================
 Copy    Group               Units and registers
@@ -118,8 +145,7 @@ Copy    Group               Units and registers
 14      readout             ``event_builder``, frame FIFO write side, ``restarted``,
                             ``sync_queue_high``
 15      registers           ``core_registers``, ``timebase``
-16      outputs             ``trig_ddr``, ``busy_out``
-17      accept              accept line registers and their ODDRX1F cells, LEDs
+16      accept              accept line registers and their ODDRX1F cells, LEDs
 ======= =================== =====================================================================
 
 The oscillator domain has no reset. Every flip-flop and block RAM word without a reset starts
@@ -184,7 +210,7 @@ Output                    During the core reset
 ``trig_out``              0, cleared through the asynchronous reset of its ODDRX1F
 ``busy_out``              1, from a fabric flip-flop with an asynchronous preset, because an
                           output cell resets to zero only
-``acc_line``              0, cleared through the asynchronous reset of their ODDRX1F cells
+``acc_line``              0, cleared through the reset of their ODDRX1F cells by the accept copy
 ``led``                   core up off, armed off, link LED on, trigger LED off
 ========================= ==================================================================
 
@@ -196,8 +222,11 @@ values at configuration and keep them through every domain reset, so D and the t
 a relock. ``SCRATCH``, ``CORE_FAILS`` and the Ethernet counters are cleared by ``sys_rst``.
 
 The write enables of the sys settings do not take ``sys_rst`` as a term. A write needs an accepted
-host request, whose register ``sys_rst`` clears asynchronously, so the reset already blocks every
-write, and the reset net is kept off the clock enables of the 117 setting flip-flops.
+host request, whose register takes ``sys_rst`` on a sys clock edge like every sys register, so
+each setting loads all of its bits or none of them, and the reset net is kept off the clock
+enables of the 117 setting flip-flops. The core settings are loaded from write strobes that the
+access sequencer of ``core_registers`` registers, and that sequencer takes the handshake reset
+on a core clock edge in the same way.
 
 Clock and reset routes
 ----------------------
@@ -450,7 +479,7 @@ and the oscillator.
      - none
    * - ``sys_rst`` into rx flip-flops kept through an rx reset
      - sys, rx
-     - direct asynchronous reset, see below
+     - asynchronous reset, see Resets and below
      - ``eth_mac``, ``eth_request_fifo``
      - none
    * - ``station_request``, ``station_ack``, ``station_hold`` (48 bits)
@@ -571,8 +600,11 @@ moves whole records between two clocks. Each side keeps its own slot base. The w
 publishes an 8-bit record count in Gray code at each record end, which reaches the read side
 through ``sync_published``, and the read side returns its count of released records through
 ``sync_released``. Both counts are registers of their own domain and step by one bit per record.
-They have no reset, so a reset of either side leaves them in step, and a record cut by a reset
-of the writer is never published and is written again from word 0 of the same slot. The words
+They have no reset. Each count and slot base is loaded by a record end or release of its own
+side, which comes from registers that take the side's reset on a clock edge, and the FIFO takes
+no publish, release or word write on an edge at which its side's reset is high. Every count and
+slot base therefore steps by whole records through a reset of either side, and a record cut by a
+reset of the writer is never published and is written again from word 0 of the same slot. The words
 stay in the block RAM, and the read side addresses only slots whose count has crossed, so they
 have no routed path to bound.
 
@@ -580,9 +612,9 @@ The queue's ``high`` flag is a register of the hram domain and reaches the core 
 ``sync_queue_high`` for BUSY and the readout status. The queue level in the frame header is
 written on the hram side, and the level, dropped count and lost record count reach the host
 through the queue crossing above, so no count of the queue crosses into the core. The lost record
-count and its pending flag live in the hram domain without a reset, and they take ``hram_rst``,
-which asserts asynchronously, through the two-flop synchronizer ``sync_reset_seen`` of the same
-domain. This is not a clock crossing, so it is not in the list below. The event builder's count of
+count and its pending flag live in the hram domain without a reset, and they take ``hram_rst``
+two cycles late through the flip-flops ``sync_reset_seen`` of the same domain. This is not a
+clock crossing, so it is not in the list below. The event builder's count of
 the events that a core reset discards stays in the core domain and is read through the core
 register handshake.
 
@@ -610,9 +642,10 @@ the phase check then repeats the restart.
 
 ``sys_rst`` clears some rx flip-flops directly, so that a reset of the rx domain alone keeps them.
 Its release is not synchronized to ``rx_clk``. It is harmless because ``rx_rst`` is released
-three rx cycles after ``sys_rst``, so during the release every one of those flip-flops has its
+five rx cycles after ``sys_rst``, so during the release every one of those flip-flops has its
 reset value at its input. The receive clock toggle is the exception, and a late release only
-delays it by one cycle.
+delays it by one cycle. The one rx register outside this group that reads them, the slot
+reservation of ``eth_rx``, takes ``rx_rst``, which the sys reset asserts two rx cycles later.
 
 The HyperRAM read words are sampled on ``hram_read_clk`` and cross to ``hram_clk`` without a
 synchronizer, because their phase is known once the read clock is trained. They are taken on the

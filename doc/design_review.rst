@@ -75,10 +75,14 @@ in the CI run. The last column says whether that test exists and passes in the c
      - A core reset in the middle of a frame corrupts the frame FIFO and every later slot.
      - serious
      - Whole-frame FIFOs that publish at frame ends and keep the published count through a
-       reset.
+       reset. Every domain reset is applied on a clock edge, so the kept counts and slot bases
+       load all of their bits or none as a reset asserts.
      - Murphi model ``frame_fifo.m`` with two failing variants, readout chain testbench runs
-       ``reset_core``, ``reset_hram`` and ``reset_sys``, top-level case ``resets_mid_traffic``
-     - passes, no partial record is seen after a reset mid-copy, mid-burst or mid-frame
+       ``reset_core``, ``reset_hram`` and ``reset_sys``, top-level case ``resets_mid_traffic``,
+       ``scripts/check_reset_loads.py`` on the whole design (``make test``, unit tests in
+       ``tests/flow/test_reset_loads.py``)
+     - passes, no partial record is seen after a reset mid-copy, mid-burst or mid-frame, and no
+       register without a reset loads behind an asynchronous reset
    * - R9
      - A one-bin arrival change after a relock masks the link or changes the latency.
      - serious

@@ -487,8 +487,10 @@ core-up bit reads low while either end of the register handshake is in reset.
 Resets
 ------
 
-Every domain has an asynchronously asserted and synchronously released reset. While a domain is
-in reset, no port that it serves accepts a transfer.
+Every domain reset is requested asynchronously, held at once, and applied and released on the
+domain's own clock, so every register of the domain enters and leaves reset on a clock edge.
+Only the outputs that must act with the clock stopped take the held request at once. While a
+domain is in reset, no port that it serves accepts a transfer.
 
 ======= ================================================ ================================================
 Domain  Asserted by                                      Effect
