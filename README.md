@@ -76,9 +76,10 @@ Runs outside CI:
 ## Status
 
 Figures below name the run that made them, and each run names its commit. The `make test`
-rows are from the CI run of the commit that carries this README, whose code is that of b7a25f1.
-The full-device figures are from acf1708, which differs from b7a25f1 only in how one loop of
-the receivers is written for Icarus (12 logic cells more in the pack of b7a25f1).
+rows are from the CI run of the commit that carries this README, whose RTL is that of 23ad69f,
+in which every domain reset is applied on a clock edge. The full-device figures of the current
+RTL are from 23ad69f and miss the core clock on every seed (known issue 1); the rows from
+acf1708 and earlier describe the RTL before that change.
 
 | Item | Result | Run |
 |---|---|---|
@@ -116,6 +117,8 @@ the receivers is written for Icarus (12 logic cells more in the pack of b7a25f1)
 | Line coverage of the RTL | 96.9 % of 2,611 coverable lines (target 90 %), with the readout | `make coverage`, commit eff7a2e |
 | Four-state reset run | no unknown control output after reset, 88,000 checks, with the 18 core reset copies | `make reset-x`, commit b7a25f1 |
 | Testbench on the synthesized netlist, with its block RAMs, RGMII requests and the readout | night case cut to 3,072 bins: 82,140 checks pass, the model check passes bin for bin and 2 of 2 event frames equal the model; the whole 6,144-bin case gives 115,600 checks and 12 of 12 frames | `make netlist`, commit 6c2c76b |
+| Registers without a reset behind an asynchronous reset | none: 10,301 loads checked, 12 waived with reasons (reset synchronizer sample stages, two rx loads behind the sys reset); 1,978 loads in 531 groups on the RTL before 23ad69f | `make test` (`scripts/check_reset_loads.py`), unit tests with planted loads in `tests/flow/test_reset_loads.py` |
+| Complete design on the full device with the reset applied on a clock edge | core missed on all four seeds: 101.92, 87.04, 91.65 and 82.22 MHz; every other clock met, hold met (worst 394 ps), every bounded crossing within its bound; the clock and reset route table fails on ten rows that it has not been updated for | `runs/full-pnr-23ad69f`, commit 23ad69f |
 | Hold, routed complete design | met on all four seeds, 99,769 endpoints on nine clocks, worst slack 317 ps | `runs/full-pnr-acf1708`, commit acf1708 |
 | Clock crossings, routed complete design | every crossing of the table in `doc/clocks_resets.rst` found and within its bound, on all four seeds | `runs/full-pnr-acf1708`, commit acf1708 |
 | Clock and reset routes, routed complete design | 50 nets on each seed as the route table of `doc/clocks_resets.rst` gives them, the 18 core reset copies on local routing | `runs/full-pnr-acf1708`, commit acf1708 |
@@ -130,7 +133,18 @@ the receivers is written for Icarus (12 logic cells more in the pack of b7a25f1)
 
 ## Known issues
 
-1. **Full-device timing is met on three seeds of four, not on all four.** At acf1708 seeds 1
+1. **Full-device timing of the current RTL is not met.** Since every domain reset is applied
+   on a clock edge (23ad69f), the core clock reaches 82.22 to 101.92 MHz on the four seeds
+   (`runs/full-pnr-23ad69f`). The worst path runs from the accept group's core reset copy
+   through the clear logic of `core_registers` into the synchronous resets of the link
+   receivers' error flags across the die: Yosys merges a copy with other clear terms into the
+   LSR logic of far units. Keeping each group's clears on its own copy is not yet done. The
+   route table of `doc/clocks_resets.rst` still lists the reset nets of the RTL before that
+   change, so the route check fails on ten rows of every seed, and the crossing check of that
+   run does not include the clock insertion delay difference or the hold side of the four
+   bounds "with hold" (core and cable toggles, HyperRAM read words, `ck_enable_late`), which
+   are not checked. The text below describes the RTL before 23ad69f.
+2. **Before the reset change, full-device timing was met on three seeds of four.** At acf1708 seeds 1
    (the seed of `make pnr`), 2 and 4 meet every clock, with 0.58, 0.06 and 0.32 ns of core
    slack; seed 3 meets core at 133.12 MHz but misses the cable clock of bank 7 at 111.21 MHz,
    where a LUT of cable 3's link state was placed 76 columns from the cable. The late compare of
@@ -145,31 +159,31 @@ the receivers is written for Icarus (12 logic cells more in the pack of b7a25f1)
    synchronizers was 0.32 and 0.72 ns over its 8 ns bound on seed 3 of f4ba953 and of 0952a0d
    and within it on every seed of acf1708; nothing holds that route. The figures hold for Yosys 0.69 and nextpnr-ecp5 0.11.1
    (`runs/full-pnr-acf1708`).
-2. **The design is close to its resource ceiling.** It packs into 58,108 logic cells and
+3. **The design is close to its resource ceiling.** It packs into 58,108 logic cells and
    57,014 flip-flops against 58,500 each, so 392 logic cells and 1,486 flip-flops remain. A
    training that takes the clock edge in the middle of its transition added 1,771 logic cells
    in a pack of the whole design, more than the ceiling leaves, so it is not in this design
    (issue 8).
-3. **The loop keeps its saved thresholds and pending steps in flip-flops**, not in RAM as a
+4. **The loop keeps its saved thresholds and pending steps in flip-flops**, not in RAM as a
    serial engine would. The specification restores up to 192 saved thresholds and loads all 192
    pending steps in one bin, which a RAM visited one patch per clock cannot do. The counts,
    scaler snapshots and accumulators are in RAM and are visited one patch per clock. This is
    the largest part of the loop's overrun below.
-4. **The unit table's estimates are exceeded** by the receivers (+29 %), the loop (+193 %) and
+5. **The unit table's estimates are exceeded** by the receivers (+29 %), the loop (+193 %) and
    the clocks, timestamps and registers (+36 %) at 75cd574, with their causes in
    `doc/design.rst`, Resources. The unit figures were not measured again on the final code.
-5. **Not built yet:** the later adjacency requirement.
-6. **Readout runs on the chain bench.** The full-length runs use the readout chain bench,
+6. **Not built yet:** the later adjacency requirement.
+7. **Readout runs on the chain bench.** The full-length runs use the readout chain bench,
    because the top level is too slow for 200 ms, and run one seed each. The queue meets
    133 MHz out of context with 0.12 ns to spare on two of three seeds, limited by the select of
    its 288-bit word register.
-7. **Assumed interface figures.** The accept pair's sampling point is fixed at build time by an
+8. **Assumed interface figures.** The accept pair's sampling point is fixed at build time by an
    80-tap DELAYF whose tap is an assumed 25 ps, and each 1 % of tap error moves it by 20 ps. The
    interface timing budgets in `doc/timing_budget.rst` rest on assumed device and board
    figures, each naming the data sheet, simulation or test that must replace it, because
    nextpnr does not time the pads. The HyperRAM device figures and the PLL B phase step are
    assumed too.
-8. **The backplane and cable budgets are negative in the worst case.** The training takes the
+9. **The backplane and cable budgets are negative in the worst case.** The training takes the
    clock edge at the first tap that shows the transition, so a transition that the sweep sees
    w wide leaves the point a further w/2 off centre. With a sharp transition the shorter side
    keeps 300 ps (backplane) and 125 ps (cable); with w at the full loss width it is -325 ps and
@@ -183,11 +197,11 @@ the receivers is written for Icarus (12 logic cells more in the pack of b7a25f1)
    takes up to about 1,500 bins plus the wait for the next frame mark. A data pin that drifts
    against its own clock pin corrupts codes without taking the link down. Only the sharp-edge
    figures are covered by a testbench case.
-9. **Loop limits:** a jump of timestamp bits 7:0 without a core reset is outside the model. The
+10. **Loop limits:** a jump of timestamp bits 7:0 without a core reset is outside the model. The
    simulation checks of the loop (more than 18 register reads in one sweep, a load due while
    pending values are still being written) rest on register accesses at least 12 core cycles
    apart, which `core_registers` gives by construction and no check watches.
-10. **Readout limits at the top level:** a core reset is placed only by stopping the master
+11. **Readout limits at the top level:** a core reset is placed only by stopping the master
     clock, so it always meets a stopped core clock; a reset with the clock running and one in
     the five cycles before a publish are covered by the readout chain bench only. No top-level
     case places an accept in the first cycle of a new `ACCEPT_LATENCY`, because a host write
@@ -195,7 +209,7 @@ the receivers is written for Icarus (12 logic cells more in the pack of b7a25f1)
     stores anything, so records are lost only in `readout_losses_long`, outside CI, and the
     16-bit wrap of `QUEUE_LOST` is not tested. The builder merges a core reset's losses into
     the dropped count with an OR, which relies on the core reset lasting at least three cycles.
-11. **Some RTL rules rest on construction, not on a check.** The link receivers' copies of the
+12. **Some RTL rules rest on construction, not on a check.** The link receivers' copies of the
     scan index stay in step because they are restarted by the same clear and reset; the playout
     buffers carry `no_rw_check`, and a read meets a write on one address only while the link is
     down or late, when its channels are masked; the event builder relies on the timebase
@@ -203,28 +217,28 @@ the receivers is written for Icarus (12 logic cells more in the pack of b7a25f1)
     proved on the complete design by `make carry-proof`, outside CI; the proof covers the
     script's changes to the netlist but not nextpnr's packing of them, which is simulated only
     on a packed test design (`tests/flow/test_carry_chains.py`).
-12. **Global clock networks.** The design uses ten global networks. Seven of them have loads
+13. **Global clock networks.** The design uses ten global networks. Seven of them have loads
     (EBR clock ports, edge clock buffers) that nextpnr 0.11 serves only from the first eight
     networks. The core reset needs none, because its last synchronizer stage is copied per unit
     group on local routing. nextpnr gives out the networks in an order it does not document, and
     if two of the three instantiated DCCAs came before the last of the seven clocks, that clock
     would lose its network; `scripts/pnr_summary.py` fails such a seed against the route table
     in `doc/clocks_resets.rst`.
-13. **CI time varies with the load on the machine.** A clean-clone `.ci/run` with an empty
+14. **CI time varies with the load on the machine.** A clean-clone `.ci/run` with an empty
     HOME took 13 min 57 s on commit 93ad0b1, whose code is that of this README, with the
     machine otherwise idle, 11 min 49 s on b7a25f1 while four place-and-route runs shared it,
     and 12 to 15 minutes on four earlier commits of this work (`runs/ci-time` has the stage
     tables of the first runs). The top-level cases are the longest stage (830 s at 93ad0b1),
     ahead of synthesis (637 s), so the run stays within the twenty-minute aim but has little
     room for more cases.
-14. **Board-level settings.** `phy_mdio` has no pull setting and keeps the device's weak
+15. **Board-level settings.** `phy_mdio` has no pull setting and keeps the device's weak
     pull-down, so the board must fit the MDIO pull-up. nextpnr leaves the VCCIO bits unset in
     the input-only banks 0, 1 and 6, and the effect on their inputs is not known from the
     Trellis database.
-15. **The cable capture exceeds the latency budget's stated range.** Measured cable captures
+16. **The cable capture exceeds the latency budget's stated range.** Measured cable captures
     reach 5.1 bins against the 4.25 to 5 bins of `doc/latency.rst`, so the arrival check
     accepts the cable cycle within half a bin of 4.625 bins.
-16. **Runs not made again on the final code:** line coverage (eff7a2e), the netlist test
+17. **Runs not made again on the final code:** line coverage (eff7a2e), the netlist test
     (6c2c76b), the unit resource table (75cd574) and the event builder's and the loop's
     out-of-context runs name the commits they come from. The netlist test reads the core reset
     as one bit while the design now has six copies of it, so it may need its probe changed.
