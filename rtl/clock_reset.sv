@@ -245,11 +245,13 @@ module clock_reset #(
   );
 
   // Copy the sampled reset once per unit group
-  // Each copy is one more stage, so every group enters and leaves reset on the same edge.
+  // Each copy is one more stage, so every group enters and leaves reset on the same edge. Keep
+  // on the process stops synthesis from merging the copies into one register, which then
+  // shares the reset and clear logic of far groups. Keep on the variable does not.
   for (genvar copy = 0; copy < CORE_RESET_COPIES; copy++) begin : g_core_reset
-    (* keep *) logic stage = 1'b1;
+    logic stage = 1'b1;
 
-    always_ff @(posedge core_clk) stage <= core_sample;
+    (* keep *) always_ff @(posedge core_clk) stage <= core_sample;
 
     assign core_rst[copy] = stage;
   end
