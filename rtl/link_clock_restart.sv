@@ -41,10 +41,13 @@ module link_clock_restart (
   // so these are timed paths and the samples are exact. When the cable clock rises half a
   // core cycle after the core clock, the XOR of the two samples alternates on every edge clock
   // cycle. It must do so twice running, because a stopped cable clock alternates every other cycle.
+  // Each stage is one gate between registers, because the edge clock period is 4 ns.
   logic core_sample;
   logic cable_sample;
   logic relation;
+  logic relation_last;
   logic alternating;
+  logic alternating_last;
   logic phase_good;
   logic phase_good_core;
 
@@ -52,8 +55,10 @@ module link_clock_restart (
     core_sample <= core_toggle;
     cable_sample <= cable_toggle;
     relation <= core_sample ^ cable_sample;
-    alternating <= relation ^ core_sample ^ cable_sample;
-    phase_good <= alternating && (relation ^ core_sample ^ cable_sample);
+    relation_last <= relation;
+    alternating <= relation ^ relation_last;
+    alternating_last <= alternating;
+    phase_good <= alternating && alternating_last;
   end
 
   cdc_sync sync_phase (.clk(core_clk), .rst(core_rst), .d(phase_good), .q(phase_good_core));

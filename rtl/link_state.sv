@@ -185,11 +185,18 @@ module link_state #(
   logic        late_held;
   logic        late_now;
 
-  (* keep *) always_ff @(posedge clk) bin_copy <= core_bin + 11'(CORE_BIN_LAG);
+  // Copy D beside the compare as well, a cycle late like the bin
+  // The setting register sits across the die from most links.
+  logic [8:0] delay_copy;
+
+  (* keep *) always_ff @(posedge clk) begin
+    bin_copy <= core_bin + 11'(CORE_BIN_LAG);
+    delay_copy <= playout_delay;
+  end
 
   assign arrival = capture ? bin_copy : arrival_held;
-  assign late_copy = 12'(bin_copy) + 12'd2 > 12'(playout_delay);
-  assign late_held = 12'(arrival_held) + 12'd2 > 12'(playout_delay);
+  assign late_copy = 12'(bin_copy) + 12'd2 > 12'(delay_copy);
+  assign late_held = 12'(arrival_held) + 12'd2 > 12'(delay_copy);
   assign late_now = (capture && late_copy) || (!capture && late_held);
 
   always_ff @(posedge clk) begin

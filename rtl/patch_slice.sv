@@ -92,7 +92,7 @@ module patch_slice
   // data bin phase, kept per slice like the codes
   localparam int PHASE_STAGES = SLICE_INPUT_STAGES + 2;
 
-  logic [3:0] phase [PHASE_STAGES];
+  logic [PHASE_STAGES-1:0][3:0] phase;
 
   (* keep *)
   always_ff @(posedge clk) begin

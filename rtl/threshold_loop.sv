@@ -179,10 +179,16 @@ module threshold_loop
   logic [1:0][4:0]      set_top    = {5'd5, 5'd5};
   logic [1:0][12:0]     set_log    = {13'd1280, 13'd1280};
 
+  // Take the gate length next to the loop before decoding it
+  // The register file sits across the die, and its compare and shift into the mask did not fit
+  // one core cycle after that route.
+  logic [4:0] gate_local = 5'd20;
+
   always_ff @(posedge clk) begin
-    if (loop_gate < 5'd10)      gate_mask <= 28'h3FF;
-    else if (loop_gate > 5'd28) gate_mask <= 28'hFFFFFFF;
-    else                        gate_mask <= 28'hFFFFFFF >> (5'd28 - loop_gate);
+    gate_local <= loop_gate;
+    if (gate_local < 5'd10)      gate_mask <= 28'h3FF;
+    else if (gate_local > 5'd28) gate_mask <= 28'hFFFFFFF;
+    else                         gate_mask <= 28'hFFFFFFF >> (5'd28 - gate_local);
     gain       <= loop_gain;
     low_limit  <= limit_low;
     high_limit <= limit_high;
