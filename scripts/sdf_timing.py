@@ -35,6 +35,10 @@ def corners(rise, fall):
     return tuple(min(r, f) for r, f in zip(rise, fall))
 
 
+def latest(rise, fall):
+    return tuple(max(r, f) for r, f in zip(rise, fall))
+
+
 def add(first, second):
     return tuple(a + b for a, b in zip(first, second))
 
@@ -50,6 +54,8 @@ class Design:
         self.cell_type = {}
         self.driver = {}
         self.paths = defaultdict(list)
+        self.wire_latest = {}
+        self.arc_latest = {}
         self.checks = defaultdict(list)
         self.interconnects = 0
 
@@ -121,6 +127,7 @@ def parse(path):
                 if sink in design.driver:
                     raise SdfError(f"{sink[0]}/{sink[1]} has two drivers")
                 design.driver[sink] = (source, corners(rise, fall), max(rise[2], fall[2]))
+                design.wire_latest[sink] = latest(rise, fall)
                 design.interconnects += 1
             elif line.startswith("(IOPATH"):
                 match = IOPATH.match(line)
@@ -132,6 +139,9 @@ def parse(path):
                 rise = triple(groups[4:7])
                 fall = triple(groups[7:10])
                 design.paths[instance].append((source_pin, sink_pin, corners(rise, fall), max(rise[2], fall[2])))
+                arc = (instance, source_pin, sink_pin)
+                slowest = latest(rise, fall)
+                design.arc_latest[arc] = latest(design.arc_latest.get(arc, slowest), slowest)
             elif line.startswith("(SETUPHOLD"):
                 match = SETUPHOLD.match(line)
                 if not match or stack[-1:] != ["TIMINGCHECK"]:
@@ -175,34 +185,42 @@ class Timing:
         self.launches = 0
         self.early = {}
         self.late = {}
+        self.arcs_into = None
         self._propagate()
 
     def clock(self, instance, pin):
         """Root, arrival per corner (min, typ, max) and latest arrival of the clock at a pin."""
+        root, early, late = self.clock_window(instance, pin)
+        return root, early, late[2]
+
+    def clock_window(self, instance, pin):
+        """Root and earliest and latest arrival per corner of the clock at a pin."""
         key = (instance, pin)
         if key in self.clock_cache:
             return self.clock_cache[key]
         self.clock_cache[key] = None
         if key not in self.design.driver:
-            result = (f"{instance}/{pin}", (0.0, 0.0, 0.0), 0.0)
+            result = (f"{instance}/{pin}", (0.0, 0.0, 0.0), (0.0, 0.0, 0.0))
         else:
-            (source, source_pin), wire, wire_late = self.design.driver[key]
-            inputs = [(pin_in, delay, late) for pin_in, pin_out, delay, late in self.design.paths.get(source, [])
-                      if pin_out == source_pin]
+            (source, source_pin), wire, _ = self.design.driver[key]
+            wire_late = self.design.wire_latest[key]
+            inputs = [(pin_in, delay, self.design.arc_latest[(source, pin_in, pin_out)])
+                      for pin_in, pin_out, delay, _ in self.design.paths.get(source, []) if pin_out == source_pin]
             if not inputs:
                 result = (f"{source}/{source_pin}", wire, wire_late)
             else:
                 results = []
                 for pin_in, delay, late in inputs:
-                    upstream = self.clock(source, pin_in)
+                    upstream = self.clock_window(source, pin_in)
                     if upstream is None:
                         raise SdfError(f"clock path through {source} loops")
-                    results.append((upstream[0], add(add(upstream[1], delay), wire), upstream[2] + late + wire_late))
+                    results.append((upstream[0], add(add(upstream[1], delay), wire),
+                                    add(add(upstream[2], late), wire_late)))
                 roots = {root for root, _, _ in results}
                 if len(roots) != 1:
                     raise SdfError(f"clock at {instance}/{pin} comes from several roots: {', '.join(sorted(roots))}")
                 result = (results[0][0], tuple(min(r[1][i] for r in results) for i in range(3)),
-                          max(r[2] for r in results))
+                          tuple(max(r[2][i] for r in results) for i in range(3)))
         self.clock_cache[key] = result
         return result
 
@@ -274,6 +292,58 @@ class Timing:
         for root, value in late.items():
             if root not in old_late or value > old_late[root]:
                 old_late[root] = value
+
+    def window(self, instance, pin, root):
+        """Earliest and latest arrival per corner at a pin of the data that one clock root launches."""
+        # Count the launch clock arrival at both ends, unlike the late arrivals of the graph walk
+        if self.arcs_into is None:
+            self.arcs_into = defaultdict(list)
+            for cell, paths in self.design.paths.items():
+                for pin_in, pin_out, delay, _ in paths:
+                    self.arcs_into[(cell, pin_out)].append((pin_in, delay, self.design.arc_latest[(cell, pin_in, pin_out)]))
+        found = {}
+        stack = [(instance, pin)]
+        while stack:
+            node = stack[-1]
+            if node in found:
+                stack.pop()
+                continue
+            if root not in self.early.get(node, {}):
+                found[node] = None
+                stack.pop()
+                continue
+
+            # Gather the arrivals of every input of the node
+            starts = []
+            upstream = []
+            if node in self.design.driver:
+                source, wire, _ = self.design.driver[node]
+                upstream.append((source, wire, self.design.wire_latest[node]))
+            else:
+                cell, out_pin = node
+                for pin_in, delay, late in self.arcs_into.get(node, []):
+                    if pin_in in self.clock_pins.get(cell, ()):
+                        clock_root, clock_early, clock_late = self.clock_window(cell, pin_in)
+                        if clock_root == root:
+                            starts.append((add(clock_early, delay), add(clock_late, late)))
+                    else:
+                        upstream.append(((cell, pin_in), delay, late))
+                if f"{cell}/{out_pin}" == root:
+                    starts.append(((0.0, 0.0, 0.0), (0.0, 0.0, 0.0)))
+            pending = [source for source, _, _ in upstream if source not in found]
+            if pending:
+                stack.extend(pending)
+                continue
+            stack.pop()
+            for source, delay, late in upstream:
+                if found[source] is not None:
+                    starts.append((add(found[source][0], delay), add(found[source][1], late)))
+            if not starts:
+                found[node] = None
+            else:
+                found[node] = (tuple(min(start[0][i] for start in starts) for i in range(3)),
+                               tuple(max(start[1][i] for start in starts) for i in range(3)))
+        return found[(instance, pin)]
 
     def endpoints(self):
         """Every timing check: instance, data pin, clock pin, edge, setup and hold triples."""
