@@ -8,7 +8,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(__file__))
-from sdf_timing import SdfError, Timing, parse  # noqa: E402
+from sdf_timing import SdfError, Timing, add, parse  # noqa: E402
 
 # Clock roots of the SDF for each clock named in the crossing list
 # A root is the cell output where the clock tree of a flip-flop starts. The PLL lock outputs
@@ -35,6 +35,26 @@ PACKED_PINS = {"RST": "LSR"}
 
 # Cells whose inputs are not clocked but can still be reached by a crossing
 UNCLOCKED_TARGETS = ("IOLOGIC", "SIOLOGIC", "CLKDIVF", "ECLKSYNCB")
+
+# Clock cells that nextpnr writes without a delay from clock input to output
+# A clock is followed through them to its PLL output as if that delay were zero, and the
+# report names every such cell on the way.
+UNTIMED_CLOCK_CELLS = {"CLKDIVF": "CLKI", "ECLKSYNCB": "ECLKI", "ECLKBRIDGECS": "CLK0"}
+
+# Edge relation of each crossing whose bound holds with hold
+# The hold side takes the capturing edge that must still see the old value, and the time by
+# which it precedes the launching edge (clocks and resets document, Special cases). The phase
+# samples are taken on the edge clock edge that launches them. The read words leave on a read
+# clock edge at least 4 steps of 250 ps after the hram edge that takes them (steps 4 to 23
+# for the rising edge, 24 to 39 and 0 to 3 for the falling edge). ck_enable_late leaves on
+# the falling hram edge, 2.5 ns after the hram90 edge before the one that takes it.
+HOLD_RELATIONS = {
+    "core_toggle": (0.0, {"posedge"}, "same edge clock edge as the launch"),
+    "cable_toggle": (0.0, {"posedge"}, "same edge clock edge as the launch"),
+    "HyperRAM read words": (1000.0, {"posedge", "negedge"}, "hram edge 1 ns before the trained read edge"),
+    "ck_enable_late": (2500.0, {"posedge"}, "hram90 edge 2.5 ns before the falling hram edge"),
+}
+CORNERS = ("min", "typ", "max")
 
 
 class ListError(Exception):
@@ -104,6 +124,80 @@ def parse_bound(text):
     if text.startswith("none"):
         return None
     raise ListError(f"bound '{text}' is neither 'N ns' nor 'none'")
+
+
+def relation_name(signal):
+    return re.sub(r"\s*\(.*\)$", "", signal).replace("``", "").strip()
+
+
+def clock_origin(timing, root):
+    """PLL output behind a clock root, the delay window from it to the root, and the untimed cells."""
+    early = late = (0.0, 0.0, 0.0)
+    untimed = []
+    while True:
+        instance, _, pin = root.rpartition("/")
+        kind = timing.design.cell_type.get(instance)
+        if kind not in UNTIMED_CLOCK_CELLS or pin == UNTIMED_CLOCK_CELLS[kind]:
+            break
+        untimed.append(kind)
+        root, upstream_early, upstream_late = timing.clock_window(instance, UNTIMED_CLOCK_CELLS[kind])
+        early = add(early, upstream_early)
+        late = add(late, upstream_late)
+    return root, early, late, untimed
+
+
+def hold_windows(timing, endpoints, sources, roots, relation):
+    """Setup and hold of a crossing between two outputs of one PLL, per SDF corner.
+
+    The setup delay runs from the launching PLL output edge to the data pin, less the earliest
+    capture clock arrival. The hold slack is the earliest data arrival, less the latest capture
+    clock arrival and the hold figure, plus the time from the capturing edge to the launch.
+    """
+    separation, edges, _ = relation
+    design = timing.design
+    setup = [None] * 3
+    hold = [None] * 3
+    problems = []
+    untimed = set()
+    for instance, pin in sorted(endpoints):
+        checks = {(clock, edge): figure for data, clock, edge, _, figure in design.checks.get(instance, [])
+                  if data == pin}
+        if not checks:
+            problems.append(f"{instance}/{pin} has no hold figure")
+            continue
+        for (clock_pin, edge), figure in sorted(checks.items()):
+            if edge not in edges:
+                problems.append(f"{instance}/{pin} is taken on the {edge} of {clock_pin}")
+                continue
+            capture_root, capture_early, capture_late = timing.clock_window(instance, clock_pin)
+            capture_origin, offset_early, offset_late, cells = clock_origin(timing, capture_root)
+            untimed.update(cells)
+            capture_early = add(capture_early, offset_early)
+            capture_late = add(capture_late, offset_late)
+            launches = [root for root in timing.early.get((instance, pin), {}) if roots.get(root) in sources]
+            if not launches:
+                problems.append(f"{instance}/{pin} has no path from {', '.join(sources)}")
+            for launch in launches:
+                window = timing.window(instance, pin, launch)
+                origin, offset_early, offset_late, cells = clock_origin(timing, launch)
+                untimed.update(cells)
+                plls = {clock.rpartition("/")[0] for clock in (origin, capture_origin)}
+                if any(design.cell_type.get(pll) != "EHXPLLL" for pll in plls):
+                    problems.append(f"{instance}/{pin}: no clock path from a PLL output to {origin} or {capture_origin}")
+                    continue
+                if len(plls) > 1:
+                    problems.append(f"{instance}/{pin}: {origin} and {capture_origin} are not outputs of one PLL")
+                    continue
+                early = add(window[0], offset_early)
+                late = add(window[1], offset_late)
+                for corner in range(3):
+                    delay = late[corner] - capture_early[corner]
+                    slack = separation + early[corner] - capture_late[corner] - figure[corner]
+                    setup[corner] = delay if setup[corner] is None else max(setup[corner], delay)
+                    hold[corner] = slack if hold[corner] is None else min(hold[corner], slack)
+    if not problems and None in setup:
+        problems.append("no endpoint")
+    return setup, hold, problems, sorted(untimed)
 
 
 def instance_names(module, sources):
@@ -268,14 +362,18 @@ def main():
         for fields, number in rows:
             signal, from_to, _, where, bound_text = fields
             bound = parse_bound(bound_text)
+            with_hold = bound_text.endswith(", with hold")
+            if with_hold and bound is None:
+                raise ListError(f"{args.doc}:{number}: a bound with hold needs a delay")
             for sources, targets in directions(from_to):
-                checks.append((signal, sources, targets, where, bound, number))
+                checks.append((signal, sources, targets, where, bound, with_hold, number))
     except ListError as error:
         print(f"check_crossings: FAIL: {error}")
         return 1
     print(f"check_crossings: {len(rows)} crossings in {args.doc}, "
-          f"{sum(1 for c in checks if c[4] is not None)} directions with a bound")
-    for _, sources, targets, _, _, number in checks:
+          f"{sum(1 for c in checks if c[4] is not None)} directions with a bound, "
+          f"{sum(1 for c in checks if c[5])} of them with hold")
+    for _, sources, targets, _, _, _, number in checks:
         for name in sources + targets:
             if name not in DOMAINS and name not in PRIMITIVES:
                 print(f"check_crossings: FAIL: {args.doc}:{number}: clock '{name}' is unknown")
@@ -364,7 +462,7 @@ def main():
     failures = 0
     print(f"  {'line':>5}  {'signal':<44}{'from':>8}{'to':>8}{'delay ns':>10}{'bound':>8}  verdict")
     listed = set()
-    for signal, sources, targets, where, bound, number in checks:
+    for signal, sources, targets, where, bound, with_hold, number in checks:
         tokens = re.findall(r"``([^`]+)``", where)
         modules = [token for token in tokens if os.path.exists(os.path.join(args.rtl, token + ".sv"))]
         instances = {token for token in tokens if token not in modules and re.fullmatch(r"[a-z]\w*", token)}
@@ -433,6 +531,43 @@ def main():
         if bound is None:
             print(f"{label}{shown:>10}{'none':>8}  not bounded, {len(endpoints)} endpoints")
             continue
+
+        # Hold the crossing to its bound on both sides, with the clock arrivals
+        if with_hold:
+            relation = HOLD_RELATIONS.get(relation_name(signal))
+            if relation is None:
+                print(f"{label}{'':>10}{bound / 1000:>8.1f}  FAIL, no edge relation for hold")
+                failures += 1
+                continue
+            try:
+                setup, hold, problems, untimed = hold_windows(timing, endpoints, sources, roots, relation)
+            except SdfError as error:
+                setup, hold, problems, untimed = [None] * 3, [None] * 3, [str(error)], []
+            misses = []
+            if any(delay is not None and delay > bound for delay in setup):
+                misses.append("over the bound")
+            if any(slack is not None and slack < 0 for slack in hold):
+                misses.append("hold")
+            if problems:
+                verdict = "FAIL, not evaluated"
+            elif misses:
+                verdict = "FAIL, " + " and ".join(misses)
+            else:
+                verdict = f"PASS with hold, {len(endpoints)} endpoints"
+            failures += verdict.startswith("FAIL")
+            shown = "" if None in setup else f"{max(setup) / 1000:.3f}"
+            print(f"{label}{shown:>10}{bound / 1000:>8.1f}  {verdict}")
+            print(f"         hold against the {relation[2]}")
+            for text in problems[:5]:
+                print(f"         {text}")
+            if untimed:
+                print(f"         clock followed through {', '.join(untimed)} without a delay")
+            for corner in range(3):
+                if setup[corner] is not None:
+                    print(f"         {CORNERS[corner]:<4} setup {setup[corner] / 1000:6.3f} ns, "
+                          f"slack {(bound - setup[corner]) / 1000:6.3f} ns, hold slack {hold[corner] / 1000:6.3f} ns")
+            continue
+
         if worst is None and rams:
             verdict = f"PASS, {len(rams)} dual-clock RAM{'s' if len(rams) > 1 else ''}"
         elif worst is None:
