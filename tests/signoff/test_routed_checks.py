@@ -146,3 +146,81 @@ def test_setup_listing_fails_on_unknown_clock():
     status, output = run(SETUP, CASES / "routed.sdf", "--clock", "no_such_clock", "--period", "8")
     assert status == 1
     assert "setup_paths: FAIL: no endpoint on a clock named like 'no_such_clock'" in output
+
+
+HOLD_SDF = CASES / "hold_crossings.sdf"
+HOLD_CELLS = CASES / "hold_cells.json"
+HOLD_LIST = CASES / "hold_crossings.rst"
+EDGE = "\\$gbuf\\$edge_clk/CLKO"
+BANK = "u_link_receivers.g_bank\\[0\\]"
+
+
+def planted(tmp_path, old, new):
+    text = HOLD_SDF.read_text()
+    assert old in text
+    changed = tmp_path / "planted.sdf"
+    changed.write_text(text.replace(old, new))
+    return changed
+
+
+# Both phase samples and the read words arrive within their bounds and after the capturing
+# edge, with the cable clock followed through its divider to PLL A
+def test_crossing_with_hold_passes():
+    status, output = run(CROSSINGS, HOLD_SDF, HOLD_CELLS, "--doc", HOLD_LIST)
+    assert status == 0
+    assert "1.265     4.0  PASS with hold, 1 endpoints" in output
+    assert "min  setup  1.039 ns, slack  2.961 ns, hold slack  0.843 ns" in output
+    assert "clock followed through CLKDIVF, ECLKSYNCB without a delay" in output
+    assert "max  setup  2.173 ns, slack  1.827 ns, hold slack  1.942 ns" in output
+    assert "2.069     3.0  PASS with hold, 2 endpoints" in output
+    assert "min  setup  1.709 ns, slack  1.291 ns, hold slack  2.213 ns" in output
+
+
+# A cable toggle wire of 3.9 to 4.7 ns takes the phase sample past the next edge clock edge
+def test_crossing_with_hold_too_late(tmp_path):
+    sdf = planted(tmp_path, "cable_sample_TRELLIS_FF_Q/M (900:1000:1100) (900:1000:1100)",
+                  "cable_sample_TRELLIS_FF_Q/M (3900:4300:4700) (3900:4300:4700)")
+    status, output = run(CROSSINGS, sdf, HOLD_CELLS, "--doc", HOLD_LIST)
+    assert status == 1
+    assert "5.773     4.0  FAIL, over the bound" in output
+    assert "max  setup  5.773 ns, slack -1.773 ns" in output
+
+
+# 1.5 to 1.8 ns of edge clock wire in front of the core sample lets the toggle reach it
+# before the edge that launches it has been taken
+def test_crossing_with_hold_violated(tmp_path):
+    sdf = planted(tmp_path, f"{EDGE} {BANK}.restart.core_sample_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0)",
+                  f"{EDGE} {BANK}.restart.core_sample_TRELLIS_FF_Q/CLK (1500:1650:1800) (1500:1650:1800)")
+    status, output = run(CROSSINGS, sdf, HOLD_CELLS, "--doc", HOLD_LIST)
+    assert status == 1
+    assert "FAIL, hold" in output
+    assert "min  setup -0.461 ns, slack  4.461 ns, hold slack -0.657 ns" in output
+
+
+# Without the core toggle wire the row has no endpoint to evaluate
+def test_crossing_with_hold_missing_path(tmp_path):
+    sdf = planted(tmp_path, f"(INTERCONNECT {BANK}.restart.core_toggle_TRELLIS_FF_Q/Q {BANK}.restart.core_sample_TRELLIS_FF_Q/M "
+                  "(700:780:860) (700:780:860))\n", "")
+    status, output = run(CROSSINGS, sdf, HOLD_CELLS, "--doc", HOLD_LIST)
+    assert status == 1
+    assert "FAIL, not evaluated" in output
+    assert "no endpoint" in output
+
+
+# Without the wire from the edge clock buffer to the divider the cable clock cannot be
+# followed back to PLL A
+def test_crossing_with_hold_missing_clock_path(tmp_path):
+    sdf = planted(tmp_path, f"(INTERCONNECT {BANK}.edge_gate/ECLKO {BANK}.divider/CLKI (60:66:72) (60:66:72))\n", "")
+    status, output = run(CROSSINGS, sdf, HOLD_CELLS, "--doc", HOLD_LIST)
+    assert status == 1
+    assert "FAIL, not evaluated" in output
+    assert "no clock path from a PLL output to u_link_receivers.g_bank[0].divider/CLKI" in output
+
+
+# A row bounded with hold needs an edge relation in the check
+def test_crossing_with_hold_unknown_relation(tmp_path):
+    doc = tmp_path / "crossings.rst"
+    doc.write_text(HOLD_LIST.read_text().replace("``cable_toggle``", "``cable_phase``"))
+    status, output = run(CROSSINGS, HOLD_SDF, HOLD_CELLS, "--doc", doc)
+    assert status == 1
+    assert "FAIL, no edge relation for hold" in output
