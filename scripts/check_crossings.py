@@ -39,7 +39,7 @@ UNCLOCKED_TARGETS = ("IOLOGIC", "SIOLOGIC", "CLKDIVF", "ECLKSYNCB")
 # Clock cells that nextpnr writes without a delay from clock input to output
 # A clock is followed through them to its PLL output as if that delay were zero, and the
 # report names every such cell on the way.
-UNTIMED_CLOCK_CELLS = {"CLKDIVF": "CLKI", "ECLKSYNCB": "ECLKI", "ECLKBRIDGECS": "CLK0"}
+UNTIMED_CLOCK_CELLS = {"CLKDIVF": "CLKI", "TRELLIS_ECLKBUF": "ECLKI", "ECLKSYNCB": "ECLKI", "ECLKBRIDGECS": "CLK0"}
 
 # Edge relation of each crossing whose bound holds with hold
 # The hold side takes the capturing edge that must still see the old value, and the time by

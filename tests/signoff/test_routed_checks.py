@@ -153,6 +153,7 @@ HOLD_CELLS = CASES / "hold_cells.json"
 HOLD_LIST = CASES / "hold_crossings.rst"
 EDGE = "\\$gbuf\\$edge_clk/CLKO"
 BANK = "u_link_receivers.g_bank\\[0\\]"
+BUFFER = "u_link_receivers.bank_edge_clk\\[0\\]\\$eclk6_0\\$buffer"
 
 
 def planted(tmp_path, old, new):
@@ -170,7 +171,7 @@ def test_crossing_with_hold_passes():
     assert status == 0
     assert "1.265     4.0  PASS with hold, 1 endpoints" in output
     assert "min  setup  1.039 ns, slack  2.961 ns, hold slack  0.843 ns" in output
-    assert "clock followed through CLKDIVF, ECLKSYNCB without a delay" in output
+    assert "clock followed through CLKDIVF, ECLKSYNCB, TRELLIS_ECLKBUF without a delay" in output
     assert "max  setup  2.173 ns, slack  1.827 ns, hold slack  1.942 ns" in output
     assert "2.069     3.0  PASS with hold, 2 endpoints" in output
     assert "min  setup  1.709 ns, slack  1.291 ns, hold slack  2.213 ns" in output
@@ -207,14 +208,14 @@ def test_crossing_with_hold_missing_path(tmp_path):
     assert "no endpoint" in output
 
 
-# Without the wire from the edge clock buffer to the divider the cable clock cannot be
-# followed back to PLL A
+# Without the wire from the edge clock gate to the bank's edge clock buffer the cable clock
+# cannot be followed back to PLL A
 def test_crossing_with_hold_missing_clock_path(tmp_path):
-    sdf = planted(tmp_path, f"(INTERCONNECT {BANK}.edge_gate/ECLKO {BANK}.divider/CLKI (60:66:72) (60:66:72))\n", "")
+    sdf = planted(tmp_path, f"(INTERCONNECT {BANK}.edge_gate/ECLKO {BUFFER}/ECLKI (60:66:72) (60:66:72))\n", "")
     status, output = run(CROSSINGS, sdf, HOLD_CELLS, "--doc", HOLD_LIST)
     assert status == 1
     assert "FAIL, not evaluated" in output
-    assert "no clock path from a PLL output to u_link_receivers.g_bank[0].divider/CLKI" in output
+    assert "no clock path from a PLL output to u_link_receivers.bank_edge_clk[0]$eclk6_0$buffer/ECLKI" in output
 
 
 # A row bounded with hold needs an edge relation in the check

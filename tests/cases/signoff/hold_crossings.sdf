@@ -16,7 +16,8 @@
         (INTERCONNECT \$gbuf\$edge_clk/CLKO u_link_receivers.g_bank\[0\].restart.core_sample_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$edge_clk/CLKO u_link_receivers.g_bank\[0\].restart.cable_sample_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$edge_clk/CLKO u_link_receivers.g_bank\[0\].edge_gate/ECLKI (120:133:146) (120:133:146))
-        (INTERCONNECT u_link_receivers.g_bank\[0\].edge_gate/ECLKO u_link_receivers.g_bank\[0\].divider/CLKI (60:66:72) (60:66:72))
+        (INTERCONNECT u_link_receivers.g_bank\[0\].edge_gate/ECLKO u_link_receivers.bank_edge_clk\[0\]\$eclk6_0\$buffer/ECLKI (60:66:72) (60:66:72))
+        (INTERCONNECT u_link_receivers.bank_edge_clk\[0\]\$eclk6_0\$buffer/ECLKO u_link_receivers.g_bank\[0\].divider/CLKI (0:0:0) (0:0:0))
         (INTERCONNECT u_link_receivers.g_bank\[0\].divider/CDIVX \$gbuf\$cable_clk/CLKI (380:420:460) (380:420:460))
         (INTERCONNECT \$gbuf\$cable_clk/CLKO u_link_receivers.g_bank\[0\].restart.cable_toggle_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT u_link_receivers.g_bank\[0\].restart.core_toggle_TRELLIS_FF_Q/Q u_link_receivers.g_bank\[0\].restart.core_sample_TRELLIS_FF_Q/M (700:780:860) (700:780:860))
@@ -42,6 +43,10 @@
   (CELL
     (CELLTYPE "ECLKSYNCB")
     (INSTANCE u_link_receivers.g_bank\[0\].edge_gate)
+    )
+  (CELL
+    (CELLTYPE "TRELLIS_ECLKBUF")
+    (INSTANCE u_link_receivers.bank_edge_clk\[0\]\$eclk6_0\$buffer)
     )
   (CELL
     (CELLTYPE "CLKDIVF")
