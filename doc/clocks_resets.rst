@@ -657,9 +657,11 @@ training would pick its point among steps with less margin than stated.
 
 ``ck_enable_late`` is launched on the falling edge of ``hram_clk`` and taken by the ODDRX1F
 cells of ``hr_ck`` and ``hr_ck_n`` on the next rising edge of ``hram90_clk``, 7.5 ns later. Its
-bound of 6.5 ns keeps 1 ns for the setup of the output cell and for the difference in insertion
-delay between the promoted ``hram_clk`` network and the DCCA of ``hram90_clk``. The previous
-``hram90_clk`` edge lies 2.5 ns before the launch, which is the hold margin.
+bound of 6.5 ns keeps 1 ns for the setup of the output cell and for the part of the clock
+arrivals that the routed delays do not show (see Checking the bounds). The previous
+``hram90_clk`` edge lies 2.5 ns before the launch, which is the hold margin. The routed check
+counts the arrival of ``hram_clk`` at the launching flip-flop and of ``hram90_clk`` at the
+output cells on both sides.
 
 The release of every reset is a path inside its own domain, from the last stage of its
 synchronizer to every flip-flop that it resets. It must meet one period of that domain's clock.
@@ -678,7 +680,8 @@ when either does.
 traces every flip-flop's clock back to its root (a PLL output, a CLKDIVF output or a clock pad)
 and propagates the latest arrival from each launching clock through the routed wires and
 logic. A crossing's delay is the clock-to-output time plus the wire and logic delay to the first
-target register, without the clock insertion delay. A row covers an endpoint on its target
+target register, without the clock insertion delay, except for the rows bounded with hold below.
+A row covers an endpoint on its target
 clock when the endpoint lies in an instance that the row names (``sync_req``), in any instance
 of the row's module when the row names no instance, or when a register that launches into it
 assigns one of the row's signals. Rows whose target is a primitive (DELAYF, CLKDIVF, the IDDRX2F
@@ -706,8 +709,52 @@ half of the earlier one has no load. It prints how many links it cut and names e
 chains that different clocks launch. The pre-pack step joins only chains of one clock, so such a
 cut is not expected.
 
-The phase check paths between the core, edge and cable clocks and the two timed paths of the
-HyperRAM PHY are held to their bounds without the difference in clock insertion delay, and their
-hold side is not checked, because the hold check stays within one clock root. Flip-flops clocked
-on the falling edge are checked as if they used the rising edge, which understates their hold
-slack by half a period.
+A row whose bound ends in "with hold" is a timed path between two outputs of one PLL, and
+``scripts/check_crossings.py`` checks both of its sides in each of the SDF's min, typ and max
+corners. Arrivals count from the launching PLL output edge and include the launch clock's
+arrival at the launching flip-flop. The setup delay is the latest data arrival less the earliest
+capture clock arrival, and it must not exceed the bound. The capturing cell's setup figure lies in
+the margin of the bound. The hold slack is the earliest data arrival less the latest capture clock
+arrival and the capturing cell's hold figure, plus the edge lead, which is the time by which the
+capturing edge that must still take the old value precedes the launch. It must not be negative.
+The check takes these edge relations from the special cases above:
+
+========================== =========================================================== ==========
+Row                        Capturing edge that must take the old value                 Edge lead
+========================== =========================================================== ==========
+``core_toggle``,           the edge clock edge that launches the toggle (rising)       0 ns
+``cable_toggle``
+HyperRAM read words        the hram edge before the launching read clock edge, rising  1 ns
+                           for steps 4 to 23 and falling otherwise (4 steps of 250 ps)
+``ck_enable_late``         the ``hram90_clk`` edge before the falling ``hram_clk``     2.5 ns
+                           edge (rising)
+========================== =========================================================== ==========
+
+Such a row fails when it covers no endpoint, when an endpoint has no hold figure or is taken on
+another clock edge than its relation says, when a clock cannot be followed back to a PLL output,
+when its two clocks come from different PLLs, and when the script has no edge relation for it.
+The report gives the setup delay, setup slack and hold slack of each corner.
+
+The SDF of nextpnr-ecp5 shows only part of the clock insertion delay, and the check takes it as
+written:
+
+* The EHXPLLL has no timing arcs. The check takes the edges of two outputs of one PLL as aligned
+  as configured (the read clock at its untrained phase), so their output skew, the feedback
+  compensation and the duty cycle (the falling edge is taken at half the period) are not checked.
+* The wire from a PLL output to its DCCA and from a CLKDIVF output to its DCCA is a fixed 150 ps
+  in every corner. A DCCA and every wire of a global network to its loads have zero delay, so the
+  core, edge, hram, ``hram90_clk`` and read clock arrivals are all 150 ps and cancel.
+* The path of the edge clock to each CLKDIVF has fixed wires of 0 to 200 ps (ECLKBRIDGECS to
+  ECLKSYNCB, ECLKSYNCB to the bank's edge clock buffer). The ECLKBRIDGECS, ECLKSYNCB, edge clock
+  buffer (TRELLIS_ECLKBUF) and CLKDIVF cells have no delay of their own in the SDF. The check
+  follows the cable clock through them as if their delay were zero and names them in its report,
+  so the delay of the CLKDIVF is missing. The cable toggle's setup delay is short by that delay,
+  and its hold slack is understated by it.
+* The I/O logic cells (the ODDRX1F of ``ck_enable_late``) have the setup figure of 100 ps and the
+  hold figure of 0 ps that nextpnr gives every I/O logic input, not figures from the device
+  database.
+
+The read words' hold relation assumes that the queue trains the read clock as described in the
+special cases, which the SDF does not show. ``scripts/check_hold.py`` still stays within one clock
+root. Flip-flops clocked on the falling edge are checked there as if they used the rising edge,
+which understates their hold slack by half a period.
