@@ -244,7 +244,7 @@ error when none of the eight is left. Seven clocks have such loads (core, edge, 
 clocks, sys, hram and rx), and the resets stay off the global networks, so one of the eight is
 spare. The three instantiated DCCAs carry only clock inputs, but each still takes the lowest
 free network. If nextpnr gave out two of them before the last of the seven clocks, that clock
-would lose its network. The 15bd831 runs gave them out last, and the check below fails a seed
+would lose its network. Every recorded run gave them out last, and the check below fails a seed
 in which the order changes.
 
 =============================================== ========== ====================================
@@ -260,24 +260,19 @@ Net                                             Route      Loads
 ``rgmii_rxc``                                   global     rx flip-flops, EBR, RGMII cells
 ``u_clock_reset.osc_clk``                       global     oscillator flip-flops
 ``u_link_receivers.bank_edge_clk``              edge clock cable IDDRX2F cells, CLKDIVF
-``core_rst``                                    local      core reset copies
-``handshake_core_rst``                          local      core end of the register handshake
-``handshake_sys_rst``                           local      sys end of the register handshake
-``sys_rst``                                     local      sys flip-flops, RGMII output cells
-``hram_rst``                                    local      hram flip-flops
-``u_eth_register_bridge.u_eth_mac.rx_rst``      local      rx flip-flops
-``u_link_receivers.cable_rst``                  local      cable flip-flops, per bank
+``core_rst``                                    local      ``macc`` and ``acc_line`` input cells
+``core_rst_async``                              local      ``trig_out`` output cell, ``busy_out``
+``handshake_core_held``                         local      ``core_up`` of the register handshake
+``sys_rst``                                     local      RGMII output cells, rx flip-flops that
+                                                           an rx reset keeps
 ``u_link_receivers.cable_hold``                 local      cable reset synchronizers
 ``u_link_receivers.divider_rst``                local      CLKDIVF, IDDRX2F and toggle resets
-``u_clock_reset.power_on_reset``                local      clock monitor
-``u_clock_reset.core_reset_request``            local      core reset synchronizer and copies
+``u_clock_reset.core_reset_request``            local      core reset synchronizer
 ``u_clock_reset.sys_reset_request``             local      sys and hram reset synchronizers
 ``u_clock_reset.sync_handshake_core.rst_in``    local      core handshake reset synchronizer
 ``u_clock_reset.sync_handshake_sys.rst_in``     local      sys handshake reset synchronizer
 ``u_eth_register_bridge.u_eth_mac.rx_reset_in`` local      rx reset synchronizer
-``u_register_file.crossing_sys_rst``            local      queue crossing, sys end
-``u_register_file.crossing_hram_rst``           local      queue crossing, hram end
-``u_register_file.sync_crossing_hram.rst_in``   local      queue crossing reset synchronizer
+``u_register_file.sync_crossing_hram.rst_in``   local      queue crossing reset synchronizers
 =============================================== ========== ====================================
 
 ``scripts/pnr_summary.py`` checks every routed design against this table. It takes as a clock
