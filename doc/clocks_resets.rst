@@ -658,10 +658,10 @@ arrivals that the routed delays do not show (see Checking the bounds). The previ
 counts the arrival of ``hram_clk`` at the launching flip-flop and of ``hram90_clk`` at the
 output cells on both sides.
 
-The release of every reset is a path inside its own domain, from the last stage of its
-synchronizer to every flip-flop that it resets. It must meet one period of that domain's clock.
-For the core reset these are the paths from each copy to its group, and the paths from the two
-common stages to the 18 copies.
+Every reset is applied and released on its own clock, from the last sample stage of its
+synchronizer to every flip-flop that it resets, so both are paths inside one domain that must
+meet one period of its clock. For the core reset these are the paths from each copy to its group,
+and the path from the common sample stage to the 17 copies.
 
 Checking the bounds
 ~~~~~~~~~~~~~~~~~~~

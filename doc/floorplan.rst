@@ -111,7 +111,7 @@ The clock resources are two of the four PLLs, one ECLKSYNCB and one CLKDIVF per 
 nextpnr for the promoted clocks and three instantiated for the oscillator, ``hram90_clk`` and
 ``hram_read_clk``. Only the first 8 of the 16 global networks can reach a logic input
 (:doc:`design`, Global networks), and seven clocks need one of them. The core reset runs on
-local routing from 18 copies of its last synchronizer stage. :doc:`clocks_resets` gives the
+local routing from 17 copies of its last sample stage, one per unit group. :doc:`clocks_resets` gives the
 route of every clock and reset net, and ``scripts/pnr_summary.py`` checks it on every seed.
 
 =============== ================================================ ========
