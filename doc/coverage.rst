@@ -89,48 +89,48 @@ which writes the data before the run exits.
 Result
 ------
 
-Run ``tb/run_coverage.sh`` on the RTL of commit eff7a2e, with the fourteen lines of
-``tb/ci_cases.txt`` and the unit benches of the trigger path, the Ethernet bridge and the
-threshold loop. It covers 2,529 of 2,611 coverable lines (96.9 %) and took 690 s on a shared
-machine. Files without coverable lines are left out.
+Run ``tb/run_coverage.sh`` on the RTL of commit 20ac230, with the sixteen lines of
+``tb/ci_cases.txt`` and eleven runs of the unit benches of the trigger path, the Ethernet
+bridge and the threshold loop. It covers 2,662 of 2,745 coverable lines
+(97.0 %) and took 1,050 s on a shared machine. Files without coverable lines are left out.
 
 ============================= ======= ========= =======
 File                          Covered Coverable Percent
 ============================= ======= ========= =======
-``rtl/cdc.sv``                21      21        100.0
+``rtl/cdc.sv``                32      32        100.0
 ``rtl/prbs7_checker.sv``      15      15        100.0
 ``rtl/playout_buffer.sv``     5       5         100.0
 ``rtl/link_delay_control.sv`` 136     139       97.8
-``rtl/link_clock_restart.sv`` 61      68        89.7
+``rtl/link_clock_restart.sv`` 63      70        90.0
 ``rtl/link_snapshot.sv``      20      21        95.2
-``rtl/link_state.sv``         90      96        93.8
-``rtl/error_flags.sv``        14      14        100.0
-``rtl/pin_error_counts.sv``   32      33        97.0
-``rtl/bp_receiver.sv``        9       9         100.0
+``rtl/link_state.sv``         99      105       94.3
+``rtl/error_flags.sv``        18      18        100.0
+``rtl/pin_error_counts.sv``   34      35        97.1
+``rtl/bp_receiver.sv``        11      11        100.0
 ``rtl/cable_receiver.sv``     18      18        100.0
 ``rtl/link_receivers.sv``     78      78        100.0
 ``rtl/channel_delay_clip.sv`` 17      17        100.0
-``rtl/patch_slice.sv``        67      68        98.5
+``rtl/patch_slice.sv``        64      65        98.5
 ``rtl/trigger_path.sv``       18      18        100.0
-``rtl/threshold_loop.sv``     350     381       91.9
-``rtl/frame_fifo.sv``         36      36        100.0
-``rtl/event_builder.sv``      231     232       99.6
+``rtl/threshold_loop.sv``     368     399       92.2
+``rtl/frame_fifo.sv``         43      43        100.0
+``rtl/event_builder.sv``      260     260       100.0
 ``rtl/hyperram_phy.sv``       26      26        100.0
-``rtl/hyperram_queue.sv``     321     339       94.7
-``rtl/event_source.sv``       61      61        100.0
-``rtl/timebase.sv``           27      28        96.4
-``rtl/register_file.sv``      135     137       98.5
+``rtl/hyperram_queue.sv``     354     374       94.7
+``rtl/event_source.sv``       70      70        100.0
+``rtl/timebase.sv``           29      30        96.7
+``rtl/register_file.sv``      137     139       98.6
 ``rtl/setting_group.sv``      12      12        100.0
-``rtl/core_registers.sv``     237     239       99.2
-``rtl/clock_reset.sv``        26      26        100.0
+``rtl/core_registers.sv``     238     240       99.2
+``rtl/clock_reset.sv``        28      28        100.0
 ``rtl/rgmii_rx.sv``           4       4         100.0
 ``rtl/eth_rx.sv``             122     128       95.3
 ``rtl/eth_request_fifo.sv``   21      21        100.0
 ``rtl/eth_bridge.sv``         143     144       99.3
 ``rtl/eth_tx.sv``             88      88        100.0
 ``rtl/eth_mac.sv``            51      51        100.0
-``rtl/sector_trigger_top.sv`` 37      38        97.4
-Total                         2,529   2,611     96.9
+``rtl/sector_trigger_top.sv`` 40      41        97.6
+Total                         2,662   2,745     97.0
 ============================= ======= ========= =======
 
 The uncovered lines are mostly error and recovery branches that no case provokes: the HyperRAM
