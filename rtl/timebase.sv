@@ -69,14 +69,12 @@ module timebase (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      accept    <= 1'b0;
       sync_mark <= 1'b0;
       core_bin  <= '0;
       expected_mark <= 1'b0;
       marks     <= '0;
       sync_seen <= 1'b0;
     end else begin
-      accept    <= accept_capture;
       sync_mark <= sync_capture;
       core_bin  <= sync_capture ? 11'd0 : core_bin + 11'd1;
       // core_bin == 2047 from the next edge on, kept in a register of its own
@@ -88,6 +86,21 @@ module timebase (
   end
 
   assign timestamp = {marks, core_bin};
+
+  // Register the accept twice, once by the accept lines and once for the event builder
+  // The builder sits across the die, and its decode of the accept did not fit the cycle after
+  // that route. Keep stops synthesis from merging the two registers.
+  logic accept_near;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (rst) begin
+      accept_near <= 1'b0;
+      accept      <= 1'b0;
+    end else begin
+      accept_near <= accept_capture;
+      accept      <= accept_capture;
+    end
+  end
 
   // Flag a bin counter that starts from zero at the next edge, for the copies that step with it
   assign core_bin_clear = rst || sync_capture;
@@ -105,7 +118,7 @@ module timebase (
       acc_bits <= '0;
       armed    <= 1'b0;
     end else begin
-      acc_bits <= {sync_mark, accept};
+      acc_bits <= {sync_mark, accept_near};
       armed    <= trigger_enable && d_written && sync_seen;
     end
   end
