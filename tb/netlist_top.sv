@@ -94,6 +94,11 @@ module sector_trigger_top (
   if (1) begin : u_frame_fifo
     wire [7:0] released_seen = u_netlist.\u_frame_fifo.released_seen ;
     wire [7:0] write_used    = u_netlist.\u_frame_fifo.write_used ;
+    wire       write_enable  = u_netlist.\u_frame_fifo.write_enable ;
+
+    // The publish net is merged into publish_now, which differs from it only in reset, when
+    // the bench clears its word count anyway.
+    wire       write_publish = u_netlist.\u_frame_fifo.publish_now ;
   end
 
   if (1) begin : u_transmit_fifo
