@@ -13,14 +13,15 @@ Placement
 ---------
 
 The flow constrains only the pins. Every other cell is placed by nextpnr's static placer, so
-each unit falls where its connections pull it. No region or placement constraint is needed:
-at acf1708 three of four seeds meet every clock without one (``runs/full-pnr-acf1708``), and
-the worst paths of the earlier runs were each removed in the RTL rather than by placement.
-The picture shows seed 1, the seed of ``make pnr``, with the eight patch slices and their loop
-groups in colour (one colour per slice number) and the event builder and receivers in grey.
+each unit falls where its connections pull it. No region or placement constraint is used:
+at 169e70b two of four seeds meet every clock and crossing bound without one
+(``runs/full-pnr-169e70b``), and the worst paths of the earlier runs were each removed in the
+RTL rather than by placement. The picture shows seed 4, the seed of ``make pnr``, with the
+eight patch slices and their loop groups in colour (one colour per slice number) and the event
+builder and receivers in grey.
 
-.. image:: ../runs/full-pnr-acf1708/placement.png
-   :alt: placement of seed 1 at acf1708
+.. image:: ../runs/full-pnr-169e70b/placement.png
+   :alt: placement of seed 4 at 169e70b
 
 Each receiver lies along the edge of its bank, because its DELAYF, IDDR and edge clock cells
 are fixed at the pins, and its two playout EBRs sit in the nearest EBR columns. The slices have
@@ -33,78 +34,84 @@ HyperRAM queue stretches from them to bank 4. The transmit FIFO, the event sourc
 bridge and the register file sit on the right, by bank 2 and PLL B.
 
 The table gives the central 80 % of each unit's logic in X and Y and the columns of its EBRs,
-for seed 1 at acf1708, from ``scripts/floorplan_report.py``.
+for seed 4 at 169e70b, from ``scripts/floorplan_report.py``.
 
 ==================== =========== ================ ================ ==== =================
 Unit                 Logic sites X (central 80 %) Y (central 80 %) EBRs EBR columns
 ==================== =========== ================ ================ ==== =================
-slice 0              4030        79-107           55-68            0    -
-slice 1              3604        41-69            80-93            0    -
-slice 2              4042        84-107           4-23             0    -
-slice 3              3646        69-101           33-49            0    -
-slice 4              3971        88-117           75-87            0    -
-slice 5              3646        18-49            6-20             0    -
-slice 6              3264        12-37            45-62            0    -
-slice 7              3228        10-35            72-91            0    -
-link delay and clip  6380        38-88            14-76            0    -
-trigger path, rest   286         22-79            39-54            0    -
-loop group 0         1525        71-91            63-74            0    -
-loop group 1         1535        59-76            77-90            0    -
-loop group 2         1522        75-98            15-25            0    -
-loop group 3         1495        67-84            29-42            0    -
-loop group 4         1520        82-114           84-92            0    -
-loop group 5         1506        18-34            11-25            0    -
-loop group 6         1512        24-39            42-57            0    -
-loop group 7         1493        12-26            69-89            0    -
-loop, sweep and RAMs 18315       20-96            18-89            3    40,46
-board 0 receiver     1796        4-20             3-23             2    19,28
-board 1 receiver     1824        14-58            2-18             2    51,60
-board 2 receiver     1831        58-79            2-23             2    62,64
-board 3 receiver     1766        101-121          3-20             2    102,107
-board 4 receiver     1832        3-21             66-92            2    17,19
-board 5 receiver     1798        105-124          12-29            2    109,111
-board 6 receiver     1812        107-123          49-66            2    109,111
-board 7 receiver     1786        102-124          64-88            2    102,105
-cable 0 receiver     1436        2-14             38-60            1    8
-cable 1 receiver     1479        3-22             37-71            1    31
-cable 2 receiver     1545        3-19             16-39            1    87
-cable 3 receiver     1556        2-23             31-44            1    75
-receivers, rest      3309        5-120            9-73             2    37,116
-core registers       7752        14-109           7-73             1    55
-event builder        6277        42-74            43-71            81   47 columns, 4-120
-frame FIFO           873         42-59            35-67            16   14 columns, 33-89
-HyperRAM queue       2186        44-121           44-71            0    -
-transmit FIFO        307         91-124           40-45            3    55,64,114
-event source         178         104-111          42-48            0    -
-Ethernet bridge      2093        106-122          24-38            2    105,116
-register file        1259        105-116          31-41            0    -
-timebase             119         37-42            30-37            0    -
-clocks and resets    101         49-123           39-49            0    -
-top level            3845        17-111           9-85             0    -
+slice 0              4075        83-117           9-23             0    -
+slice 1              3648        7-30             16-38            0    -
+slice 2              4087        85-115           36-48            0    -
+slice 3              3688        45-70            74-92            0    -
+slice 4              4017        78-107           75-91            0    -
+slice 5              3688        40-64            6-26             0    -
+slice 6              3307        23-49            42-59            0    -
+slice 7              3273        9-30             75-92            0    -
+link delay and clip  6380        31-80            21-73            0    -
+trigger path, rest   115         43-81            54-61            0    -
+loop group 0         1522        79-96            9-26             0    -
+loop group 1         1527        7-22             17-35            0    -
+loop group 2         1514        77-105           30-37            0    -
+loop group 3         1492        42-56            75-90            0    -
+loop group 4         1512        85-108           80-91            0    -
+loop group 5         1496        54-66            7-27             0    -
+loop group 6         1505        32-49            38-51            0    -
+loop group 7         1507        21-36            71-89            0    -
+loop, sweep and RAMs 18349       18-97            13-89            3    53,55,82
+board 0 receiver     1892        7-29             3-14             2    33,40
+board 1 receiver     1891        22-51            2-9              2    51,53
+board 2 receiver     1886        69-91            2-14             2    78,80
+board 3 receiver     1883        83-122           2-20             2    84,87
+board 4 receiver     1895        2-17             71-91            2    10,13
+board 5 receiver     1894        100-124          17-32            2    100,102
+board 6 receiver     1886        97-123           56-76            2    100,102
+board 7 receiver     1890        93-123           73-91            2    93,96
+cable 0 receiver     1524        6-22             57-68            1    22
+cable 1 receiver     1548        2-18             57-72            1    19
+cable 2 receiver     1521        2-11             8-52             1    17
+cable 3 receiver     1551        3-17             42-52            1    105
+receivers, rest      2271        12-97            20-72            2    93,96
+core registers       7173        21-113           9-74             1    55
+event builder        6346        46-86            48-67            81   51 columns, 4-120
+frame FIFO           839         47-93            59-68            16   16 columns, 35-84
+HyperRAM queue       2324        53-116           63-73            0    -
+transmit FIFO        264         117-124          54-71            3    116,118,120
+event source         522         113-122          55-66            0    -
+Ethernet bridge      2026        108-123          32-59            2    111,114
+register file        1097        104-117          51-62            0    -
+timebase             156         78-86            51-57            0    -
+clocks and resets    110         66-124           42-60            0    -
+top level            3867        16-115           13-86            0    -
 ==================== =========== ================ ================ ==== =================
 
 Resources
 ---------
 
-The design uses these sites of the device (seed 1 at acf1708).
+The design uses these sites of the device (seed 4 at 169e70b).
 
-=============== ===== ====== ====
-Site            Used  Device %
-=============== ===== ====== ====
-TRELLIS_COMB    58096 83640  69.5
-TRELLIS_FF      57014 83640  68.2
-TRELLIS_RAMW    170   10455  1.6
-DP16KD          128   208    61.5
-TRELLIS_IO      289   365    79.2
-IOLOGIC         161   224    71.9
-SIOLOGIC        116   141    82.3
-DCCA            10    56     17.9
-EHXPLLL         2     4      50.0
-ECLKSYNCB       2     10     20.0
-CLKDIVF         2     4      50.0
-ECLKBRIDGECS    1     2      50.0
-TRELLIS_ECLKBUF 2     8      25.0
-=============== ===== ====== ====
+=============== ================================================ ========
+Site            Cell                                             Location
+=============== ================================================ ========
+CLKDIVF         u_link_receivers.g_bank[0].divider               X0/Y46
+CLKDIVF         u_link_receivers.g_bank[1].divider               X0/Y46
+DCCA            $gbuf$core_clk                                   X67/Y0
+DCCA            $gbuf$edge_clk                                   X67/Y0
+DCCA            $gbuf$hram_clk                                   X123/Y46
+DCCA            $gbuf$rgmii_rxc$TRELLIS_IO_IN                    X123/Y46
+DCCA            $gbuf$sys_clk                                    X123/Y46
+DCCA            $gbuf$u_link_receivers.cable_clk[0]              X3/Y46
+DCCA            $gbuf$u_link_receivers.cable_clk[1]              X3/Y46
+DCCA            u_clock_reset.clock_buffer_hram90                X123/Y46
+DCCA            u_clock_reset.clock_buffer_osc                   X123/Y46
+DCCA            u_clock_reset.clock_buffer_read                  X123/Y46
+ECLKBRIDGECS    u_link_receivers.g_bank[1].g_bridge.edge_bridge  X0/Y46
+ECLKSYNCB       u_link_receivers.g_bank[0].edge_gate             X0/Y47
+ECLKSYNCB       u_link_receivers.g_bank[1].edge_gate             X0/Y46
+EHXPLLL         u_clock_reset.pll_a                              X1/Y4
+EHXPLLL         u_clock_reset.pll_b                              X124/Y94
+TRELLIS_ECLKBUF u_link_receivers.bank_edge_clk[0]$eclk6_0$buffer X0/Y47
+TRELLIS_ECLKBUF u_link_receivers.bank_edge_clk[1]$eclk7_1$buffer X0/Y46
+=============== ================================================ ========
 
 The clock resources are two of the four PLLs, one ECLKSYNCB and one CLKDIVF per cable bank
 (bank 7 through an ECLKBRIDGECS, as :doc:`pinout` explains), and ten DCCAs, seven inserted by
@@ -144,24 +151,23 @@ Room for the adjacency requirement
 The later adjacency requirement adds to trigger formation, growing it by under a tenth. Trigger
 formation, the ring and the event builder are one row of the unit table at 4,500 LUTs, so the
 addition is under 450 LUTs, spread over the compare and hit logic of the eight slices. The die
-has room for it: every ninth of the die keeps at least 2,500 free logic cells (seed 1 at
-acf1708).
+has room for it: every ninth of the die keeps at least 2,680 free logic cells (seed 4 at
+169e70b).
 
 ======== ======= =========== ==== ======
 Columns  Rows    Logic cells Free Used %
 ======== ======= =========== ==== ======
-X 0-40   Y 0-30  8960        2628 70.7
-X 0-40   Y 31-61 8960        2555 71.5
-X 0-40   Y 62-93 9280        2860 69.2
-X 41-82  Y 0-30  9408        3295 65.0
-X 41-82  Y 31-61 9408        3157 66.4
-X 41-82  Y 62-93 9744        2928 70.0
-X 83-124 Y 0-30  9184        2686 70.8
-X 83-124 Y 31-61 9184        2782 69.7
-X 83-124 Y 62-93 9512        2653 72.1
+X 0-40   Y 0-30  8960        3004 66.5
+X 0-40   Y 31-61 8960        2707 69.8
+X 0-40   Y 62-93 9280        2753 70.3
+X 41-82  Y 0-30  9408        2958 68.6
+X 41-82  Y 31-61 9408        3046 67.6
+X 41-82  Y 62-93 9744        3019 69.0
+X 83-124 Y 0-30  9184        3153 65.7
+X 83-124 Y 31-61 9184        2680 70.8
+X 83-124 Y 62-93 9512        2860 69.9
 ======== ======= =========== ==== ======
 
-The resource ceiling is tighter. The design packs into 58,108 logic cells against the ceiling
-of 58,500, so 392 remain, fewer than the addition may need. Before the adjacency requirement
-is built, either logic must be freed elsewhere or the addition must be measured and found to
-fit.
+The resource ceiling is tighter. The design packs into 57,460 logic cells against the ceiling
+of 58,500, so 1,040 remain. That is more than the estimate of the addition, but the estimate
+is not a measurement, so the addition must be measured and found to fit before it is built.

@@ -60,7 +60,7 @@ Runs outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make pnr` | full-device place and route on one seed (`SEED=`), with the hold and crossing checks |
+| `make pnr` | full-device place and route on one seed (`SEED=`, 4 unless given), with the hold and crossing checks |
 | `make pnr-seeds` | four seeds side by side |
 | `make stats` | model statistics of the threshold loop |
 | `make queue` | readout queue simulation |
@@ -76,10 +76,11 @@ Runs outside CI:
 ## Status
 
 Figures below name the run that made them, and each run names its commit. The `make test`
-rows are from the CI run of the commit that carries this README, whose RTL is that of 23ad69f,
+rows are from the CI run of the commit that carries this README, whose RTL is that of 169e70b,
 in which every domain reset is applied on a clock edge. The full-device figures of the current
-RTL are from 23ad69f and miss the core clock on every seed (known issue 1); the rows from
-acf1708 and earlier describe the RTL before that change.
+RTL are from 169e70b, which meets every clock on seeds 1, 3 and 4 and every sign-off check on
+seeds 3 and 4 (known issue 1). The rows from acf1708 and earlier describe the RTL before the
+reset change.
 
 | Item | Result | Run |
 |---|---|---|
@@ -107,22 +108,25 @@ acf1708 and earlier describe the RTL before that change.
 | Server stall on the readout chain bench | PAUSE held 200 ms at 30 kHz: high water after 191.0 ms, 5,725 frames held, BUSY for 9.06 ms, drained in 85.4 ms with none lost, repeated or stale | `runs/readout-full-length`, commit d8735f7 |
 | Link test counts and pin offsets | injected errors on board 3 and cable 1 read back as specified before and after a clear, six pin offsets seen at their DELAYF with the links up | `make test` (cases `link_test_errors`, `pin_offsets`) |
 | Phase drift without retraining | backplane 800 ps, cable 425 ps held with the links up; beyond it each link retrains and returns at the same data bins | `make test` (cases `drift_hold`, `drift_retrain`) |
-| Resource ceiling, 58,500 logic cells and flip-flops | 58,108 logic cells (69.5 %) and 57,014 flip-flops (68.2 %), within (63,558 logic cells without the carry chain clean-up, at 472878f) | `make test` |
+| Resource ceiling, 58,500 logic cells and flip-flops | 57,460 logic cells (68.7 %) and 57,328 flip-flops (68.5 %), within (63,558 logic cells without the carry chain clean-up, at 472878f) | `make test` |
 | Carry chain clean-up on a packed test design | 4,096 vectors on 565 output bits, no difference with or without the script, three planted script faults caught | `make test` (`tests/flow/test_carry_chains.py`) |
 | Carry chain clean-up on the complete design | proved: 774 joins and 1,790 disconnected carry outputs leave all 203,244 inputs of the flip-flops, RAMs and I/O cells unchanged; the planted faults `join_after_constant_one`, `join_without_zeroing` and `drop_loaded_cout` fail | `make carry-proof`, commit accadde |
 | Pin plan | 289 port bits on 289 balls, 40 LVDS complements free, 14 bad files rejected; 352 pin-list rows match the Trellis `iodb.json`, and 329 configured balls and 8 banks match the routed I/O stub's bitstream; 6 planted page edits caught | `make test` |
 | Interface timing budgets | every external interface budgeted with its assumed figures marked. Backplane 300 ps and cable 125 ps on the shorter side of the eye with a sharp transition; -325 and -425 ps when the training sweep sees the full loss width, and -150 ps for a backplane data pin whose offset predates a retrain; every other interface positive | `tests/pins/test_timing_budget.py`, commit 0ad7bc5 |
-| CI run from a clean clone (`.ci/run`, empty HOME) | 13 min 57 s with the machine otherwise idle, 11 min 49 s with four place-and-route runs beside it; the top-level cases are the longest stage; no case moved out of CI | `.ci/run`, commits 93ad0b1 and b7a25f1 (stage tables of earlier commits in `runs/ci-time`) |
+| CI run from a clean clone (`.ci/run`, empty HOME) | 10 min 28 s on 0d62a5f, whose RTL, tests and test command are those of this README, with the machine lightly shared; 13 min 57 s at 93ad0b1 with the machine otherwise idle; the top-level cases are the longest stage; no case moved out of CI | `.ci/run`, commits 0d62a5f and 93ad0b1 (stage tables of earlier commits in `runs/ci-time`) |
 | Protocol models | handshake and frame FIFO pass, their four variants fail | `make model` |
-| Line coverage of the RTL | 96.9 % of 2,611 coverable lines (target 90 %), with the readout | `make coverage`, commit eff7a2e |
-| Four-state reset run | no unknown control output after reset, 88,000 checks, with the 18 core reset copies | `make reset-x`, commit b7a25f1 |
-| Testbench on the synthesized netlist, with its block RAMs, RGMII requests and the readout | night case cut to 3,072 bins: 82,140 checks pass, the model check passes bin for bin and 2 of 2 event frames equal the model; the whole 6,144-bin case gives 115,600 checks and 12 of 12 frames | `make netlist`, commit 6c2c76b |
+| Line coverage of the RTL | 97.0 % of 2,745 coverable lines (target 90 %), with the readout | `make coverage`, commit 20ac230 |
+| Four-state reset run | no unknown control output after reset, 88,000 checks, with the 17 core reset copies applied on a clock edge | `make reset-x`, commit 20ac230 |
+| Testbench on the synthesized netlist, with its block RAMs, RGMII requests and the readout | night case cut to 3,072 bins: 83,251 checks pass, the model check passes bin for bin and 2 of 2 event frames equal the model (the whole 6,144-bin case gave 115,600 checks and 12 of 12 frames at 6c2c76b) | `make netlist`, RTL of 20ac230 |
 | Registers without a reset behind an asynchronous reset | none: 10,301 loads checked, 12 waived with reasons (reset synchronizer sample stages, two rx loads behind the sys reset); 1,978 loads in 531 groups on the RTL before 23ad69f | `make test` (`scripts/check_reset_loads.py`), unit tests with planted loads in `tests/flow/test_reset_loads.py` |
-| Complete design on the full device with the reset applied on a clock edge | core missed on all four seeds: 101.92, 87.04, 91.65 and 82.22 MHz; every other clock met, hold met (worst 394 ps), every bounded crossing within its bound; the clock and reset route table fails on ten rows that it has not been updated for | `runs/full-pnr-23ad69f`, commit 23ad69f |
-| Hold, routed complete design | met on all four seeds, 99,769 endpoints on nine clocks, worst slack 317 ps | `runs/full-pnr-acf1708`, commit acf1708 |
-| Clock crossings, routed complete design | every crossing of the table in `doc/clocks_resets.rst` found and within its bound, on all four seeds | `runs/full-pnr-acf1708`, commit acf1708 |
-| Clock and reset routes, routed complete design | 50 nets on each seed as the route table of `doc/clocks_resets.rst` gives them, the 18 core reset copies on local routing | `runs/full-pnr-acf1708`, commit acf1708 |
-| Complete design on the full device, every clock at its target (core 125 MHz) | met on seed 1, the seed of `make pnr`, and on seeds 2 and 4: core 134.73, 126.02 and 130.26 MHz, every other clock met; seed 3 meets core at 133.12 MHz and misses the cable clock of bank 7 at 111.21 MHz | `runs/full-pnr-acf1708`, commit acf1708 |
+| Complete design on the full device, every clock at its target (core 125 MHz) | met on seeds 1, 3 and 4: core 131.63, 131.49 and 134.55 MHz, every other clock met; seed 2 misses core at 105.15 MHz on a half-cycle path of cable bank 0's clock restart | `runs/full-pnr-169e70b`, commit 169e70b |
+| Hold, routed complete design | met on all four seeds, 99,870 endpoints on nine clocks, worst slack 317 ps | `runs/full-pnr-169e70b`, commit 169e70b |
+| Clock crossings, routed complete design | every crossing of the table in `doc/clocks_resets.rst` found and within its bound on seeds 3 and 4, with both sides of the four bounds with hold in the three SDF corners; seed 1 has the HyperRAM read words at 3.089 ns against 3.0 and seed 2 the PLL lock status at 8.406 ns against 8.0 | `runs/full-pnr-169e70b`, commit 169e70b |
+| Clock and reset routes, routed complete design | 27 nets on each seed as the route table of `doc/clocks_resets.rst` gives them | `runs/full-pnr-169e70b`, commit 169e70b |
+| The same with one accept register for the lines and the builder | every clock met on seeds 3 and 4 (core 126.29 and 127.89 MHz); seed 1 misses the cable clock of bank 7 at 107.53 MHz and seed 2 core at 117.23 MHz; hold, every crossing with both sides of the four bounds with hold, and routes met on all four | `runs/full-pnr-20ac230`, commit 20ac230 |
+| The same with the reset copies kept apart, before the gate length, D and slice phase were registered by their users | met on seed 3 only (core 136.69 MHz); core 112.18, 122.20 and 119.99 MHz on the others, and the HyperRAM read words 3.042 ns against 3.0 on seed 2 | `runs/full-pnr-f908c45`, commit f908c45 |
+| The same with the 17 core reset copies merged by synthesis | core missed on all four seeds: 101.92, 87.04, 91.65 and 82.22 MHz | `runs/full-pnr-23ad69f`, commit 23ad69f |
+| The same before every reset was applied on a clock edge | met on seeds 1, 2 and 4: core 134.73, 126.02 and 130.26 MHz, every other clock met; seed 3 meets core at 133.12 MHz and misses the cable clock of bank 7 at 111.21 MHz; hold, crossings (without the hold side of the four bounds with hold) and routes met on all four | `runs/full-pnr-acf1708`, commit acf1708 |
 | The same with the queue's word select registered, one core reset copy for all links | no seed meets every clock: core 115.98 to 120.99 MHz on seeds 2 to 4, hram missed on seeds 1 and 4 | `runs/full-pnr-0952a0d`, commit 0952a0d |
 | The same with one core reset copy for all links and the old word select, one seed routed | seed 3 misses core at 122.46 MHz through that copy, and one crossing is 0.32 ns over its bound | `runs/full-pnr-f4ba953`, commit f4ba953 |
 | The same with the late compare behind the arrival select | met on seed 3 only; core 121.57 to 124.41 MHz on the others, hram missed on seeds 1 and 2 | `runs/full-pnr-0c1f780`, commit 0c1f780 |
@@ -133,37 +137,39 @@ acf1708 and earlier describe the RTL before that change.
 
 ## Known issues
 
-1. **Full-device timing of the current RTL is not met.** Since every domain reset is applied
-   on a clock edge (23ad69f), the core clock reaches 82.22 to 101.92 MHz on the four seeds
-   (`runs/full-pnr-23ad69f`). The worst path runs from the accept group's core reset copy
-   through the clear logic of `core_registers` into the synchronous resets of the link
-   receivers' error flags across the die: Yosys merges a copy with other clear terms into the
-   LSR logic of far units. Keeping each group's clears on its own copy is not yet done. The
-   route table of `doc/clocks_resets.rst` still lists the reset nets of the RTL before that
-   change, so the route check fails on ten rows of every seed, and the crossing check of that
-   run does not include the clock insertion delay difference or the hold side of the four
-   bounds "with hold" (core and cable toggles, HyperRAM read words, `ck_enable_late`), which
-   are not checked. The text below describes the RTL before 23ad69f.
-2. **Before the reset change, full-device timing was met on three seeds of four.** At acf1708 seeds 1
-   (the seed of `make pnr`), 2 and 4 meet every clock, with 0.58, 0.06 and 0.32 ns of core
-   slack; seed 3 meets core at 133.12 MHz but misses the cable clock of bank 7 at 111.21 MHz,
-   where a LUT of cable 3's link state was placed 76 columns from the cable. The late compare of
-   the links is now the worst core path of every seed, and on seed 2 the playout delay setting
-   reaches it across the die. The runs between 15bd831 and acf1708 each moved the worst path
-   elsewhere rather than widening the margin: 0c1f780 met on one seed (the arrival select),
-   f4ba953 missed on the one seed that routed and 0952a0d on all four (the links' shared reset
-   copy). The HyperRAM reset register is a single flip-flop that the placer may put far from
-   bank 4, and the frame FIFO's published count reaches the queue across the die; both are
-   paths of the hram clock that passed at acf1708 but failed on seeds of 0952a0d
-   (`runs/full-pnr-0952a0d`). The path of `pll_a_locked` to the cable banks' restart
-   synchronizers was 0.32 and 0.72 ns over its 8 ns bound on seed 3 of f4ba953 and of 0952a0d
-   and within it on every seed of acf1708; nothing holds that route. The figures hold for Yosys 0.69 and nextpnr-ecp5 0.11.1
-   (`runs/full-pnr-acf1708`).
-3. **The design is close to its resource ceiling.** It packs into 58,108 logic cells and
-   57,014 flip-flops against 58,500 each, so 392 logic cells and 1,486 flip-flops remain. A
+1. **Full-device sign-off is met on two seeds of four.** At 169e70b seeds 3 and 4 meet every
+   clock, hold, every crossing bound and the route table (`runs/full-pnr-169e70b`). Seed 4 is the
+   seed of `make pnr`. Seed 1 meets every clock but has the HyperRAM read words at 3.089 ns against
+   their 3.0 ns bound: the placer does not keep the read clock samplers by `early_sample` and
+   `late_sample`, so that delay moves from 1.4 to 3.1 ns between seeds. Seed 2 misses core at
+   105.15 MHz on the half-cycle path from `stop_early` to the falling-edge `stop_late` of cable
+   bank 0 (4.36 ns of route), and has the PLL lock status at 8.406 ns against its 8 ns bound.
+   At 20ac230, one commit earlier, seeds 3 and 4 met everything as well, while seed 1 missed the
+   cable clock of bank 7 in cable 2's link state (as seed 3 of acf1708 did) and seed 2 missed
+   core on the accept register's route to the event builder, which 169e70b duplicates. nextpnr
+   gives no way here to keep these groups by their pins. Since every reset is applied on a clock
+   edge, the reset and clear logic is timed like any other path. Two earlier rounds found that
+   Yosys had merged registers meant as copies, the 17 core reset copies at 23ad69f and the
+   slices' phase registers until 20ac230, because `keep` on a variable, or on a process that
+   assigns an unpacked array, does not reach the flip-flops. The figures hold for Yosys 0.69
+   and nextpnr-ecp5 0.11.1.
+2. **Some timing is not in the routed figures.** nextpnr times the carry links that
+   `syn/carry_chains.py` joins between chains, which carry a constant zero. Its clock figures
+   can therefore be pessimistic, and it spends placement effort on such links (one reached
+   8.02 ns on seed 2 of f908c45). The crossing check cuts them, but no setup check of the
+   project does. The crossing check of the four bounds with hold takes the clock arrivals that
+   the SDF gives: PLL outputs are taken as aligned, the global networks have zero delay, and the
+   delay of the CLKDIVF is missing, so the cable toggle's setup delay is short by it
+   (`doc/clocks_resets.rst`, Checking the bounds). The path of `pll_a_locked` to the cable
+   banks' restart synchronizers was 0.32 and 0.72 ns over its 8 ns bound on seed 3 of f4ba953
+   and of 0952a0d and within it on every later seed, and the lock status into the register
+   file's `sync_status` was 0.41 ns over its 8 ns bound on seed 2 of 169e70b; nothing holds
+   these routes either.
+3. **The design is close to its resource ceiling.** It packs into 57,460 logic cells and
+   57,328 flip-flops against 58,500 each, so 1,040 logic cells and 1,172 flip-flops remain. A
    training that takes the clock edge in the middle of its transition added 1,771 logic cells
    in a pack of the whole design, more than the ceiling leaves, so it is not in this design
-   (issue 8).
+   (known issue 9).
 4. **The loop keeps its saved thresholds and pending steps in flip-flops**, not in RAM as a
    serial engine would. The specification restores up to 192 saved thresholds and loads all 192
    pending steps in one bin, which a RAM visited one patch per clock cannot do. The counts,
@@ -191,7 +197,7 @@ acf1708 and earlier describe the RTL before that change.
    reloaded, not relearned, at a retrain, and the backplane base can move up to 37 taps within
    the eye between trainings, which costs a data pin 150 ps (row B3). A training that takes the
    middle of the transition brought the two margins to 350 ps and 125 ps in its model, but its
-   twelve copies need 1,771 logic cells against the 392 that the ceiling leaves, so it waits
+   twelve copies need 1,771 logic cells against the 1,040 that the ceiling leaves, so it waits
    for one training engine shared by the twelve links. The receivers do not track phase: with a sharp transition
    a drift beyond 800 ps (backplane) or 425 ps (cable) takes the link down to retrain, which
    takes up to about 1,500 bins plus the wait for the next frame mark. A data pin that drifts
@@ -225,12 +231,12 @@ acf1708 and earlier describe the RTL before that change.
     would lose its network; `scripts/pnr_summary.py` fails such a seed against the route table
     in `doc/clocks_resets.rst`.
 14. **CI time varies with the load on the machine.** A clean-clone `.ci/run` with an empty
-    HOME took 13 min 57 s on commit 93ad0b1, whose code is that of this README, with the
-    machine otherwise idle, 11 min 49 s on b7a25f1 while four place-and-route runs shared it,
-    and 12 to 15 minutes on four earlier commits of this work (`runs/ci-time` has the stage
-    tables of the first runs). The top-level cases are the longest stage (830 s at 93ad0b1),
-    ahead of synthesis (637 s), so the run stays within the twenty-minute aim but has little
-    room for more cases.
+    HOME took 10 min 28 s on commit 0d62a5f, whose RTL, tests and test command are those of this README, 14 min 05 s
+    on f908c45 while four place-and-route runs shared the machine, 13 min 57 s on 93ad0b1 with
+    the machine otherwise idle, and 12 to 15 minutes on earlier commits (`runs/ci-time` has the
+    stage tables of the first runs). The top-level cases are the longest stage (622 s at
+    0d62a5f), ahead of synthesis (502 s), so the run stays within the twenty-minute aim but has
+    little room for more cases.
 15. **Board-level settings.** `phy_mdio` has no pull setting and keeps the device's weak
     pull-down, so the board must fit the MDIO pull-up. nextpnr leaves the VCCIO bits unset in
     the input-only banks 0, 1 and 6, and the effect on their inputs is not known from the
@@ -238,7 +244,7 @@ acf1708 and earlier describe the RTL before that change.
 16. **The cable capture exceeds the latency budget's stated range.** Measured cable captures
     reach 5.1 bins against the 4.25 to 5 bins of `doc/latency.rst`, so the arrival check
     accepts the cable cycle within half a bin of 4.625 bins.
-17. **Runs not made again on the final code:** line coverage (eff7a2e), the netlist test
-    (6c2c76b), the unit resource table (75cd574) and the event builder's and the loop's
-    out-of-context runs name the commits they come from. The netlist test reads the core reset
-    as one bit while the design now has six copies of it, so it may need its probe changed.
+17. **Runs not made again on the final code:** line coverage, the netlist test and the
+    four-state reset run were made on the RTL of 20ac230, which lacks only the second accept
+    register of 169e70b. The unit resource table (75cd574) and the event builder's and the
+    loop's out-of-context runs name the commits they come from.
