@@ -95,7 +95,7 @@ reset change.
 | MAC with the event source without the RGMII cells, 167 MHz target | sys 171.2 to 177.3 MHz, rx 175.8 to 184.2 MHz on three seeds | `runs/ooc-readout-queue-mac`, commit 6f92f95 |
 | Transmit FIFO with the event source alone, its EBRs at the sites of the seed that missed, 167 MHz sys and 133 MHz hram targets | sys 168.32 to 174.06 MHz on three seeds (114.16 to 115.50 MHz before), hram 157.83 to 160.49 MHz | `runs/ooc-transmit-fifo`, commit 4124bd3 |
 | Trigger path unit testbench | 361,649 checks pass, with the next-bin outputs | `make test` |
-| Ethernet bridge unit testbench | 1,212 checks pass, with the queue registers | `make test` |
+| Ethernet bridge unit testbench | 1,208 checks pass, with the queue registers | `make test` |
 | Threshold loop unit testbench | 9 cases, 477,138 checks pass, with timestamp clears before gate ends and core resets of one to five cycles in the load wait; the self-test catches 6 planted faults, a register read burst among them | `make test`, self-test by `tb/unit/run_threshold_loop.sh --selftest` |
 | Readout chain unit testbench | 13 of 13 runs pass byte for byte against the model, queue level and flag bit 2 exact, core resets 48 to 54 cycles after a copy start, accepts around `ACCEPT_LATENCY` changes, an hram reset with 14 records lost and counted, HyperRAM read delay 1.0 and 5.5 ns, PAUSE past high water, full queue, each reset alone; its self-test catches 25 planted faults | `make test`, self-test by `tb/unit/run_readout.sh --selftest` |
 | Top-level testbench cases | 16 of 16 pass bin for bin against the model and every event frame byte for byte with its exact queue level, pin-to-pin latency 36 bins; a case fails on any assertion error of the RTL | `make test` |
@@ -118,7 +118,7 @@ reset change.
 | Line coverage of the RTL | 97.0 % of 2,745 coverable lines (target 90 %), with the readout | `make coverage`, commit 20ac230 |
 | Four-state reset run | no unknown control output after reset, 88,000 checks, with the 17 core reset copies applied on a clock edge | `make reset-x`, commit 20ac230 |
 | Testbench on the synthesized netlist, with its block RAMs, RGMII requests and the readout | night case cut to 3,072 bins: 83,251 checks pass, the model check passes bin for bin and 2 of 2 event frames equal the model (the whole 6,144-bin case gave 115,600 checks and 12 of 12 frames at 6c2c76b) | `make netlist`, RTL of 20ac230 |
-| Registers without a reset behind an asynchronous reset | none: 10,301 loads checked, 12 waived with reasons (reset synchronizer sample stages, two rx loads behind the sys reset); 1,978 loads in 531 groups on the RTL before 23ad69f | `make test` (`scripts/check_reset_loads.py`), unit tests with planted loads in `tests/flow/test_reset_loads.py` |
+| Registers without a reset behind an asynchronous reset | none: 10,335 loads checked, 12 waived with reasons (reset synchronizer sample stages, two rx loads behind the sys reset); 1,978 loads in 531 groups on the RTL before 23ad69f | `make test` (`scripts/check_reset_loads.py`), unit tests with planted loads in `tests/flow/test_reset_loads.py` |
 | Complete design on the full device, every clock at its target (core 125 MHz) | met on seeds 1, 3 and 4: core 131.63, 131.49 and 134.55 MHz, every other clock met; seed 2 misses core at 105.15 MHz on a half-cycle path of cable bank 0's clock restart | `runs/full-pnr-169e70b`, commit 169e70b |
 | Hold, routed complete design | met on all four seeds, 99,870 endpoints on nine clocks, worst slack 317 ps | `runs/full-pnr-169e70b`, commit 169e70b |
 | Clock crossings, routed complete design | every crossing of the table in `doc/clocks_resets.rst` found and within its bound on seeds 3 and 4, with both sides of the four bounds with hold in the three SDF corners; seed 1 has the HyperRAM read words at 3.089 ns against 3.0 and seed 2 the PLL lock status at 8.406 ns against 8.0 | `runs/full-pnr-169e70b`, commit 169e70b |
