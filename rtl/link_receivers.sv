@@ -278,6 +278,21 @@ module link_receivers (
     logic [12:0]      status_seen;
     logic [8:0]       events_seen;
 
+    // The core's view of the link is held in reset while its bank is held. The bank's clock is
+    // stopped from the core reset until its phase check passes, and the link state keeps its
+    // value until the cable reset is applied on that clock, which happens before the check ends.
+    // The view therefore reads the link as down, and counts no down event for it, from the core
+    // reset until the link has retrained.
+    logic view_hold;
+    logic view_rst;
+
+    (* keep *) always_ff @(posedge core_clk) begin
+      if (link_rst) view_hold <= 1'b1;
+      else          view_hold <= !clock_ok[B];
+    end
+
+    assign view_rst = link_rst || view_hold;
+
     // A torn offset lasts one cycle and can cost one step in the wrong direction, which the
     // next visit of that lane takes back, so the offsets need no agreement filter.
     cdc_sync #(.WIDTH(63)) sync_offset (
@@ -318,7 +333,7 @@ module link_receivers (
 
     // Link state crosses bit by bit. Only in_time gates the data, so no pair of bits has to agree.
     cdc_sync #(.WIDTH(3)) sync_state (
-      .clk(core_clk), .rst(link_rst), .d({up, late, cable_in_time}), .q(state_seen)
+      .clk(core_clk), .rst(view_rst), .d({up, late, cable_in_time}), .q(state_seen)
     );
 
     assign link_up[8 + c] = state_seen[2];
@@ -330,7 +345,7 @@ module link_receivers (
       .source_clk(cable_clk[B]), .source_rst(cable_rst[B]),
       .source_data({bank_generation[B], valid, measured}), .source_events(pin_errors),
       .source_clear(bank_clear[B]),
-      .target_clk(core_clk), .target_rst(link_rst), .target_data(status_seen),
+      .target_clk(core_clk), .target_rst(view_rst), .target_data(status_seen),
       .target_events(events_seen)
     );
 
@@ -346,7 +361,7 @@ module link_receivers (
     logic up_last;
 
     always_ff @(posedge core_clk) begin
-      if (link_rst) up_last <= 1'b0;
+      if (view_rst) up_last <= 1'b0;
       else          up_last <= state_seen[2];
     end
 

@@ -745,10 +745,12 @@ module sector_trigger_top (
     end
   end
 
+  // The ODDRX1F reset is asynchronous, and the held request clears the lines with the clock
+  // stopped, as for the trigger output.
   for (genvar i = 0; i < 8; i++) begin : g_acc_line
     ODDRX1F acc_ddr (
       .SCLK (core_clk),
-      .RST  (core_rst[CORE_RESET_ACCEPT]),
+      .RST  (core_rst_async),
       .D0   (acc_bits_far[0]),
       .D1   (acc_bits_far[1]),
       .Q    (acc_line[i])
@@ -765,17 +767,23 @@ module sector_trigger_top (
   assign phy_mdio   = mdio_drive ? 1'b0 : 1'bz;
 
   // Status LEDs
-  // The trigger LED is stretched to 2^23 bins (67 ms) so that single bins are visible.
+  // The trigger LED is stretched to 2^23 bins (67 ms) so that single bins are visible. The LED
+  // flip-flops take the held request as an asynchronous reset, so they show the reset with the
+  // clock stopped. The core-up LED follows the accept group's reset copy, which is released two
+  // edges after the held request. Nothing in the design reads the LEDs.
   logic [22:0] trigger_stretch;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst[CORE_RESET_ACCEPT]) begin
-      led             <= 4'b0100;
-      trigger_stretch <= '0;
+    if (core_rst[CORE_RESET_ACCEPT])  trigger_stretch <= '0;
+    else if (|trigger_bits)           trigger_stretch <= '1;
+    else if (trigger_stretch != '0)   trigger_stretch <= trigger_stretch - 23'd1;
+  end
+
+  always_ff @(posedge core_clk or posedge core_rst_async) begin
+    if (core_rst_async) begin
+      led <= 4'b0100;
     end else begin
-      if (|trigger_bits)              trigger_stretch <= '1;
-      else if (trigger_stretch != '0) trigger_stretch <= trigger_stretch - 23'd1;
-      led[0] <= 1'b1;
+      led[0] <= !core_rst[CORE_RESET_ACCEPT];
       led[1] <= armed;
       led[2] <= |(~link_up & ~host_link_mask);
       led[3] <= trigger_stretch != '0;
