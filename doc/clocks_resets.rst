@@ -83,9 +83,11 @@ the clock, so a request shorter than a clock period is kept. Two more flip-flops
 request, and their output is the domain reset, which every register of the domain takes as a
 synchronous reset. A register therefore enters and leaves reset on a clock edge, and a register
 without a reset loads either all of its bits or none of them on the edge at which a reset
-asserts. The domain's registers take the reset on the third clock edge after the request, or
-with the clock stopped on the third edge after it starts again. While a domain is in reset no
-port that it serves accepts a transfer, from the first edge that takes the reset.
+asserts. The registers of sys, hram, rx, the cable banks and both ends of the handshake take
+the reset on the third clock edge after the request, and the core's registers on the fourth,
+because the core adds a copy stage per unit group. With the clock stopped these are the third
+and fourth edges after it starts again. While a domain is in reset no port that it serves
+accepts a transfer, from the first edge that takes the reset.
 
 ====================== ====================================== ===================================================
 Reset                  Requested by                           Released
@@ -101,14 +103,15 @@ cable bank b           ``core_rst``, restart of the bank's    5 cable cycles aft
 rx (``rx_rst``)        ``sys_rst``, ``rgmii_rxc`` lost        5 rx cycles after both clear
 ====================== ====================================== ===================================================
 
-A few registers must act while their clock is stopped, so they take a held request as an
-asynchronous reset instead:
+A few registers and pins must show the reset while their clock is stopped, so they take a held
+request as an asynchronous reset instead:
 
 =========================================== =============================== ==========================================
 Registers                                   Held request                    Reason
 =========================================== =============================== ==========================================
-``trig_ddr`` (ODDRX1F), ``busy_out``        core (``core_rst_async``)       trigger bits cleared and BUSY set with the
-                                                                            master clock stopped
+``trig_ddr`` and ``acc_ddr`` (ODDRX1F),      core (``core_rst_async``)       trigger bits and accept lines cleared, BUSY
+``busy_out``, ``led``                                                       set and the LEDs in their reset state with
+                                                                            the master clock stopped
 ``core_up`` in ``core_registers``           core end of the handshake       the sys end refuses core accesses at once
                                             (``handshake_core_held``)
 request FIFO write count and slot, its Gray ``sys_rst``                     cleared with the receive clock stopped
@@ -117,6 +120,20 @@ time, frame count toggles
 ``cable_toggle`` of each bank               ``divider_rst``                 cleared while the divider holds its clock
                                                                             stopped
 =========================================== =============================== ==========================================
+
+Every other register takes its reset on its own clock, so a register that another domain reads
+keeps its value while its clock is stopped. This matters where the reader's clock still runs. A
+cable bank's clock is stopped from the core reset until its phase check passes, and the cable
+link state keeps its value from before the reset until the cable reset is applied, which happens
+while the clock runs for the check. The core's view of each cable link (the synchronizers of its
+up, late and in-time levels, the target side of its arrival snapshot and the register behind its
+down event) therefore takes a reset of its own, ``view_rst`` in ``link_receivers``. It is the
+link's reset copy or a register that follows the bank hold, so the core reads the link as down
+from the core reset until the link has retrained and taken a frame mark, and counts no down
+event for it. The other crossings out of a domain whose clock can stop keep their meaning through
+the stop: the register handshake refuses core accesses through ``core_up``, the frame FIFO and
+the request FIFO carry only whole records, and the queue's ``high`` flag and the queue crossing
+show the queue as it was when the hram clock stopped.
 
 ``scripts/check_reset_loads.py`` checks the rule on the register-level netlist of
 ``syn/reset_loads.tcl``. It traces the data, enable and synchronous reset inputs of every
@@ -145,7 +162,7 @@ Copy    Group               Units and registers
 14      readout             ``event_builder``, frame FIFO write side, ``restarted``,
                             ``sync_queue_high``
 15      registers           ``core_registers``, ``timebase``
-16      accept              accept line registers and their ODDRX1F cells, LEDs
+16      accept              accept line registers, trigger LED stretch, core-up LED input
 ======= =================== =====================================================================
 
 The oscillator domain has no reset. Every flip-flop and block RAM word without a reset starts
@@ -204,14 +221,18 @@ the hram copy of ``QUEUE_HIGH_WATER`` starts from its power-on value of 5,721.
 Outputs during reset
 ~~~~~~~~~~~~~~~~~~~~
 
+Every output below takes the held core request, so it shows the reset as soon as the reset is
+requested, also while the master clock is stopped.
+
 ========================= ==================================================================
 Output                    During the core reset
 ========================= ==================================================================
 ``trig_out``              0, cleared through the asynchronous reset of its ODDRX1F
 ``busy_out``              1, from a fabric flip-flop with an asynchronous preset, because an
                           output cell resets to zero only
-``acc_line``              0, cleared through the reset of their ODDRX1F cells by the accept copy
-``led``                   core up off, armed off, link LED on, trigger LED off
+``acc_line``              0, cleared through the asynchronous reset of their ODDRX1F cells
+``led``                   core up off, armed off, link LED on, trigger LED off, from flip-flops
+                          with an asynchronous reset
 ========================= ==================================================================
 
 Host settings
@@ -260,8 +281,9 @@ Net                                             Route      Loads
 ``rgmii_rxc``                                   global     rx flip-flops, EBR, RGMII cells
 ``u_clock_reset.osc_clk``                       global     oscillator flip-flops
 ``u_link_receivers.bank_edge_clk``              edge clock cable IDDRX2F cells, CLKDIVF
-``core_rst``                                    local      ``macc`` and ``acc_line`` input cells
-``core_rst_async``                              local      ``trig_out`` output cell, ``busy_out``
+``core_rst``                                    local      ``macc`` input cell
+``core_rst_async``                              local      ``trig_out`` and ``acc_line`` output
+                                                           cells, ``busy_out``, LEDs
 ``handshake_core_held``                         local      ``core_up`` of the register handshake
 ``sys_rst``                                     local      RGMII output cells, rx flip-flops that
                                                            an rx reset keeps

@@ -489,21 +489,26 @@ Resets
 
 Every domain reset is requested asynchronously, held at once, and applied and released on the
 domain's own clock, so every register of the domain enters and leaves reset on a clock edge.
-Only the outputs that must act with the clock stopped take the held request at once. While a
-domain is in reset, no port that it serves accepts a transfer.
+Only the outputs that must act with the clock stopped take the held request at once. These are
+``trig_out``, ``busy_out``, ``acc_line`` and ``led``, which show the core reset as soon as it is
+requested, also with the master clock stopped. While a domain is in reset, no port that it
+serves accepts a transfer.
 
 ======= ================================================ ================================================
 Domain  Asserted by                                      Effect
 ======= ================================================ ================================================
-core    PLL A unlock, loss of the core clock seen on     trigger bits cleared and ``busy_out`` set at once
-        the oscillator, power-on                         (also with the clock stopped), links down,
+core    PLL A unlock, loss of the core clock seen on     trigger bits and accept lines cleared,
+        the oscillator, power-on                         ``busy_out`` set and LEDs in their reset state at
+                                                         once (also with the clock stopped), links down,
                                                          pipelines and scalers cleared, not armed until
                                                          the next sync mark, waiting accepts and
                                                          unpublished records dropped and counted
                                                          (Readout). Host settings, per-pin offsets and
                                                          thresholds are kept.
 cable   core reset, cable clock restart                  cable links of that bank down, retrain after
-                                                         release
+                                                         release. The core reads them as down, and counts
+                                                         no down event for them, from the core reset until
+                                                         they have retrained.
 sys     PLL B unlock, power-on                           register port idle, both ends of the core
                                                          handshake reset
 rx      loss of the PHY receive clock, sys reset         request and PAUSE decoding idle
