@@ -112,8 +112,8 @@ Registers                                   Held request                    Reas
 ``trig_ddr`` and ``acc_ddr`` (ODDRX1F),      core (``core_rst_async``)       trigger bits and accept lines cleared, BUSY
 ``busy_out``, ``led``                                                       set and the LEDs in their reset state with
                                                                             the master clock stopped
-``core_up`` in ``core_registers``           core end of the handshake       the sys end refuses core accesses at once
-                                            (``handshake_core_held``)
+``core_up`` in ``core_registers``           core end of the handshake       the sys end refuses core accesses at once,
+                                            (``handshake_core_held``)       and the core end decodes no more writes
 request FIFO write count and slot, its Gray ``sys_rst``                     cleared with the receive clock stopped
 crossings on the rx side, pause toggle and
 time, frame count toggles
@@ -142,9 +142,9 @@ port, back through logic to the registers that drive them. The check fails when 
 inputs depends on a net that is an asynchronous reset elsewhere and is not a register output of
 the same clock, or on a register of the same clock with an asynchronous reset. Registers of
 another clock are crossings and are bounded by the crossing list. The sample stages of the
-reset synchronizers and two rx loads behind the sys reset are waived in
-``syn/reset_loads_waivers.txt``, each with its reason, and a waiver that matches no load fails
-the check.
+reset synchronizers, two rx loads behind the sys reset and the core write strobes (see Host
+settings) are waived in ``syn/reset_loads_waivers.txt``, each with its reason, and a waiver
+that matches no load fails the check.
 
 The core reset runs on local routing. Its synchronizer has two holding and two sampling stages
 in common, and one more stage is copied once per unit group and once per link
@@ -247,7 +247,11 @@ host request, whose register takes ``sys_rst`` on a sys clock edge like every sy
 each setting loads all of its bits or none of them, and the reset net is kept off the clock
 enables of the 117 setting flip-flops. The core settings are loaded from write strobes that the
 access sequencer of ``core_registers`` registers, and that sequencer takes the handshake reset
-on a core clock edge in the same way.
+on a core clock edge in the same way. A write is decoded only while ``core_up`` is high, because
+after a stop of the core clock the sequencer would otherwise finish a write that the sys end has
+already answered with an error. ``core_up`` clears on the held request, and each setting loads
+from one strobe register, which gives it a cycle to resolve. These strobes are waived in the
+reset load check for that reason.
 
 Clock and reset routes
 ----------------------

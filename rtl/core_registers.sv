@@ -237,7 +237,11 @@ module core_registers (
   logic [15:0] column          = '0;
   logic [25:0] pin_column      = '0;
 
-  assign write_now = access_state == ACCESS_DECODE && request_write && aligned;
+  // Decode a write only while the core is up. The handshake reset reaches the sequencer only on
+  // core clock edges, so after a stop of the clock it would still finish a write that the sys end
+  // has answered with an error. core_up clears on the held request instead, and each setting
+  // loads from one strobe register, which gives core_up a cycle to resolve.
+  assign write_now = access_state == ACCESS_DECODE && request_write && aligned && core_up;
 
   always_ff @(posedge clk) begin
     control_write   <= write_now && is_control && !a[4] ? 4'(1) << a[3:2]         : '0;

@@ -769,7 +769,7 @@ module sector_trigger_top (
   // Status LEDs
   // The trigger LED is stretched to 2^23 bins (67 ms) so that single bins are visible. The LED
   // flip-flops take the held request as an asynchronous reset, so they show the reset with the
-  // clock stopped. The core-up LED follows the accept group's reset copy, which is released two
+  // clock stopped. The core-up LED follows the accept group's reset copy, which is released three
   // edges after the held request. Nothing in the design reads the LEDs.
   logic [22:0] trigger_stretch;
 
