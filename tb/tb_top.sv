@@ -1874,6 +1874,109 @@ module tb_top;
           $sformatf("sweep gave %0d timeouts and %0d late successes, so the edge was not straddled", timeouts, late_successes));
   endtask
 
+  // Core write cut by a clock stop
+
+  // Stop the master clock on the core edge at which the sequencer of core_registers takes a write,
+  // so that the held reset request meets the write before its decode. The sequencer takes its
+  // reset only on core clock edges, so the write must also stay void on the edges after the clock
+  // returns. A word that the write changed is written back to keep the case undisturbed.
+`ifdef TB_CORE_ACCESS
+  localparam logic [2:0] ACCESS_ADDRESS = 3'd1;
+  localparam logic [2:0] ACCESS_DECODE  = 3'd2;
+  localparam longint WRITE_STOP_BINS = 200;
+  localparam logic [15:0] WRITE_STOP_ADDRESS = 16'h12FC;
+
+  wire [2:0] core_access_state = `TB_CORE_ACCESS;
+`endif
+
+  task automatic write_stop_probe();
+`ifdef TB_CORE_ACCESS
+    host_result_t w;
+    host_result_t r;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    longint m = NO_BIN;
+    longint taken_at = 0;
+    longint answered_at = 0;
+    longint deadline;
+    require("stop_write_window");
+    require("stop_write_error");
+    require("stop_write_void");
+
+    // Read the channel word that the write changes
+    host_claim();
+    core_read_retry(WRITE_STOP_ADDRESS, 20000000, r);
+    old_value = r.rdata & 32'h1FF;
+    new_value = old_value ^ 32'h1FF;
+    check("stop_write_void", r.done && !r.error, $sformatf("channel word %h read failed before the stop", WRITE_STOP_ADDRESS));
+
+    // Hold the clock from the bin after the core edge that takes the write
+    fork
+      begin
+        host_do(1'b1, WRITE_STOP_ADDRESS, new_value, 1'b0, w);
+        answered_at = now();
+      end
+      begin
+        deadline = now() + 64 * BIN_PS;
+        while (m == NO_BIN && now() < deadline) begin
+          @(posedge core_clk);
+          taken_at = now();
+          #1;
+          if (core_access_state == ACCESS_ADDRESS) begin
+            m = bin_at(taken_at) + 1;
+            hold_from = m;
+            hold_until = m + WRITE_STOP_BINS;
+            stop_windows_from.push_back(m);
+            stop_windows_until.push_back(m + WRITE_STOP_BINS);
+            stops++;
+            stop_active = 1;
+            open_gap(m);
+          end
+        end
+      end
+    join
+    if (m == NO_BIN) begin
+      check("stop_write_window", 1'b0, "the sequencer did not take the write within 64 bins");
+      host_release();
+      return;
+    end
+
+    // Check that the clock stopped with the write taken and not decoded
+    wait_bin(m + 8);
+    check("stop_write_window", last_core_rise < bin_start(m) && core_access_state inside {ACCESS_ADDRESS, ACCESS_DECODE}
+          && core_rst,
+          $sformatf("clock held from %0d ps, last core edge at %0d ps, sequencer state %0d, core reset %b",
+                    bin_start(m), last_core_rise, core_access_state, core_rst));
+    log_event("stop_write_access", $sformatf("taken at %0d ps, clock held from master bin %0d in state %0d, error=%0d cycles=%0d",
+                                             taken_at, m, core_access_state, w.error, w.cycles));
+
+    // Expect a refusal, well before the timeout and the return of the clock
+    check("stop_write_error", w.done && w.error && w.cycles < timeout_cycles - 4
+                              && answered_at < bin_start(m + WRITE_STOP_BINS),
+          $sformatf("write cut by the stop: done %b error %b after %0d cycles, %0d ps before the clock returns",
+                    w.done, w.error, w.cycles, bin_start(m + WRITE_STOP_BINS) - answered_at));
+
+    // Read the word back once the core is up again
+    wait_bin(m + WRITE_STOP_BINS);
+    #(1000000);
+    stop_active = 0;
+    wait_core_release(200000000);
+    core_read_retry(WRITE_STOP_ADDRESS, 20000000, r);
+    check("stop_write_void", r.done && !r.error && (r.rdata & 32'h1FF) == old_value,
+          $sformatf("channel word %h reads %h (error %b) after the clock returned, %h before the write of %h",
+                    WRITE_STOP_ADDRESS, r.rdata, r.error, old_value, new_value));
+    if (r.done && !r.error && (r.rdata & 32'h1FF) == old_value) begin
+      shadow_unsure.delete(int'(WRITE_STOP_ADDRESS));
+    end else begin
+      host_do(1'b1, WRITE_STOP_ADDRESS, old_value, 1'b0, w);
+      check("stop_write_void", w.done && !w.error, "the channel word could not be restored");
+    end
+    host_release();
+`else
+    check("stop_write_window", 1'b0, "no core register sequencer probe in this bench");
+`endif
+  endtask
+
   // Background host traffic
 
   task automatic background_traffic();
@@ -2548,6 +2651,7 @@ module tb_top;
       core_resets_before_sys_reset = core_resets;
       sys_reset_probe();
       timeout_sweep();
+      write_stop_probe();
     end
     if (host_traffic) fork background_traffic(); join_none
 
