@@ -3,9 +3,9 @@ Model and testbench files
 
 The NumPy model writes the stimulus of a case, the testbench drives the pins from it and writes
 what the design produced, and the model then checks every tapped bin against its own result.
-The check runs the model with the link mask that the design reported for each bin, and the mask
-timeline itself is checked against the link rules, so a case stays bit-exact through link loss
-and realignment.
+The check runs the model with the link mask that the design reported for each bin, together with
+the masks that the link rules require, and the mask timeline itself is checked against those
+rules, so a case stays bit-exact through link loss and realignment.
 
 Time is counted in absolute bins n from the start of a case. The master's sync mark is sent in
 every bin with n mod 2048 = 0, and the bin number of bin n is n mod 2048. The digitizers sample
@@ -83,8 +83,16 @@ the master then and the ring lacks their bins. The bins of ``accepts_before_stop
 between 256 and 8 bins before a stop, so that the core reset of the stop can meet a copy into
 the frame FIFO. Such a case names the events that the reset must take (``expect_reset_lost``,
 written as ``reset_lost`` into ``case.txt``), and the model must take exactly that many, one of
-them in its copy. ``sys_registers`` adds writes of sys registers
+them in its copy. The bins of ``accepts_after_stop`` are kept as well, each in the first 256 bins
+of a frame whose mark follows the end of a stop, so that their events read the bins in which the
+links are still down after the relock. ``sys_registers`` adds writes of sys registers
 (``SECTOR_ID``, ``MAC_DEST``) to ``registers.txt``.
+
+A case can hold its stops to what it is meant to show. ``expect_relock_lead`` is a pair of bin
+counts, written as ``relock_lead_min`` and ``relock_lead_max`` into ``case.txt``, and every core
+release in the case must come that many bins before the next sync mark. ``expect_stop`` names
+the ``acc_line`` value (``acc_line``, written as ``stop_acc_line``) and the armed LED (``armed``,
+written as ``stop_armed``) that the pins must show as the master clock stops. Both are decimal.
 
 A case in link test mode (``link_test`` in its JSON file) carries the PRBS-7 sequence of every
 pin in ``backplane.txt`` and ``cable.txt`` instead of codes. Bit t of global pin p, counted from
@@ -111,7 +119,8 @@ File                Record
                     digits (7 bits per patch, patch 0 lowest), ``sum19`` 216 digits (9 bits per patch),
                     ``hits`` 48 digits (patch p in bit p), ``trig`` 1 digit
 ``pins.txt``        ``b trig``: decimal absolute data bin and the two bits seen at ``trig_out``
-``latency.txt``     ``event value``: measured pin-to-pin latencies, arrivals and relock results
+``latency.txt``     ``event value``: measured pin-to-pin latencies, arrivals and relock results, with
+                    ``core_release_bin b`` (decimal case bin) for every core release in the case
 ``frames.txt``      ``t frame [note]``: t decimal start of the preamble in ps, the frame from the destination
                     address to the FCS in hex, ``cut`` for a frame cut by a sys reset, ``bad`` for a failed
                     preamble or FCS
@@ -125,7 +134,8 @@ File                Record
                     ``sys_reset t``, ``sys_release t`` (ps), ``hram_burst kind address words start end
                     [first words]`` (every HyperRAM memory burst as the device model ends it, times in ps,
                     a write with its first 11 words in hex), ``first_bin``, ``start_ps``, ``core_phase_ps``,
-                    ``core_offset``, and at the end ``register NAME value`` and the frame counts
+                    ``core_offset``, and at the end ``register NAME value`` (``LINK_DOWNS_l`` for link l) and the
+                    frame counts
 =================== =====================================================================================
 
 Event frame check
@@ -163,3 +173,19 @@ survive the reset. Every frame that arrives must be one that the model sends. ``
 zero. ``EVENTS_DROPPED`` must also equal the number of the model's events that were not sent,
 whatever their cause, and ``QUEUE_LOST`` the number of the model's frames that never arrived.
 An event whose bins the tap never showed fails the check.
+
+Link rules after a core reset
+-----------------------------
+
+A core reset takes every link down. A cable's bank restarts its clock after the reset, which takes
+at least 120 core cycles, and the bank stays in reset until then, so a cable cannot take a frame
+mark within 100 bins after the core release. The checker therefore requires every cable to be
+masked in each data bin b that the core reads after the release with b + D below the first frame
+mark at least 100 bins after it. The model reads those bins as zero, so a cable read there differs
+in the codes and in byte 28 of the frames as well. Every ``stop_master`` must be followed by a
+``core_release_bin`` record within 2,048 bins after the clock returns, unless the case ends first.
+
+``LINK_DOWNS`` of every link must equal its down events after the last core reset and the last
+``CONTROL.clear_errors``: one for each pull, each moved frame mark and each drift that must
+retrain. A core reset takes the links down without a count, and it clears the counts as
+``CONTROL.clear_errors`` does.

@@ -25,6 +25,8 @@ plan=(
   "frames_eth|+eth_host +bad=reply_format|reply_format"
   "server_stall|+bad=busy_level,pause_holds|busy_level pause_holds"
   "resets_mid_traffic|+sys_reset_force +bad=first_cycle_hram,hram_reset_alone,rx_reset_asserted,first_cycle_rx,rx_reset_alone|first_cycle_hram hram_reset_alone rx_reset_asserted first_cycle_rx rx_reset_alone"
+  "stop_after_sync|+bad=held_request,held_acc_zero,held_led_reset,held_trig_zero,held_busy_one,stop_start_state,stop_status_down|held_request held_acc_zero held_led_reset held_trig_zero held_busy_one stop_start_state stop_status_down"
+  "relock_near_mark|+bad=relock_lead|relock_lead"
 )
 
 tb/build_sim.sh > /dev/null || { echo "run_bad_checks: FAIL: build failed"; exit 1; }
@@ -56,7 +58,7 @@ tr '\n' '\0' < build/sim/bad/list | xargs -0 -P "$jobs" -I{} bash -c 'run_one "$
 
 # Event frame comparison of the model check, on the night run whose only bad expectation is its latency
 export PYTHONPATH="$root/model${PYTHONPATH:+:$PYTHONPATH}"
-for fault in frame_bytes frame_counters frame_level readout_dropped queue_lost; do
+for fault in frame_bytes frame_counters frame_level readout_dropped queue_lost link_downs; do
   python3 -m sectortrig.check night --case-dir build/sim/bad_bad2/case --sim-dir build/sim/bad_bad2 \
     --bad "$fault" > "build/sim/bad/check_$fault.log" 2>&1
   status=$?

@@ -233,6 +233,12 @@ module tb_top;
   longint end_bin = -1;
   bit    finished = 0;
 
+  // Expectations of a case about its master clock stops, -1 where the case sets none
+  longint relock_lead_min = -1;
+  longint relock_lead_max = -1;
+  int    stop_acc_line = -1;
+  int    stop_armed = -1;
+
   function automatic void log_event(string event_name, string value);
     if (latency_file != 0) $fwrite(latency_file, "%s %s\n", event_name, value);
     $display("[tb] %0t %s %s", $time, event_name, value);
@@ -284,6 +290,10 @@ module tb_top;
         else if (key == "seed") case_seed = int'(value);
         else if (key == "drift_ps") drift_ps = int'(value);
         else if (key == "margin_sent" || key == "margin_dropped" || key == "reset_lost") ;
+        else if (key == "relock_lead_min") relock_lead_min = value;
+        else if (key == "relock_lead_max") relock_lead_max = value;
+        else if (key == "stop_acc_line" && value >= 0 && value <= 255) stop_acc_line = int'(value);
+        else if (key == "stop_armed" && value inside {0, 1}) stop_armed = int'(value);
         else begin
           bit matched = 0;
           for (int l = 0; l < LINKS; l++) begin
@@ -298,6 +308,13 @@ module tb_top;
       $fclose(fd);
     end
     check("case_files", seen_bins && case_bins > 0, "case.txt has no bins");
+    check("case_files", (relock_lead_min < 0) == (relock_lead_max < 0) && relock_lead_min <= relock_lead_max,
+          $sformatf("case.txt gives the relock lead %0d to %0d", relock_lead_min, relock_lead_max));
+    if (relock_lead_min >= 0) require("relock_lead");
+    if (stop_acc_line >= 0 || stop_armed >= 0) begin
+      require("stop_start_state");
+      require("stop_status_down");
+    end
     if (case_bins <= 0) case_bins = 1;
 
     bp_words = new[case_bins];
@@ -558,6 +575,7 @@ module tb_top;
 
   always @(negedge core_rst) begin
     longint phase;
+    longint lead;
     core_releases++;
     release_time = now();
     phase = floor_mod(last_core_rise - start_ps + BIN_PS / 2, BIN_PS) - BIN_PS / 2;
@@ -568,6 +586,17 @@ module tb_top;
     log_event($sformatf("core_release_%0d_phase_ps", core_releases), $sformatf("%0d", phase));
     sync_bin_after_release = next_sync_after(now());
     aligned_from = sync_bin_after_release + align_margin_bins;
+
+    // Record the release in case bins, and how far ahead of the next sync mark it came
+    if (first_bin != NO_BIN) begin
+      lead = sync_bin_after_release - bin_at(now());
+      log_event("core_release_bin", $sformatf("%0d", bin_at(now()) - first_bin));
+      log_event($sformatf("core_release_%0d_lead_bins", core_releases), $sformatf("%0d", lead));
+      if (relock_lead_min >= 0)
+        check("relock_lead", lead >= relock_lead_min && lead <= relock_lead_max,
+              $sformatf("core reset released %0d bins before the sync mark of master bin %0d, the case needs %0d to %0d",
+                        lead, sync_bin_after_release, relock_lead_min, relock_lead_max));
+    end
   end
 
   // Tap capture
@@ -1549,6 +1578,70 @@ module tb_top;
   longint stop_windows_until [$];
   int     stops = 0;
 
+  // Outputs with the core reset request held and the master clock stopped
+  // The clock monitor declares a stopped clock lost within 640 ns, and the held request follows
+  // it, so every output that must act with the clock stopped shows the reset 700 ns after the stop.
+  localparam longint HELD_REQUEST_PS = 700_000;
+  localparam longint HELD_SETTLE_PS = 100;
+
+  wire core_rst_held = `TB_CORE_RST_HELD;
+  bit  held_window = 0;
+
+  function automatic void check_held_outputs(string when);
+    check("held_acc_zero", acc_line === 8'h00, $sformatf("acc_line %b %s", acc_line, when));
+    check("held_led_reset", led === 4'b0100, $sformatf("led %b %s, reset shows 0100", led, when));
+    check("held_trig_zero", trig_out === 1'b0, $sformatf("trig_out %b %s", trig_out, when));
+    check("held_busy_one", busy_out === 1'b1, $sformatf("busy_out %b %s", busy_out, when));
+  endfunction
+
+  always @(acc_line or led or trig_out or busy_out)
+    if (held_window) check_held_outputs($sformatf("at %0d ps, master bin %0d, with the clock stopped", now(), bin_at(now())));
+
+  task automatic watch_held_outputs(longint from_bin, longint until_bin, int stop_number);
+    longint stop_time = bin_start(from_bin);
+    longint restart_time = bin_start(until_bin);
+    longint limit = stop_time + HELD_REQUEST_PS - now();
+    longint request_time;
+    require("held_request");
+    require("held_acc_zero");
+    require("held_led_reset");
+    require("held_trig_zero");
+    require("held_busy_one");
+
+    // Wait for the held request, at most until the clock monitor must have seen the stop
+    if (limit > 0 && !core_rst_held) begin
+      fork
+        wait (core_rst_held);
+        #(limit);
+      join_any
+    end
+    request_time = now();
+    check("held_request", core_rst_held, $sformatf("no core reset request %0d ns after the master clock stopped",
+                                                    (now() - stop_time) / 1000));
+    log_event($sformatf("stop_%0d_request_ns", stop_number), $sformatf("%0d", (request_time - stop_time) / 1000));
+
+    // Check the pins from the request until the clock returns, on every change and once a bin
+    #(HELD_SETTLE_PS);
+    held_window = 1;
+    check_held_outputs($sformatf("%0d ps after the core reset request", HELD_SETTLE_PS));
+    while (now() + BIN_PS < restart_time) begin
+      #(BIN_PS);
+      check_held_outputs($sformatf("in master bin %0d with the clock stopped", bin_at(now())));
+    end
+    held_window = 0;
+  endtask
+
+  // State of the accept lines and the LEDs as the clock stops, which a case may require
+  function automatic void check_stop_start(int stop_number);
+    log_event($sformatf("stop_%0d_start_outputs", stop_number), $sformatf("acc_line %b led %b", acc_line, led));
+    if (stop_acc_line >= 0)
+      check("stop_start_state", acc_line === 8'(stop_acc_line),
+            $sformatf("acc_line %b as the clock stops, the case needs %b", acc_line, 8'(stop_acc_line)));
+    if (stop_armed >= 0)
+      check("stop_start_state", led[1] === 1'(stop_armed),
+            $sformatf("armed LED %b as the clock stops, the case needs %0d", led[1], stop_armed));
+  endfunction
+
   // Host actions of the schedule between two master bins
   function automatic bit schedule_accesses(longint from_bin, longint until_bin);
     foreach (schedule[i])
@@ -1570,6 +1663,7 @@ module tb_top;
     longint restart_time = bin_start(until_bin);
     longint resets_before = core_resets;
     bit went_down = 0;
+    bit polled = 0;
     int stop_number = stops;
 
     bit own_accesses = schedule_accesses(from_bin - 4, until_bin + 64);
@@ -1596,10 +1690,15 @@ module tb_top;
 
     // Wait for the core-up status to fall, if the stop is long enough to see it
     while (!own_accesses && !fails_read_later && now() < restart_time - 4000000) begin
+      polled = 1;
       host_access(1'b0, 16'h0008, 32'h0, r);
       if (r.done && !r.error && !r.rdata[0]) begin went_down = 1; break; end
       #(1000000);
     end
+    if (polled)
+      check("stop_status_down", went_down && core_rst_held,
+            $sformatf("SYS_STATUS %h, core down %b, core reset request %b with the master clock stopped",
+                      r.rdata, went_down, core_rst_held));
     if (went_down) begin
       log_event($sformatf("stop_%0d_core_down_ns", stop_number), $sformatf("%0d", (now() - stop_time) / 1000));
       check("stop_core_reset", core_rst == 1'b1, "SYS_STATUS shows the core down but the core reset is not asserted");
@@ -1991,6 +2090,7 @@ module tb_top;
         wait_bin(m);
         stop_active = 1;
         open_gap(m);
+        check_stop_start(stops);
         fork
           begin
             longint until_bin = m + a.arg0;
@@ -2000,6 +2100,12 @@ module tb_top;
           end
           stop_probe(m, m + a.arg0);
         join_none
+        if (a.arg0 > clock_loss_bins) begin
+          int stop_number = stops;
+          fork
+            watch_held_outputs(m, m + a.arg0, stop_number);
+          join_none
+        end
         continue;
       end
       wait_bin(m);
@@ -2182,6 +2288,13 @@ module tb_top;
       check("readout_registers", r.done && !r.error, $sformatf("%s read failed", names[i]));
       values[i] = r.rdata;
       $fwrite(readout_file, "register %s %0d\n", names[i], r.rdata);
+    end
+
+    // Down counts of every link, which the model check compares with the link events of the case
+    for (int l = 0; l < LINKS; l++) begin
+      host_access(1'b0, 16'('h1080 + 4 * l), 32'h0, r);
+      check("readout_registers", r.done && !r.error, $sformatf("LINK_DOWNS of link %0d read failed", l));
+      $fwrite(readout_file, "register LINK_DOWNS_%0d %0d\n", l, r.rdata[15:0]);
     end
     $fwrite(readout_file, "event_frames %0d\ncut_frames %0d\nunaligned_accepts %0d\n", event_frames_seen, cut_frames,
             unaligned_accepts);
@@ -2543,6 +2656,7 @@ module tb_top;
           #(1000000);
           stop_active = 0;
         end
+        watch_held_outputs(m, m + 1000, stops);
       join_none
       stop_probe(m, m + 1000);
       core_resets_before_sys_reset = core_resets;

@@ -189,6 +189,29 @@ def second_mark(data_bin):
     return (int(data_bin) // MARK + 2) * MARK
 
 
+def link_downs(schedule, core_resets=()):
+    """Down events that LINK_DOWNS of every link shows at the end of a schedule.
+
+    A pull, a moved frame mark and a drift beyond the eye each take their link down once. A core
+    reset takes every link down without a count and clears the counts, as CONTROL.clear_errors
+    does, so only the events after the last of them count. schedule holds (bin, action, args)
+    with the arguments as written into schedule.txt."""
+    clears = [n for n, action, args in schedule
+              if action == "write" and int(args[0], 16) == CONTROL and int(args[1], 16) & CLEAR_ERRORS]
+    last = max(list(core_resets) + clears, default=-1)
+    downs = [0] * 12
+    for n, action, args in schedule:
+        if n <= last:
+            continue
+        if action in ("pull_board", "pull_cable"):
+            downs[int(args[0]) + (8 if action == "pull_cable" else 0)] += 1
+        elif action == "move_mark" and int(args[1]) != 0:
+            downs[int(args[0])] += 1
+        elif action in ("drift_ramp", "drift_sine") and int(args[3]):
+            downs[int(args[0])] += 1
+    return downs
+
+
 def patch_list(rule):
     if isinstance(rule, dict):
         stop = rule.get("stop", NUM_PATCHES)
@@ -474,7 +497,17 @@ class Case:
             if not any(start - 256 <= n < start - 8 for start in stops):
                 raise ValueError(f"{self.name}: accept {n} is not in the 256 bins before a master "
                                  f"clock stop, or too close to it")
-        return sorted(set(bins) | set(kept))
+
+        # Keep the accepts that a case places in the first bins of the frame after a relock, so
+        # that their events read the bins in which the links are still down
+        ends = [start + int(args[0]) for start, action, args in self.events if action == "stop_master"]
+        after = [int(n) for n in self.spec.get("accepts_after_stop", [])]
+        for n in after:
+            mark = n // MARK * MARK
+            if n - mark >= 256 or not any(end < mark for end in ends):
+                raise ValueError(f"{self.name}: accept {n} is not in the 256 bins after a frame mark "
+                                 f"that follows a master clock stop")
+        return sorted(set(bins) | set(kept) | set(after))
 
     # Predict the design's mask timeline for the expected tap
     def predicted_timeline(self):
@@ -533,6 +566,14 @@ class Case:
             lines.append(f"{key} {int(value)}")
         if "expect_reset_lost" in self.spec:
             lines.append(f"reset_lost {int(self.spec['expect_reset_lost'])}")
+        if "expect_relock_lead" in self.spec:
+            low, high = (int(v) for v in self.spec["expect_relock_lead"])
+            lines += [f"relock_lead_min {low}", f"relock_lead_max {high}"]
+        stop = self.spec.get("expect_stop", {})
+        if "acc_line" in stop:
+            lines.append(f"stop_acc_line {int(stop['acc_line'])}")
+        if "armed" in stop:
+            lines.append(f"stop_armed {int(stop['armed'])}")
         return lines
 
 
@@ -607,9 +648,14 @@ def write_model_outputs(case, result, out_dir):
                               case.playout_delay, case.registers(), case.accepts(), case.events)
     write_predicted_run(out, case, frames)
 
-    # Add the lost record count, which a queue that takes every frame at once never raises
+    # Add the lost record count, which a queue that takes every frame at once never raises, and
+    # the down counts
+    schedule = [(int(n), action, args) for n, action, *args in
+                (line.split() for line in case.schedule())]
     with open(out / "readout.txt", "a") as handle:
         handle.write("register QUEUE_LOST 0\n")
+        for link, count in enumerate(link_downs(schedule)):
+            handle.write(f"register LINK_DOWNS_{link} {count}\n")
 
 
 def main(argv=None):

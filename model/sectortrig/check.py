@@ -8,7 +8,7 @@ import numpy as np
 
 from .case import (CASE_BUILD, CHANNEL, CONTROL, LIMITS_7, LIMITS_19, LINK_MASK, LOOP_GAIN,
                    LOOP_GATE, MARK, PLAYOUT_DELAY, ROOT, SETPOINT_7, SETPOINT_19, THRESHOLD,
-                   second_mark, next_mark)
+                   link_downs, second_mark, next_mark)
 from .geometry import NUM_CHANNELS, NUM_LINKS, NUM_LOCAL, NUM_PATCHES
 from . import frame as fr
 from . import ring
@@ -27,6 +27,10 @@ LINK_NAMES = [f"board {k}" for k in range(8)] + [f"cable {c}" for c in range(4)]
 HARMLESS_WRITES = {0x000C, 0x1008}
 # Pin offsets move sampling points only, so a case that keeps its links up may write them
 PIN_OFFSETS = (0x1400, 0x1900)
+# A cable takes no frame mark within this many bins of a core release, because the clock restart
+# of its bank takes 120 core cycles and the bank stays in reset until it has passed
+CABLE_RESTART_BINS = 100
+CABLE_LINKS = slice(8, 12)
 
 
 class CaseError(ValueError):
@@ -196,8 +200,10 @@ def drift_windows(case, D):
     return windows
 
 
-def link_windows(case, D, host_mask):
-    """Bins in which each link may be masked, must be masked, and may be missing."""
+def link_windows(case, D, host_mask, releases=()):
+    """Bins in which each link may be masked, must be masked, and may be missing.
+
+    releases are the case bins in which core resets ended."""
     bins = case["bins"]
     latency = case["latency"]
     allowed = np.zeros((bins, NUM_LINKS), dtype=bool)
@@ -236,7 +242,31 @@ def link_windows(case, D, host_mask):
         required[max(0, first + MASK_LIMIT - D):, link] = True
     for link, (start, stop) in drift_windows(case, D).items():
         allowed[start:stop, link] = True
+
+    # The core reset takes every cable down, so a cable reads as masked in every bin that the core
+    # reads before the cable can have retrained and taken a frame mark
+    for release in releases:
+        stop = next_mark(release + CABLE_RESTART_BINS) - D
+        allowed[max(0, release - D - 16):max(0, stop), CABLE_LINKS] = True
+        required[max(0, release - D - 16):max(0, stop), CABLE_LINKS] = True
     return allowed, required, gap
+
+
+def core_releases(case, latency_records):
+    """Case bins of the core releases that the testbench logged, one after every stop."""
+    releases = []
+    for number, parts in latency_records:
+        if parts[0] == "core_release_bin":
+            if len(parts) != 2 or not parts[1].lstrip("-").isdigit():
+                raise CaseError(f"latency.txt:{number}: cannot read '{' '.join(parts)}'")
+            releases.append(int(parts[1]))
+    for n, action, args, number in case["schedule"]:
+        if action == "stop_master":
+            end = n + int(args[0])
+            if not any(n < release < end + MARK for release in releases) and end + MARK < case["bins"]:
+                raise CaseError(f"schedule.txt:{number}: no core release logged within {MARK} bins "
+                                f"after the master clock stop")
+    return releases
 
 
 class Report:
@@ -285,7 +315,8 @@ def check_case(name, case_dir=None, sim_dir=None, relock_bins=RELOCK_BINS, bad_f
         raise TapError(f"tap bin {bins[-1]} lies beyond the case")
 
     # Check the tap coverage and the mask timeline against the link rules
-    allowed, required, gap = link_windows(case, D, host_mask)
+    releases = core_releases(case, latency_records)
+    allowed, required, gap = link_windows(case, D, host_mask, releases)
     if bins[0] > 2 * MARK:
         report.fail("coverage", f"first tap bin {bins[0]} is after bin {2 * MARK}")
     if bins[-1] < case["bins"] - 256:
@@ -323,8 +354,11 @@ def check_case(name, case_dir=None, sim_dir=None, relock_bins=RELOCK_BINS, bad_f
             report.fail("drift", f"{LINK_NAMES[link]} never masked in bins {start}..{stop - 1} "
                                  f"although its drift exceeds its eye")
 
-    # Recompute every tapped bin with the design's masks
-    result = replay(settings, case["codes"], bins, masks)
+    # Recompute every tapped bin with the design's masks, adding the masks that the link rules
+    # require, so that a link read where it must be masked shows in the codes and frames as well
+    needed = (required[bins].astype(np.int64) << np.arange(NUM_LINKS)).sum(axis=1)
+    model_masks = masks | needed
+    result = replay(settings, case["codes"], bins, model_masks)
     report.compare("codes", bins, tap["codes"], result.codes,
                    lambda i: f"channels {np.flatnonzero(tap['codes'][i] != result.codes[i])[:8]}")
     report.compare("sum7", bins, tap["sums"][:, :NUM_LOCAL], result.sums[:, :NUM_LOCAL],
@@ -356,7 +390,7 @@ def check_case(name, case_dir=None, sim_dir=None, relock_bins=RELOCK_BINS, bad_f
         report.fail("pins", f"{len(bad)} bins differ from the tap, first {common[bad[0]]}", len(bad))
 
     # Compare the event frames captured at the RGMII pins
-    model = check_frames(report, name, case["bins"], case["accepts"], bins, masks, result.codes,
+    model = check_frames(report, name, case["bins"], case["accepts"], bins, model_masks, result.codes,
                          result.hits, D, case["registers"], sim_dir, bad_frames, case["margins"])
 
     # A case that stops the core during a copy must see the reset take that copy and the
@@ -376,6 +410,7 @@ def check_case(name, case_dir=None, sim_dir=None, relock_bins=RELOCK_BINS, bad_f
             report.fail("frame_reset", f"no core reset met a copy in the frame FIFO (words written {words})")
 
     check_losses(report, name, sim_dir, model, bad_frames)
+    check_link_downs(report, name, case, sim_dir, bad_frames)
 
     changes = len(result.loop.events)
     status = "FAIL" if report.failures else "PASS"
@@ -415,6 +450,21 @@ def check_losses(report, name, sim_dir, model, bad=()):
           f"QUEUE_LOST {counted} for {len(lost)} records that never arrived", flush=True)
 
 
+def check_link_downs(report, name, case, sim_dir, bad=()):
+    """LINK_DOWNS of every link as read at the end of the case."""
+    log = read_readout_log(sim_dir / "readout.txt")
+    resets = [m - log.first_bin for m in log.core_resets]
+    want = link_downs([(n, action, args) for n, action, args, _ in case["schedule"]], resets)
+    if "link_downs" in bad:
+        want[NUM_LINKS - 1] += 1
+    got = [log.registers.get(f"LINK_DOWNS_{link}") for link in range(NUM_LINKS)]
+    for link in range(NUM_LINKS):
+        if got[link] != want[link]:
+            report.fail("link_downs", f"LINK_DOWNS of {LINK_NAMES[link]} reads {got[link]}, the case "
+                                      f"takes it down {want[link]} times after the last core reset")
+    print(f"check {name}: LINK_DOWNS {got}, expected {want}", flush=True)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Check the design's tap against the model.")
     parser.add_argument("name")
@@ -424,7 +474,8 @@ def main(argv=None):
                         help="bins after a master clock stop before the core may sync again")
     parser.add_argument("--bad", default="",
                         help="deliberately bad frame expectations: frame_bytes, frame_counters, frame_level, "
-                             "frame_lost_flag, frame_hram_loss, frame_reset, readout_dropped, queue_lost")
+                             "frame_lost_flag, frame_hram_loss, frame_reset, readout_dropped, queue_lost, "
+                             "link_downs")
     args = parser.parse_args(argv)
     bad = {item for item in args.bad.split(",") if item}
     try:

@@ -162,3 +162,48 @@ def test_drift_beyond_what_a_link_holds_is_refused():
     spec["drift"][0].update(peak_ps=2500, retrain=True, shape="ramp")
     with pytest.raises(ValueError, match="beyond"):
         Case("drift_hold", spec)
+
+
+def test_cable_read_after_a_core_release_fails(written, tmp_path, capsys):
+    case_dir, sim_dir = written["night"]
+    sim = copy_sim(sim_dir, tmp_path / "sim")
+
+    # A core release at bin 3000 leaves every cable down until the mark of bin 4096
+    with open(sim / "latency.txt", "a") as handle:
+        handle.write("core_release_bin 3000\n")
+    capsys.readouterr()
+    assert run_check("night", case_dir, sim) == 1
+    out = capsys.readouterr().out
+    assert "cable 0 not masked" in out
+    assert "codes:" in out
+
+
+def test_link_downs_differing_or_missing_fail(written, tmp_path, capsys):
+    case_dir, sim_dir = written["pull_board"]
+    assert "register LINK_DOWNS_3 1" in (sim_dir / "readout.txt").read_text()
+    for index, replacement in enumerate(("register LINK_DOWNS_3 0\n", "")):
+        sim = copy_sim(sim_dir, tmp_path / f"sim{index}")
+        path = sim / "readout.txt"
+        path.write_text(path.read_text().replace("register LINK_DOWNS_3 1\n", replacement))
+        capsys.readouterr()
+        assert run_check("pull_board", case_dir, sim) == 1
+        assert "LINK_DOWNS of board 3 reads" in capsys.readouterr().out
+
+
+def test_stop_without_a_core_release_fails(tmp_path, capsys):
+    case, result = write_case("reset_copy", tmp_path / "case")
+    write_model_outputs(case, result, tmp_path / "sim")
+    capsys.readouterr()
+    assert run_check("reset_copy", tmp_path / "case", tmp_path / "sim") == 2
+    assert "no core release logged" in capsys.readouterr().out
+
+
+def test_accept_after_a_stop_away_from_a_mark_is_refused():
+    import json
+    from sectortrig.case import CASE_SOURCE, Case
+
+    spec = json.loads((CASE_SOURCE / "relock_near_mark.json").read_text())
+    assert {6204, 6216, 6232} <= set(Case("relock_near_mark", spec).accepts())
+    spec["accepts_after_stop"] = [6400]
+    with pytest.raises(ValueError, match="256 bins after a frame mark"):
+        Case("relock_near_mark", spec).accepts()

@@ -98,7 +98,7 @@ reset change.
 | Ethernet bridge unit testbench | 1,208 checks pass, with the queue registers | `make test` |
 | Threshold loop unit testbench | 9 cases, 477,138 checks pass, with timestamp clears before gate ends and core resets of one to five cycles in the load wait; the self-test catches 6 planted faults, a register read burst among them | `make test`, self-test by `tb/unit/run_threshold_loop.sh --selftest` |
 | Readout chain unit testbench | 13 of 13 runs pass byte for byte against the model, queue level and flag bit 2 exact, core resets 48 to 54 cycles after a copy start, accepts around `ACCEPT_LATENCY` changes, an hram reset with 14 records lost and counted, HyperRAM read delay 1.0 and 5.5 ns, PAUSE past high water, full queue, each reset alone; its self-test catches 25 planted faults | `make test`, self-test by `tb/unit/run_readout.sh --selftest` |
-| Top-level testbench cases | 16 of 16 pass bin for bin against the model and every event frame byte for byte with its exact queue level, pin-to-pin latency 36 bins; a case fails on any assertion error of the RTL | `make test` |
+| Top-level testbench cases | 18 of 18 pass bin for bin against the model and every event frame byte for byte with its exact queue level, pin-to-pin latency 36 bins; a case fails on any assertion error of the RTL | `make test` |
 | Arrival of every link against its pin timing | every arrival at a frame mark and every `ARRIVAL` register equals the core cycle that the capture range of `doc/latency.rst` gives (1,914 arrivals and 192 reads at c0ff272) | `make test` |
 | Core reset during a copy at the top level | the stop meets a copy after 12 frame FIFO words, both events it takes are dropped and counted (`EVENTS_DROPPED` 2, and the next header), 4 frames byte for byte | `make test` (`reset_copy`) |
 | Readout losses at the top level, outside CI | 5 records lost at an hram reset read back as `QUEUE_LOST` 5, the next stored frame flagged, 2 core reset drops counted, every frame byte for byte with its exact queue level | `tb/full_cases.txt` (`readout_losses_long`), commit c0ff272 |
