@@ -5,7 +5,7 @@ BUILD := build
 TOP := sector_trigger_top
 LPF := constraints/sector_trigger.lpf
 DEVICE := --85k --package CABGA756 --speed 8
-SEED ?= 4
+SEED ?= 1
 SEEDS ?= 1 2 3 4
 
 export PYTHONPATH := $(CURDIR)/model

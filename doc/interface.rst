@@ -211,7 +211,7 @@ are cleared by writing one.
    * - 0x1080 + 4 l
      - ``LINK_DOWNS``
      - RO
-     - bits 15:0 down events of link l
+     - bits 15:0 down events of link l since the last core reset or clear, saturating
    * - 0x1100 + 4 c
      - ``CHANNEL``
      - RW

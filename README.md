@@ -60,7 +60,7 @@ Runs outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make pnr` | full-device place and route on one seed (`SEED=`, 4 unless given), with the hold and crossing checks |
+| `make pnr` | full-device place and route on one seed (`SEED=`, 1 unless given), with the hold and crossing checks |
 | `make pnr-seeds` | four seeds side by side |
 | `make stats` | model statistics of the threshold loop |
 | `make queue` | readout queue simulation |
@@ -76,11 +76,11 @@ Runs outside CI:
 ## Status
 
 Figures below name the run that made them, and each run names its commit. The `make test`
-rows are from the CI run of the commit that carries this README, whose RTL is that of 169e70b,
-in which every domain reset is applied on a clock edge. The full-device figures of the current
-RTL are from 169e70b, which meets every clock on seeds 1, 3 and 4 and every sign-off check on
-seeds 3 and 4 (known issue 1). The rows from acf1708 and earlier describe the RTL before the
-reset change.
+rows are from the CI run of the commit that carries this README, whose RTL is that of 3e377e3.
+In it every domain reset is applied on a clock edge, and what must show a reset with the clock
+stopped acts on the held request (`doc/clocks_resets.rst`, Resets). The full-device figures of the current RTL are from 3e377e3, which meets every
+sign-off check on seeds 1 and 3 (known issue 1). The rows from acf1708 and earlier describe the
+RTL before every reset was applied on a clock edge.
 
 | Item | Result | Run |
 |---|---|---|
@@ -100,6 +100,7 @@ reset change.
 | Readout chain unit testbench | 13 of 13 runs pass byte for byte against the model, queue level and flag bit 2 exact, core resets 48 to 54 cycles after a copy start, accepts around `ACCEPT_LATENCY` changes, an hram reset with 14 records lost and counted, HyperRAM read delay 1.0 and 5.5 ns, PAUSE past high water, full queue, each reset alone; its self-test catches 25 planted faults | `make test`, self-test by `tb/unit/run_readout.sh --selftest` |
 | Top-level testbench cases | 18 of 18 pass bin for bin against the model and every event frame byte for byte with its exact queue level, pin-to-pin latency 36 bins; a case fails on any assertion error of the RTL | `make test` |
 | Arrival of every link against its pin timing | every arrival at a frame mark and every `ARRIVAL` register equals the core cycle that the capture range of `doc/latency.rst` gives (1,914 arrivals and 192 reads at c0ff272) | `make test` |
+| Resets with the master clock stopped, at the top level | the core reset ends six core cycles before a sync mark with events at bins 0, 12 and 28 after it: every cable reads zero and masked in the frames until it has retrained, and `LINK_DOWNS` counts no down event for a link that the reset took down (`relock_near_mark`); in every stop longer than 125 bins `acc_line` reads 0, the LEDs 0100, `trig_out` 0 and `busy_out` 1 from the core reset request, at most 700 ns after the stop, until the clock returns (`stop_after_sync`, `relock` and every other stop); a core write in flight as the clock stops is refused and never written (`night +probes`). The first two fail on the RTL of 3e7f76d and the third on that of 0612075 | `make test` |
 | Core reset during a copy at the top level | the stop meets a copy after 12 frame FIFO words, both events it takes are dropped and counted (`EVENTS_DROPPED` 2, and the next header), 4 frames byte for byte | `make test` (`reset_copy`) |
 | Readout losses at the top level, outside CI | 5 records lost at an hram reset read back as `QUEUE_LOST` 5, the next stored frame flagged, 2 core reset drops counted, every frame byte for byte with its exact queue level | `tb/full_cases.txt` (`readout_losses_long`), commit c0ff272 |
 | Planted faults | 6 of 6 caught, F01 dropped because it did not build, F02 and F07 dropped because the trigger path lost their lines | `make test` |
@@ -108,7 +109,7 @@ reset change.
 | Server stall on the readout chain bench | PAUSE held 200 ms at 30 kHz: high water after 191.0 ms, 5,725 frames held, BUSY for 9.06 ms, drained in 85.4 ms with none lost, repeated or stale | `runs/readout-full-length`, commit d8735f7 |
 | Link test counts and pin offsets | injected errors on board 3 and cable 1 read back as specified before and after a clear, six pin offsets seen at their DELAYF with the links up | `make test` (cases `link_test_errors`, `pin_offsets`) |
 | Phase drift without retraining | backplane 800 ps, cable 425 ps held with the links up; beyond it each link retrains and returns at the same data bins | `make test` (cases `drift_hold`, `drift_retrain`) |
-| Resource ceiling, 58,500 logic cells and flip-flops | 57,460 logic cells (68.7 %) and 57,328 flip-flops (68.5 %), within (63,558 logic cells without the carry chain clean-up, at 472878f) | `make test` |
+| Resource ceiling, 58,500 logic cells and flip-flops | 57,472 logic cells (68.7 %) and 57,332 flip-flops (68.5 %), within (63,558 logic cells without the carry chain clean-up, at 472878f) | `make test` |
 | Carry chain clean-up on a packed test design | 4,096 vectors on 565 output bits, no difference with or without the script, three planted script faults caught | `make test` (`tests/flow/test_carry_chains.py`) |
 | Carry chain clean-up on the complete design | proved: 774 joins and 1,790 disconnected carry outputs leave all 203,244 inputs of the flip-flops, RAMs and I/O cells unchanged; the planted faults `join_after_constant_one`, `join_without_zeroing` and `drop_loaded_cout` fail | `make carry-proof`, commit accadde |
 | Pin plan | 289 port bits on 289 balls, 40 LVDS complements free, 14 bad files rejected; 352 pin-list rows match the Trellis `iodb.json`, and 329 configured balls and 8 banks match the routed I/O stub's bitstream; 6 planted page edits caught | `make test` |
@@ -116,13 +117,14 @@ reset change.
 | CI run from a clean clone (`.ci/run`, empty HOME) | 10 min 28 s on 0d62a5f, whose RTL, tests and test command are those of this README, with the machine lightly shared; 13 min 57 s at 93ad0b1 with the machine otherwise idle; the top-level cases are the longest stage; no case moved out of CI | `.ci/run`, commits 0d62a5f and 93ad0b1 (stage tables of earlier commits in `runs/ci-time`) |
 | Protocol models | handshake and frame FIFO pass, their four variants fail | `make model` |
 | Line coverage of the RTL | 97.0 % of 2,745 coverable lines (target 90 %), with the readout | `make coverage`, commit 20ac230 |
-| Four-state reset run | no unknown control output after reset, 88,000 checks, with the 17 core reset copies applied on a clock edge | `make reset-x`, commit 20ac230 |
+| Four-state reset run | no unknown control output after reset, 88,000 checks, with the 17 core reset copies applied on a clock edge | `make reset-x`, commit 3e377e3 |
 | Testbench on the synthesized netlist, with its block RAMs, RGMII requests and the readout | night case cut to 3,072 bins: 83,251 checks pass, the model check passes bin for bin and 2 of 2 event frames equal the model (the whole 6,144-bin case gave 115,600 checks and 12 of 12 frames at 6c2c76b) | `make netlist`, RTL of 20ac230 |
-| Registers without a reset behind an asynchronous reset | none: 10,335 loads checked, 12 waived with reasons (reset synchronizer sample stages, two rx loads behind the sys reset); 1,978 loads in 531 groups on the RTL before 23ad69f | `make test` (`scripts/check_reset_loads.py`), unit tests with planted loads in `tests/flow/test_reset_loads.py` |
-| Complete design on the full device, every clock at its target (core 125 MHz) | met on seeds 1, 3 and 4: core 131.63, 131.49 and 134.55 MHz, every other clock met; seed 2 misses core at 105.15 MHz on a half-cycle path of cable bank 0's clock restart | `runs/full-pnr-169e70b`, commit 169e70b |
-| Hold, routed complete design | met on all four seeds, 99,870 endpoints on nine clocks, worst slack 317 ps | `runs/full-pnr-169e70b`, commit 169e70b |
-| Clock crossings, routed complete design | every crossing of the table in `doc/clocks_resets.rst` found and within its bound on seeds 3 and 4, with both sides of the four bounds with hold in the three SDF corners; seed 1 has the HyperRAM read words at 3.089 ns against 3.0 and seed 2 the PLL lock status at 8.406 ns against 8.0 | `runs/full-pnr-169e70b`, commit 169e70b |
-| Clock and reset routes, routed complete design | 27 nets on each seed as the route table of `doc/clocks_resets.rst` gives them | `runs/full-pnr-169e70b`, commit 169e70b |
+| Registers without a reset behind an asynchronous reset | none: 10,338 loads checked, 20 waived with reasons (reset synchronizer sample stages, two rx loads behind the sys reset, the core register write strobes behind `core_up`); 1,978 loads in 531 groups on the RTL before 23ad69f | `make test` (`scripts/check_reset_loads.py`), unit tests with planted loads in `tests/flow/test_reset_loads.py` |
+| Complete design on the full device, every clock at its target (core 125 MHz) | met on seeds 1 and 3 (core 136.37 and 128.01 MHz); seed 2 misses core at 121.91 MHz on a route across the die into the threshold loop's sweep, and seed 4 meets core at 131.84 MHz and misses the HyperRAM read clock at 65.29 MHz through one read sampler placed across the die | `runs/full-pnr-3e377e3`, commit 3e377e3 |
+| Hold, routed complete design | met on all four seeds, 99,879 endpoints on nine clocks, worst slack 317 ps | `runs/full-pnr-3e377e3`, commit 3e377e3 |
+| Clock crossings, routed complete design | every crossing of the table in `doc/clocks_resets.rst` found and within its bound on all four seeds, with both sides of the four bounds with hold in the three SDF corners | `runs/full-pnr-3e377e3`, commit 3e377e3 |
+| Clock and reset routes, routed complete design | 26 nets on each seed as the route table of `doc/clocks_resets.rst` gives them | `runs/full-pnr-3e377e3`, commit 3e377e3 |
+| The same before the accept lines and LEDs took the held request, the cable link views were held with their bank and core writes needed `core_up` | every clock met on seeds 1, 3 and 4 (core 131.63, 131.49 and 134.55 MHz); seed 2 missed core at 105.15 MHz on a half-cycle path of cable bank 0's clock restart; hold and routes met on all four, crossings on seeds 3 and 4 (seed 1 had the HyperRAM read words at 3.089 ns against 3.0, seed 2 the PLL lock status at 8.406 ns against 8.0) | `runs/full-pnr-169e70b`, commit 169e70b |
 | The same with one accept register for the lines and the builder | every clock met on seeds 3 and 4 (core 126.29 and 127.89 MHz); seed 1 misses the cable clock of bank 7 at 107.53 MHz and seed 2 core at 117.23 MHz; hold, every crossing with both sides of the four bounds with hold, and routes met on all four | `runs/full-pnr-20ac230`, commit 20ac230 |
 | The same with the reset copies kept apart, before the gate length, D and slice phase were registered by their users | met on seed 3 only (core 136.69 MHz); core 112.18, 122.20 and 119.99 MHz on the others, and the HyperRAM read words 3.042 ns against 3.0 on seed 2 | `runs/full-pnr-f908c45`, commit f908c45 |
 | The same with the 17 core reset copies merged by synthesis | core missed on all four seeds: 101.92, 87.04, 91.65 and 82.22 MHz | `runs/full-pnr-23ad69f`, commit 23ad69f |
@@ -137,22 +139,23 @@ reset change.
 
 ## Known issues
 
-1. **Full-device sign-off is met on two seeds of four.** At 169e70b seeds 3 and 4 meet every
-   clock, hold, every crossing bound and the route table (`runs/full-pnr-169e70b`). Seed 4 is the
-   seed of `make pnr`. Seed 1 meets every clock but has the HyperRAM read words at 3.089 ns against
-   their 3.0 ns bound: the placer does not keep the read clock samplers by `early_sample` and
-   `late_sample`, so that delay moves from 1.4 to 3.1 ns between seeds. Seed 2 misses core at
-   105.15 MHz on the half-cycle path from `stop_early` to the falling-edge `stop_late` of cable
-   bank 0 (4.36 ns of route), and has the PLL lock status at 8.406 ns against its 8 ns bound.
-   At 20ac230, one commit earlier, seeds 3 and 4 met everything as well, while seed 1 missed the
-   cable clock of bank 7 in cable 2's link state (as seed 3 of acf1708 did) and seed 2 missed
-   core on the accept register's route to the event builder, which 169e70b duplicates. nextpnr
-   gives no way here to keep these groups by their pins. Since every reset is applied on a clock
-   edge, the reset and clear logic is timed like any other path. Two earlier rounds found that
-   Yosys had merged registers meant as copies, the 17 core reset copies at 23ad69f and the
-   slices' phase registers until 20ac230, because `keep` on a variable, or on a process that
-   assigns an unpacked array, does not reach the flip-flops. The figures hold for Yosys 0.69
-   and nextpnr-ecp5 0.11.1.
+1. **Full-device sign-off is met on two seeds of four.** At 3e377e3 seeds 1 and 3 meet every
+   clock, hold, every crossing bound and the route table (`runs/full-pnr-3e377e3`). Seed 1 is the
+   seed of `make pnr`. Seed 2 misses core at 121.91 MHz on a 6.30 ns route from the threshold
+   loop's `acc_sync` register to the sweep select of loop group 1, across the die. Seed 4 misses
+   the HyperRAM read clock at 65.29 MHz because the placer put one of the nine falling-edge read
+   samplers across the die from its pad and from the other eight, so its half-cycle path to
+   `fall_word` takes 7.66 ns, and its route from the pad, which no check times, is as long. The
+   read samplers, the cable link state and the restart's `stop_late` register have no placement
+   constraint, and nextpnr gives no way here to keep these groups by their pins, so the paths
+   between them move from seed to seed: at 169e70b seed 1 had the HyperRAM read words crossing
+   at 3.089 ns against 3.0 and seed 2 missed core at 105.15 MHz on the half-cycle path from
+   `stop_early` to `stop_late`, while seeds 3 and 4 met everything. Since every reset is applied
+   on a clock edge, the reset and clear logic is timed like any other path. Two earlier rounds
+   found that Yosys had merged registers meant as copies, the 17 core reset copies at 23ad69f
+   and the slices' phase registers until 20ac230, because `keep` on a variable, or on a process
+   that assigns an unpacked array, does not reach the flip-flops. The figures hold for Yosys
+   0.69 and nextpnr-ecp5 0.11.1.
 2. **Some timing is not in the routed figures.** nextpnr times the carry links that
    `syn/carry_chains.py` joins between chains, which carry a constant zero. Its clock figures
    can therefore be pessimistic, and it spends placement effort on such links (one reached
@@ -165,8 +168,8 @@ reset change.
    and of 0952a0d and within it on every later seed, and the lock status into the register
    file's `sync_status` was 0.41 ns over its 8 ns bound on seed 2 of 169e70b; nothing holds
    these routes either.
-3. **The design is close to its resource ceiling.** It packs into 57,460 logic cells and
-   57,328 flip-flops against 58,500 each, so 1,040 logic cells and 1,172 flip-flops remain. A
+3. **The design is close to its resource ceiling.** It packs into 57,472 logic cells and
+   57,332 flip-flops against 58,500 each, so 1,028 logic cells and 1,168 flip-flops remain. A
    training that takes the clock edge in the middle of its transition added 1,771 logic cells
    in a pack of the whole design, more than the ceiling leaves, so it is not in this design
    (known issue 9).
@@ -197,7 +200,7 @@ reset change.
    reloaded, not relearned, at a retrain, and the backplane base can move up to 37 taps within
    the eye between trainings, which costs a data pin 150 ps (row B3). A training that takes the
    middle of the transition brought the two margins to 350 ps and 125 ps in its model, but its
-   twelve copies need 1,771 logic cells against the 1,040 that the ceiling leaves, so it waits
+   twelve copies need 1,771 logic cells against the 1,028 that the ceiling leaves, so it waits
    for one training engine shared by the twelve links. The receivers do not track phase: with a sharp transition
    a drift beyond 800 ps (backplane) or 425 ps (cable) takes the link down to retrain, which
    takes up to about 1,500 bins plus the wait for the next frame mark. A data pin that drifts
@@ -244,7 +247,26 @@ reset change.
 16. **The cable capture exceeds the latency budget's stated range.** Measured cable captures
     reach 5.1 bins against the 4.25 to 5 bins of `doc/latency.rst`, so the arrival check
     accepts the cable cycle within half a bin of 4.625 bins.
-17. **Runs not made again on the final code:** line coverage, the netlist test and the
-    four-state reset run were made on the RTL of 20ac230, which lacks only the second accept
-    register of 169e70b. The unit resource table (75cd574) and the event builder's and the
-    loop's out-of-context runs name the commits they come from.
+17. **Runs not made again on the final code:** line coverage was made on the RTL of 20ac230,
+    before the second accept register and the changes of 3e377e3. The unit resource table
+    (75cd574) and the event builder's and the loop's out-of-context runs name the commits they
+    come from.
+18. **Resets with a clock stopped.** A core reset raises STOP and the reset of each cable bank's
+    CLKDIVF and IDDRX2F cells on the same core edge, so the divider is reset while its edge clock
+    still runs and can cut a cable clock pulse short. The bank stays in reset through its restart
+    and the core's view of its links is held meanwhile, so no effect was found, but the
+    simulation models no cut pulse. The reset load check does not trace the resets of I/O and
+    clock cells (IDDRX2F, CLKDIVF, IDDRX1F, ODDRX1F), so the cable registers without a reset that
+    load from the IDDRX2F cells are not checked against it. `trig_out` and `acc_line` show the
+    reset with the clock stopped through the asynchronous reset mode of their output cells,
+    which nextpnr leaves at the device default, and no check reads it back. When the oscillator
+    fails, the clock monitor stops with it and keeps its last verdict, so a loss of the master
+    clock is then seen only through PLL A's lock. When PLL B stops, the RGMII transmit pins and
+    `hr_cs_n` keep their levels until the sys and hram clocks return, so a frame in flight leaves
+    cut and the HyperRAM sees CS# low for longer than 4 us, while the hram reset counts its
+    stored records as lost. In the simulation PLL A unlocks 8 ns after the master clock stops,
+    so the clock monitor's path to the core reset (at most 640 ns) is not exercised at the top
+    level. The case writer's expected tap and frame files after a relock show the cables
+    unmasked from the first frame mark after the stop; only the checker's self-tests read them,
+    and the checker requires every cable to be masked after a core release until the first frame
+    mark at least 100 bins later.
