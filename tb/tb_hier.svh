@@ -11,6 +11,8 @@
 `define TB_READOUT  dut
 `define TB_HRAM_RST dut.u_clock_reset.hram_rst
 `define TB_RX_RST   dut.u_eth_register_bridge.u_eth_mac.rx_rst
+`define TB_RX_LOST  dut.u_eth_register_bridge.u_eth_mac.rx_clock_lost
+`define TB_RX_RST_HELD dut.u_eth_register_bridge.u_eth_mac.rx_reset_sync.rst_async
 `define TB_CORE_ACCESS dut.u_core_registers.access_state
 
 `ifndef TB_SYS_CLK

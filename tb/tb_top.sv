@@ -180,7 +180,7 @@ module tb_top;
   function automatic bit limit_hooked(string name);
     return name inside {"pull_masked_1us", "return_realign", "mark_down", "latency_limit", "stop_trig_zero",
                         "stop_busy_one", "down_access_error", "settings_survive", "timeout_edge", "offset_tap",
-                        "arrival_expected"};
+                        "arrival_expected", "rx_reset_asserted"};
   endfunction
 
   function automatic void check(string name, bit ok, string message);
@@ -1803,19 +1803,32 @@ module tb_top;
 
   // hram and rx resets alone
   // The hram reset is forced, because the sys reset request also resets hram. The rx reset
-  // comes from the design itself once the PHY receive clock has stopped for 32 sys cycles.
+  // is requested by the design itself once the PHY receive clock has stopped for 32 sys cycles,
+  // and rx takes it when the clock returns.
   localparam longint HRAM_RESET_HOLD_PS = 200_000;
   localparam int     RX_PROBE_QUANTA = 16;
 
-  bit rx_reset_seen = 0;
+  // rx reset limits
+  // The sys end declares the receive clock lost 32 sys cycles after the last toggle it has seen.
+  // Its synchronizer adds up to 2 cycles, and the last rx edge can lie one cycle before the stop.
+  // rx takes the reset on its third edge after the clock returns and leaves it 5 rx cycles after
+  // rx_clock_lost clears, or 6 when an rx edge meets the clear.
+  localparam int RX_LOST_SYS_CYCLES = 36;
+  localparam int RX_RESET_TAKEN_EDGE = 3;
+  localparam int RX_RESET_RELEASE_CYCLES = 5;
+  localparam int RX_RESET_WAIT_CYCLES = 20;
+
   int sys_reset_edges = 0;
 
   always @(posedge sys_rst) sys_reset_edges++;
 
 `ifdef TB_RX_RST
-  wire probe_rx_rst = `TB_RX_RST;
+  wire probe_rx_rst  = `TB_RX_RST;
+  wire probe_rx_lost = `TB_RX_LOST;
+  wire probe_rx_held = `TB_RX_RST_HELD;
+  longint rx_lost_at = -1;
 
-  always @(posedge probe_rx_rst) rx_reset_seen = 1;
+  always @(posedge probe_rx_lost) rx_lost_at = now();
 `endif
 
   task automatic hram_reset_probe();
@@ -1856,16 +1869,49 @@ module tb_top;
 `ifdef TB_RX_RST
     host_result_t r;
     longint core_before;
+    longint stopped;
     int sys_before;
+    int rise_edge = 0;
+    int clear_edge = 0;
+    int fall_edge = 0;
+    int taken_edge = bad("rx_reset_asserted") ? RX_RESET_TAKEN_EDGE - 1 : RX_RESET_TAKEN_EDGE;
     core_before = core_resets;
     sys_before = sys_reset_edges;
-    rx_reset_seen = 0;
 
-    // Stop the receive clock until the design declares it lost
+    // Stop the receive clock for the hold
+    rx_lost_at = -1;
+    stopped = now();
     rx_clock_hold = 1'b1;
     #(hold_bins * BIN_PS);
+
+    // Expect the clock declared lost and the rx reset request held
+    log_event("rx_lost_ps", $sformatf("%0d after the receive clock stopped", rx_lost_at < 0 ? -1 : rx_lost_at - stopped));
+    check("rx_reset_asserted", rx_lost_at >= stopped && rx_lost_at - stopped <= RX_LOST_SYS_CYCLES * 8000,
+          $sformatf("receive clock not declared lost within %0d sys cycles of its stop (%0d bins held)",
+                    RX_LOST_SYS_CYCLES, hold_bins));
+    check("rx_reset_asserted", probe_rx_lost && probe_rx_held,
+          $sformatf("lost flag %b and held rx reset request %b at the end of the %0d-bin stop",
+                    probe_rx_lost, probe_rx_held, hold_bins));
+
+    // Count rx edges from the restart until the rx reset has come and gone
     rx_clock_hold = 1'b0;
-    check("rx_reset_asserted", rx_reset_seen, $sformatf("rx reset not seen with the receive clock stopped for %0d bins", hold_bins));
+    for (int rx_edge = 1; rx_edge <= RX_RESET_WAIT_CYCLES && fall_edge == 0; rx_edge++) begin
+      @(posedge rgmii_rxc);
+      #1;
+      if (clear_edge == 0 && !probe_rx_lost) clear_edge = rx_edge;
+      if (rise_edge == 0 && probe_rx_rst) rise_edge = rx_edge;
+      else if (rise_edge != 0 && !probe_rx_rst) fall_edge = rx_edge;
+    end
+    log_event("rx_reset_rise_cycles", $sformatf("%0d after the receive clock returned", rise_edge));
+    log_event("rx_lost_clear_cycles", $sformatf("%0d after the receive clock returned", clear_edge));
+    log_event("rx_reset_fall_cycles", $sformatf("%0d after the receive clock returned", fall_edge));
+    check("rx_reset_asserted", rise_edge != 0 && rise_edge + 1 == taken_edge,
+          $sformatf("rx reset taken on rx edge %0d after the receive clock returned, expected %0d (0: not within %0d cycles)",
+                    rise_edge == 0 ? 0 : rise_edge + 1, taken_edge, RX_RESET_WAIT_CYCLES));
+    check("rx_reset_asserted", fall_edge != 0 && clear_edge != 0
+                               && fall_edge - clear_edge + 1 inside {[RX_RESET_RELEASE_CYCLES : RX_RESET_RELEASE_CYCLES + 1]},
+          $sformatf("rx reset released on rx edge %0d, lost flag clear on edge %0d after the receive clock returned (0: not within %0d cycles)",
+                    fall_edge, clear_edge, RX_RESET_WAIT_CYCLES));
     wait (!probe_rx_rst);
 
     // Send a PAUSE frame from the first rx cycle after the reset ends
