@@ -187,8 +187,10 @@ Receive clock
 ~~~~~~~~~~~~~
 
 A toggle on ``rx_clk`` is synchronized into the sys domain. When it has not changed for 32 sys
-cycles (256 ns), ``rgmii_rxc`` is declared lost and the rx domain is reset until the toggle moves
-again. The request FIFO's write count and slot address, the pause toggle and pause time and the
+cycles (256 ns), ``rgmii_rxc`` is declared lost and the rx reset is requested until the toggle
+moves again. The rx registers take the reset on the third edge after the clock returns and leave
+it five rx cycles after the sys domain sees the toggle move, on the ninth edge in simulation, so a
+frame that starts within those cycles is lost. The request FIFO's write count and slot address, the pause toggle and pause time and the
 frame count toggles are rx flip-flops that only ``sys_rst`` clears, so a request cut by an rx
 reset is never seen and a pause in progress runs on.
 

@@ -520,10 +520,12 @@ Host settings are cleared only at power-on (configuration), never by a domain re
 power-on the trigger output stays off until the host has written D.
 
 The PHY receive clock counts as lost after 32 sys cycles (256 ns) without an edge seen from the
-sys domain, and rx stays in reset until edges return. The request FIFO's write count and slot,
-the pause time in transfer and the frame count toggles are cleared only by the sys reset, so a
-request cut by an rx reset is never executed and a pause in progress runs on. The reset sources,
-their release and every clock crossing are described in :doc:`clocks_resets`.
+sys domain. The rx domain takes its reset once edges return and leaves it when the sys domain
+has seen them again, about nine rx cycles later, so a frame that starts within them is lost.
+The request FIFO's write count and slot, the pause time in transfer and the frame count toggles
+are cleared only by the sys reset, so a request cut by an rx reset is never executed and a pause
+in progress runs on. The reset sources, their release and every clock crossing are described
+in :doc:`clocks_resets`.
 
 Register access
 ---------------

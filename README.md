@@ -104,7 +104,8 @@ RTL before every reset was applied on a clock edge.
 | Core reset during a copy at the top level | the stop meets a copy after 12 frame FIFO words, both events it takes are dropped and counted (`EVENTS_DROPPED` 2, and the next header), 4 frames byte for byte | `make test` (`reset_copy`) |
 | Readout losses at the top level, outside CI | 5 records lost at an hram reset read back as `QUEUE_LOST` 5, the next stored frame flagged, 2 core reset drops counted, every frame byte for byte with its exact queue level | `tb/full_cases.txt` (`readout_losses_long`), commit c0ff272 |
 | Planted faults | 6 of 6 caught, F01 dropped because it did not build, F02 and F07 dropped because the trigger path lost their lines | `make test` |
-| Top-level server stall and resets, outside CI | PAUSE held past a high water of 2 with BUSY up, then the drain, at 1.0 and 5.5 ns read delay (256,127 and 260,183 checks), and hram, core, sys and rx resets alone in mid-traffic (193,990 and 194,540 checks), every frame byte for byte | `tb/full_cases.txt` (`server_stall`, `resets_mid_traffic`), commit ccc2161 |
+| Top-level server stall, outside CI | PAUSE held past a high water of 2 with BUSY up, then the drain, at 1.0 and 5.5 ns read delay (256,127 and 260,183 checks), every frame byte for byte | `tb/full_cases.txt` (`server_stall`), commit ccc2161 |
+| Top-level resets in mid-traffic, outside CI | hram, core, sys and rx resets alone in mid-traffic at 5.5 and 1.0 ns read delay (195,449 and 195,999 checks), every frame byte for byte; the rx reset rises on the second rx edge after the receive clock returns, so the rx registers take it on the third, and falls five rx cycles after the sys domain sees the clock again, and a PAUSE frame sent in the first rx cycle after it takes effect. Before ac30705 the probe expected the rx reset with the clock stopped and failed | `tb/full_cases.txt` (`resets_mid_traffic`), commit ac30705 with the RTL of 3e377e3 |
 | Readout at the stated rates, on the readout chain bench | 30,129 frames/s of 1,450 bytes, 43.69 MB/s at the RGMII pins, none lost | `runs/readout-full-length`, commit d8735f7 |
 | Server stall on the readout chain bench | PAUSE held 200 ms at 30 kHz: high water after 191.0 ms, 5,725 frames held, BUSY for 9.06 ms, drained in 85.4 ms with none lost, repeated or stale | `runs/readout-full-length`, commit d8735f7 |
 | Link test counts and pin offsets | injected errors on board 3 and cable 1 read back as specified before and after a clear, six pin offsets seen at their DELAYF with the links up | `make test` (cases `link_test_errors`, `pin_offsets`) |
