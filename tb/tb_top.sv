@@ -618,6 +618,11 @@ module tb_top;
   logic [1:0]  tap_trigger_at [longint];
   longint      tap_data_bin_at [longint];
   bit          tap_aligned_at [longint];
+
+  // Drop the records that a core reset cut before their trigger stage
+  // Until the first sync mark after the reset the pipeline carries bins of the unaligned count,
+  // and one of them can equal the bin of such a record.
+  always @(posedge core_rst) pending.delete();
   longint      tap_records = 0;
   longint      tap_orphans = 0;
   longint      last_sample_bin = 0;
