@@ -89,10 +89,10 @@ which writes the data before the run exits.
 Result
 ------
 
-Run ``tb/run_coverage.sh`` on the RTL of commit 20ac230, with the sixteen lines of
+Run ``tb/run_coverage.sh`` on commit 31d6df8, whose RTL is that of 3e377e3, with the eighteen lines of
 ``tb/ci_cases.txt`` and eleven runs of the unit benches of the trigger path, the Ethernet
-bridge and the threshold loop. It covers 2,662 of 2,745 coverable lines
-(97.0 %) and took 1,050 s on a shared machine. Files without coverable lines are left out.
+bridge and the threshold loop. It covers 2,671 of 2,754 coverable lines
+(97.0 %) and took 1,165 s on a shared machine. Files without coverable lines are left out.
 
 ============================= ======= ========= =======
 File                          Covered Coverable Percent
@@ -108,7 +108,7 @@ File                          Covered Coverable Percent
 ``rtl/pin_error_counts.sv``   34      35        97.1
 ``rtl/bp_receiver.sv``        11      11        100.0
 ``rtl/cable_receiver.sv``     18      18        100.0
-``rtl/link_receivers.sv``     78      78        100.0
+``rtl/link_receivers.sv``     81      81        100.0
 ``rtl/channel_delay_clip.sv`` 17      17        100.0
 ``rtl/patch_slice.sv``        64      65        98.5
 ``rtl/trigger_path.sv``       18      18        100.0
@@ -118,7 +118,7 @@ File                          Covered Coverable Percent
 ``rtl/hyperram_phy.sv``       26      26        100.0
 ``rtl/hyperram_queue.sv``     354     374       94.7
 ``rtl/event_source.sv``       70      70        100.0
-``rtl/timebase.sv``           29      30        96.7
+``rtl/timebase.sv``           34      35        97.1
 ``rtl/register_file.sv``      137     139       98.6
 ``rtl/setting_group.sv``      12      12        100.0
 ``rtl/core_registers.sv``     238     240       99.2
@@ -129,8 +129,8 @@ File                          Covered Coverable Percent
 ``rtl/eth_bridge.sv``         143     144       99.3
 ``rtl/eth_tx.sv``             88      88        100.0
 ``rtl/eth_mac.sv``            51      51        100.0
-``rtl/sector_trigger_top.sv`` 40      41        97.6
-Total                         2,662   2,745     97.0
+``rtl/sector_trigger_top.sv`` 41      42        97.6
+Total                         2,671   2,754     97.0
 ============================= ======= ========= =======
 
 The uncovered lines are mostly error and recovery branches that no case provokes: the HyperRAM

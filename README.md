@@ -104,6 +104,7 @@ RTL before every reset was applied on a clock edge.
 | Core reset during a copy at the top level | the stop meets a copy after 12 frame FIFO words, both events it takes are dropped and counted (`EVENTS_DROPPED` 2, and the next header), 4 frames byte for byte | `make test` (`reset_copy`) |
 | Readout losses at the top level, outside CI | 5 records lost at an hram reset read back as `QUEUE_LOST` 5, the next stored frame flagged, 2 core reset drops counted, every frame byte for byte with its exact queue level | `tb/full_cases.txt` (`readout_losses_long`), commit c0ff272 |
 | Planted faults | 6 of 6 caught, F01 dropped because it did not build, F02 and F07 dropped because the trigger path lost their lines | `make test` |
+| Top-level full list, outside CI | 24 of 24 runs of `tb/full_cases.txt` pass: 23 at 8790417, and `night +probes +full_readback` at 042efb0, after the bench dropped the tap records that a core reset cuts (it failed nine latency checks before) | `tb/run_cases.sh --full`, RTL of 3e377e3 |
 | Top-level server stall, outside CI | PAUSE held past a high water of 2 with BUSY up, then the drain, at 1.0 and 5.5 ns read delay (256,127 and 260,183 checks), every frame byte for byte | `tb/full_cases.txt` (`server_stall`), commit ccc2161 |
 | Top-level resets in mid-traffic, outside CI | hram, core, sys and rx resets alone in mid-traffic at 5.5 and 1.0 ns read delay (195,449 and 195,999 checks), every frame byte for byte; the rx reset rises on the second rx edge after the receive clock returns, so the rx registers take it on the third, and falls five rx cycles after the sys domain sees the clock again, and a PAUSE frame sent in the first rx cycle after it takes effect. Before ac30705 the probe expected the rx reset with the clock stopped and failed | `tb/full_cases.txt` (`resets_mid_traffic`), commit ac30705 with the RTL of 3e377e3 |
 | Readout at the stated rates, on the readout chain bench | 30,129 frames/s of 1,450 bytes, 43.69 MB/s at the RGMII pins, none lost | `runs/readout-full-length`, commit d8735f7 |
@@ -117,7 +118,7 @@ RTL before every reset was applied on a clock edge.
 | Interface timing budgets | every external interface budgeted with its assumed figures marked. Backplane 300 ps and cable 125 ps on the shorter side of the eye with a sharp transition; -325 and -425 ps when the training sweep sees the full loss width, and -150 ps for a backplane data pin whose offset predates a retrain; every other interface positive | `tests/pins/test_timing_budget.py`, commit 0ad7bc5 |
 | CI run from a clean clone (`.ci/run`, empty HOME) | 10 min 28 s on 0d62a5f, whose RTL, tests and test command are those of this README, with the machine lightly shared; 13 min 57 s at 93ad0b1 with the machine otherwise idle; the top-level cases are the longest stage; no case moved out of CI | `.ci/run`, commits 0d62a5f and 93ad0b1 (stage tables of earlier commits in `runs/ci-time`) |
 | Protocol models | handshake and frame FIFO pass, their four variants fail | `make model` |
-| Line coverage of the RTL | 97.0 % of 2,745 coverable lines (target 90 %), with the readout | `make coverage`, commit 20ac230 |
+| Line coverage of the RTL | 97.0 % of 2,754 coverable lines (target 90 %), with the readout | `make coverage`, commit 31d6df8 with the RTL of 3e377e3 |
 | Four-state reset run | no unknown control output after reset, 88,000 checks, with the 17 core reset copies applied on a clock edge | `make reset-x`, commit 3e377e3 |
 | Testbench on the synthesized netlist, with its block RAMs, RGMII requests and the readout | night case cut to 3,072 bins: 83,251 checks pass, the model check passes bin for bin and 2 of 2 event frames equal the model (the whole 6,144-bin case gave 115,600 checks and 12 of 12 frames at 6c2c76b) | `make netlist`, RTL of 20ac230 |
 | Registers without a reset behind an asynchronous reset | none: 10,338 loads checked, 20 waived with reasons (reset synchronizer sample stages, two rx loads behind the sys reset, the core register write strobes behind `core_up`); 1,978 loads in 531 groups on the RTL before 23ad69f | `make test` (`scripts/check_reset_loads.py`), unit tests with planted loads in `tests/flow/test_reset_loads.py` |
@@ -248,10 +249,8 @@ RTL before every reset was applied on a clock edge.
 16. **The cable capture exceeds the latency budget's stated range.** Measured cable captures
     reach 5.1 bins against the 4.25 to 5 bins of `doc/latency.rst`, so the arrival check
     accepts the cable cycle within half a bin of 4.625 bins.
-17. **Runs not made again on the final code:** line coverage was made on the RTL of 20ac230,
-    before the second accept register and the changes of 3e377e3. The unit resource table
-    (75cd574) and the event builder's and the loop's out-of-context runs name the commits they
-    come from.
+17. **Runs not made again on the final code:** the unit resource table (75cd574) and the event
+    builder's and the loop's out-of-context runs name the commits they come from.
 18. **Resets with a clock stopped.** A core reset raises STOP and the reset of each cable bank's
     CLKDIVF and IDDRX2F cells on the same core edge, so the divider is reset while its edge clock
     still runs and can cut a cable clock pulse short. The bank stays in reset through its restart
