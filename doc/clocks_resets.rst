@@ -109,7 +109,7 @@ request as an asynchronous reset instead:
 =========================================== =============================== ==========================================
 Registers                                   Held request                    Reason
 =========================================== =============================== ==========================================
-``trig_ddr`` and ``acc_ddr`` (ODDRX1F),      core (``core_rst_async``)       trigger bits and accept lines cleared, BUSY
+``trig_ddr`` and ``acc_ddr`` (ODDRX1F),     core (``core_rst_async``)       trigger bits and accept lines cleared, BUSY
 ``busy_out``, ``led``                                                       set and the LEDs in their reset state with
                                                                             the master clock stopped
 ``core_up`` in ``core_registers``           core end of the handshake       the sys end refuses core accesses at once,
@@ -189,10 +189,11 @@ Receive clock
 A toggle on ``rx_clk`` is synchronized into the sys domain. When it has not changed for 32 sys
 cycles (256 ns), ``rgmii_rxc`` is declared lost and the rx reset is requested until the toggle
 moves again. The rx registers take the reset on the third edge after the clock returns and leave
-it five rx cycles after the sys domain sees the toggle move, on the ninth edge in simulation, so a
-frame that starts within those cycles is lost. The request FIFO's write count and slot address, the pause toggle and pause time and the
-frame count toggles are rx flip-flops that only ``sys_rst`` clears, so a request cut by an rx
-reset is never seen and a pause in progress runs on.
+it five rx cycles after the sys domain sees the toggle move, on the ninth edge in simulation, so
+a frame that starts within those cycles is lost. The request FIFO's write count and slot
+address, the pause toggle and pause time and the frame count toggles are rx flip-flops that only
+``sys_rst`` clears, so a request cut by an rx reset is never seen and a pause in progress runs
+on.
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~

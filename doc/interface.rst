@@ -301,7 +301,7 @@ Host write and loop update of one threshold in one bin    The host write wins, a
 Accept in the bin of a sync mark                          Both bits take effect, and the accept uses
                                                           the core bin of that cycle.
 Core access while the core is down                        Error at once, nothing written.
-Core write in flight when the core reset is requested      Error at once. The write has taken effect
+Core write in flight when the core reset is requested     Error at once. The write has taken effect
                                                           only if the core decoded it before the
                                                           request, else never.
 Acknowledge after the timeout                             Dropped by its stale tag, the next access
