@@ -116,11 +116,11 @@ RTL before every reset was applied on a clock edge.
 | Carry chain clean-up on the complete design | proved: 774 joins and 1,790 disconnected carry outputs leave all 203,244 inputs of the flip-flops, RAMs and I/O cells unchanged; the planted faults `join_after_constant_one`, `join_without_zeroing` and `drop_loaded_cout` fail | `make carry-proof`, commit accadde |
 | Pin plan | 289 port bits on 289 balls, 40 LVDS complements free, 14 bad files rejected; 352 pin-list rows match the Trellis `iodb.json`, and 329 configured balls and 8 banks match the routed I/O stub's bitstream; 6 planted page edits caught | `make test` |
 | Interface timing budgets | every external interface budgeted with its assumed figures marked. Backplane 300 ps and cable 125 ps on the shorter side of the eye with a sharp transition; -325 and -425 ps when the training sweep sees the full loss width, and -150 ps for a backplane data pin whose offset predates a retrain; every other interface positive | `tests/pins/test_timing_budget.py`, commit 0ad7bc5 |
-| CI run from a clean clone (`.ci/run`, empty HOME) | 10 min 28 s on 0d62a5f, whose RTL, tests and test command are those of this README, with the machine lightly shared; 13 min 57 s at 93ad0b1 with the machine otherwise idle; the top-level cases are the longest stage; no case moved out of CI | `.ci/run`, commits 0d62a5f and 93ad0b1 (stage tables of earlier commits in `runs/ci-time`) |
+| CI run from a clean clone (`.ci/run`, empty HOME) | 12 min 12 s on 1bed08a, whose RTL, tests and test command are those of this README, with a netlist simulation sharing the machine; 13 min 57 s at 93ad0b1 with the machine otherwise idle; the top-level cases are the longest stage; no case moved out of CI | `.ci/run`, commits 1bed08a and 93ad0b1 (stage tables of earlier commits in `runs/ci-time`) |
 | Protocol models | handshake and frame FIFO pass, their four variants fail | `make model` |
 | Line coverage of the RTL | 97.0 % of 2,754 coverable lines (target 90 %), with the readout | `make coverage`, commit 31d6df8 with the RTL of 3e377e3 |
 | Four-state reset run | no unknown control output after reset, 88,000 checks, with the 17 core reset copies applied on a clock edge | `make reset-x`, commit 3e377e3 |
-| Testbench on the synthesized netlist, with its block RAMs, RGMII requests and the readout | night case cut to 3,072 bins: 83,251 checks pass, the model check passes bin for bin and 2 of 2 event frames equal the model (the whole 6,144-bin case gave 115,600 checks and 12 of 12 frames at 6c2c76b) | `make netlist`, RTL of 20ac230 |
+| Testbench on the synthesized netlist, with its block RAMs, RGMII requests and the readout | night case cut to 3,072 bins: 84,188 checks pass, the model check passes bin for bin, 2 of 2 event frames equal the model and `LINK_DOWNS` reads 0 on every link (the whole 6,144-bin case gave 115,600 checks and 12 of 12 frames at 6c2c76b) | `make netlist`, commit 042efb0 with the RTL of 3e377e3 |
 | Registers without a reset behind an asynchronous reset | none: 10,338 loads checked, 20 waived with reasons (reset synchronizer sample stages, two rx loads behind the sys reset, the core register write strobes behind `core_up`); 1,978 loads in 531 groups on the RTL before 23ad69f | `make test` (`scripts/check_reset_loads.py`), unit tests with planted loads in `tests/flow/test_reset_loads.py` |
 | Complete design on the full device, every clock at its target (core 125 MHz) | met on seeds 1 and 3 (core 136.37 and 128.01 MHz); seed 2 misses core at 121.91 MHz on a route across the die into the threshold loop's sweep, and seed 4 meets core at 131.84 MHz and misses the HyperRAM read clock at 65.29 MHz through one read sampler placed across the die | `runs/full-pnr-3e377e3`, commit 3e377e3 |
 | Hold, routed complete design | met on all four seeds, 99,879 endpoints on nine clocks, worst slack 317 ps | `runs/full-pnr-3e377e3`, commit 3e377e3 |
@@ -236,12 +236,12 @@ RTL before every reset was applied on a clock edge.
     would lose its network; `scripts/pnr_summary.py` fails such a seed against the route table
     in `doc/clocks_resets.rst`.
 14. **CI time varies with the load on the machine.** A clean-clone `.ci/run` with an empty
-    HOME took 10 min 28 s on commit 0d62a5f, whose RTL, tests and test command are those of this README, 14 min 05 s
-    on f908c45 while four place-and-route runs shared the machine, 13 min 57 s on 93ad0b1 with
-    the machine otherwise idle, and 12 to 15 minutes on earlier commits (`runs/ci-time` has the
-    stage tables of the first runs). The top-level cases are the longest stage (622 s at
-    0d62a5f), ahead of synthesis (502 s), so the run stays within the twenty-minute aim but has
-    little room for more cases.
+    HOME took 12 min 12 s on commit 1bed08a with its eighteen top-level cases, 10 min 28 s on
+    0d62a5f with sixteen, 14 min 05 s on f908c45 while four place-and-route runs shared the
+    machine, 13 min 57 s on 93ad0b1 with the machine otherwise idle, and 12 to 15 minutes on
+    earlier commits (`runs/ci-time` has the stage tables of the first runs). The top-level
+    cases are the longest stage (723 s at 1bed08a), ahead of synthesis (608 s), so the run
+    stays within the twenty-minute aim but has little room for more cases.
 15. **Board-level settings.** `phy_mdio` has no pull setting and keeps the device's weak
     pull-down, so the board must fit the MDIO pull-up. nextpnr leaves the VCCIO bits unset in
     the input-only banks 0, 1 and 6, and the effect on their inputs is not known from the
